@@ -1,0 +1,642 @@
+Interface
+=========
+
+douro-zrop takes groups of four quads from the rasterizer, tests every covered
+sample against the depth buffer and returns a pass mask for each quad. This page
+gives what you see at the pins of ``zrop`` and at the boundary of the hardened
+tile ``zrop_tile``. Every rule that a testbench needs is stated here once.
+
+Conventions
+-----------
+
+Every link is valid/ready. A transfer happens at a rising edge of its clock
+where both are high. Once valid is high, the sender holds valid and the data
+until the transfer. Every output of ``zrop`` is driven by a register, and every
+input except ``quad_ready``-style ready inputs goes straight to a register. A
+ready input drives only the load enable of its link's output register and skid
+entry.
+
+Bit ``i`` of a per-quad field belongs to quad ``i`` of the beat (quad 0 in the
+least significant position). Depths are IEEE-754 binary32 words. Reversed Z is
+used, so 1.0 is near and 0.0 is far.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 889 ps. Every link except APB is on ``clk``.
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 5 ns, asynchronous to ``clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous. Both edges are synchronized to
+       ``clk`` by two flops before use.
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous. Both edges are synchronized to
+       ``pclk``.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Held at 0 in mode ``func`` and at 1 in mode ``shift``.
+   * - ``scan_in``
+     - in
+     - 10
+     - Scan chain inputs. Chain 0 holds the top's ``clk`` flops, chain 1 its
+       ``pclk`` flops, chain 2+k the flops of tile k.
+   * - ``scan_out``
+     - out
+     - 10
+     - Scan chain outputs, same numbering. Driven low in functional RTL; the
+       chains are stitched after placement.
+
+Quad link (west edge)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``quad_valid``
+     - in
+     - 1
+     - A beat is offered.
+   * - ``quad_ready``
+     - out
+     - 1
+     - The block takes the beat. Registered.
+   * - ``quad_slot``
+     - in
+     - 7
+     - Plane slot of the primitive (0 to 127).
+   * - ``quad_func``
+     - in
+     - 3
+     - Depth test function, see below.
+   * - ``quad_load``
+     - in
+     - 1
+     - The beat carries a plane, which is written to ``quad_slot``.
+   * - ``quad_plane``
+     - in
+     - 128
+     - The plane, read only when ``quad_load`` is 1.
+   * - ``quad_qx``
+     - in
+     - 4 x 13
+     - Quad x position in quad units, quad i at ``[13i+12:13i]``.
+   * - ``quad_qy``
+     - in
+     - 4 x 13
+     - Quad y position in quad units.
+   * - ``quad_cov``
+     - in
+     - 4 x 4
+     - Coverage, quad i at ``[4i+3:4i]``. A quad with no coverage is dropped
+       and returns no result.
+
+Plane word
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[31:0]``
+     - ``a``
+     - dz/dx per pixel, binary32
+   * - ``[63:32]``
+     - ``b``
+     - dz/dy per pixel, binary32
+   * - ``[95:64]``
+     - ``c``
+     - depth at the origin, binary32
+   * - ``[109:96]``
+     - ``origin_x``
+     - pixel x of the origin, unsigned
+   * - ``[123:110]``
+     - ``origin_y``
+     - pixel y of the origin, unsigned
+   * - ``[124]``
+     - ``write_enable``
+     - passing samples update the depth buffer
+   * - ``[127:125]``
+     - reserved
+     - ignored
+
+A beat with ``quad_load`` = 1 writes its plane into the slot and its quads use
+that plane. Any other beat uses the plane last written to its slot. Planes and
+groups therefore take effect in link order. A beat with no coverage and
+``quad_load`` = 1 only loads the plane.
+
+Sample positions and evaluation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sample k of quad (qx, qy) is pixel ``px = 2*qx + k[0]``, ``py = 2*qy + k[1]``.
+Coverage bit k and depth word lane k belong to sample k. The offsets from the
+origin are taken at the pixel centre, in signed fixed point with 4 fractional
+bits (19 bits)::
+
+   dx = 16*(px - origin_x) + 8
+   dy = 16*(py - origin_y) + 8
+   z  = c + a*dx/16 + b*dy/16
+
+The products and the sum are exact, and the sum is rounded once to nearest,
+ties to even, to binary32, with subnormal results kept. The result is then
+clamped: a result of 1.0 or more stores as 1.0 (``0x3F800000``) and any result
+whose sign bit is set, -0 included, stores as +0 (``0x00000000``).
+
+Special operands follow these rules, in order:
+
+1. If any of ``a``, ``b``, ``c`` is NaN, z is +0.
+2. An infinite coefficient times a zero offset is NaN, so z is +0.
+3. If the exact sum holds both +inf and -inf, z is +0.
+4. Otherwise an infinite sum clamps by its sign: +inf gives 1.0, -inf gives +0.
+
+Depth test
+~~~~~~~~~~
+
+The new depth N is compared with the stored depth S as unsigned 32-bit
+integers, which orders every clamped depth correctly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``quad_func``
+     - Test
+     - Passes when
+   * - 0
+     - never
+     - never
+   * - 1
+     - less
+     - N < S
+   * - 2
+     - equal
+     - N = S
+   * - 3
+     - less-equal
+     - N <= S
+   * - 4
+     - greater
+     - N > S
+   * - 5
+     - not-equal
+     - N != S
+   * - 6
+     - greater-equal
+     - N >= S
+   * - 7
+     - always
+     - always
+
+The pass mask is coverage AND test. When the plane's ``write_enable`` is 1 and
+the pass mask is not zero, the quad updates its word: every passing sample takes
+N, the others keep S, and the whole word is written back. Such a quad sends the
+minimum and maximum of the four depths of the new word to the bound merger.
+
+Quads that meet on one position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Quads at one position always go to one tile and are tested in link order, and
+within a beat in quad order. Each quad sees the depths written by every earlier
+quad at that position. Results of quads at different positions may leave in any
+order.
+
+Result link (east edge)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``res_valid``
+     - out
+     - 4
+     - Lane i holds a result.
+   * - ``res_mask``
+     - out
+     - 4 x 4
+     - Pass mask of lane i.
+   * - ``res_qx``, ``res_qy``
+     - out
+     - 4 x 13
+     - Position of the quad.
+   * - ``res_slot``
+     - out
+     - 4 x 7
+     - Plane slot of the quad.
+   * - ``res_ready``
+     - in
+     - 1
+     - All valid lanes are taken at an edge where ``res_ready`` is 1.
+
+Results of one tile leave in arrival order. A quad's result may use any lane.
+
+Latency
+~~~~~~~
+
+The latency of a quad is the number of ``clk`` edges from the edge that takes
+its beat to the edge that loads its result into the ``res_`` registers. On a
+cache hit it is at most 16 when all of the following hold:
+
+- no tile receives more than one quad in any two cycles, plus a burst of one
+  (every walk of aligned 2x2, 4x1 and 1x4 stamps does this),
+- no miss, flush or invalidate is ahead of the quad in its own tile,
+- ``res_ready`` has been high since the beat was taken.
+
+Traffic that gives one tile more is served at that tile's rate, one quad every
+two cycles: each quad ahead of it in its tile beyond the bound adds two cycles.
+A quad behind a miss in its own tile waits for the eviction, the memory read
+and the fill. Hits for other tiles do not wait for that miss, because the feeder
+sends each quad to its tile independently and takes a new beat only while it
+can hold it.
+
+Memory links (south edge)
+-------------------------
+
+One line is 256 bytes, the 16 quads of one tile in a region of 16 x 8 quads.
+The words of a line are numbered ``{qx[3:2], qy[2:1]}``, and word w lies at byte
+``16*w`` of the line. Beat b of a line holds words 2b (bits 127:0) and 2b+1
+(bits 255:128). Within a word, sample k lies at bits ``[32k+31:32k]``.
+
+The line of a quad in tile t lies at::
+
+   BASE + qy[12:3]*PITCH + qx[12:4]*2048 + t*256
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mem_rq_valid``, ``mem_rq_ready``
+     - out, in
+     - 1
+     - Read request handshake.
+   * - ``mem_rq_addr``
+     - out
+     - 32
+     - Byte address of the line, 256-byte aligned.
+   * - ``mem_rq_id``
+     - out
+     - 4
+     - ``{epoch, tile[2:0]}``.
+   * - ``mem_rd_valid``, ``mem_rd_ready``
+     - in, out
+     - 1
+     - Read data handshake.
+   * - ``mem_rd_data``
+     - in
+     - 256
+     - One beat.
+   * - ``mem_rd_id``
+     - in
+     - 4
+     - The id of the request, on each of its 8 beats.
+   * - ``mem_wr_valid``, ``mem_wr_ready``
+     - out, in
+     - 1
+     - Write handshake.
+   * - ``mem_wr_addr``
+     - out
+     - 32
+     - Byte address of the beat, 32-byte aligned.
+   * - ``mem_wr_data``
+     - out
+     - 256
+     - One beat.
+
+The memory controller must return the eight beats of each read in request
+order, and must return for a read the last write to that address that it
+accepted before the read request. The block issues no read of a line while a
+write of that line is still held inside it. Writes carry their own address on
+every beat, so a write that a reset cut off leaves no framing behind.
+
+Bound port (north edge)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``zcull_valid``, ``zcull_ready``
+     - out, in
+     - 1
+     - Report handshake.
+   * - ``zcull_bx``, ``zcull_by``
+     - out
+     - 11
+     - 8x8-pixel block, ``qx[12:2]`` and ``qy[12:2]``.
+   * - ``zcull_zmin``, ``zcull_zmax``
+     - out
+     - 32
+     - Exact minimum and maximum over the updates merged into this report.
+
+Each update is reported exactly once, in one report of its block. Updates of one
+block that arrive close together are merged. A report says nothing about words
+of the block that were not updated.
+
+APB (north edge)
+----------------
+
+APB3 on ``pclk``: ``apb_addr`` (8 bits), ``apb_sel``, ``apb_enable``,
+``apb_write``, ``apb_wdata`` (32), ``apb_rdata`` (32), ``apb_ready``,
+``apb_slverr``. Every register lives in the core domain, so an access takes
+several ``pclk`` cycles while a request crosses to ``clk`` and the answer
+returns. While the core is in reset every access ends at once with
+``apb_slverr`` = 1, and a write has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 ``bound_enable``: when 0, updates are dropped and no bounds
+       are reported.
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - 0x1
+     - bit 0 ``idle`` (no quad, miss, eviction, fill or command in flight),
+       bit 1 ``flush_busy``, bit 2 ``invalidate_busy``.
+   * - 0x08
+     - ``BASE``
+     - RW
+     - 0
+     - bits 31:11 of the depth surface address; bits 10:0 read 0.
+   * - 0x0C
+     - ``PITCH``
+     - RW
+     - 0
+     - bytes from one row of regions (16 pixel rows) to the next; bits 10:0
+       read 0.
+   * - 0x10
+     - ``COMMAND``
+     - WO
+     - --
+     - write bit 0 to flush, bit 1 to invalidate. An error while a command
+       runs. Reads 0.
+   * - 0x14
+     - ``QUADS``
+     - RO
+     - 0
+     - quads taken, modulo 2^32.
+   * - 0x18
+     - ``HITS``
+     - RO
+     - 0
+     - quads that hit.
+   * - 0x1C
+     - ``MISSES``
+     - RO
+     - 0
+     - misses.
+   * - 0x20
+     - ``EVICTIONS``
+     - RO
+     - 0
+     - dirty lines written back, by misses and flushes.
+
+An access to any other offset ends with ``apb_slverr`` = 1. Writes to RO
+registers are ignored without an error.
+
+A flush writes every dirty line back and keeps it valid and clean. An invalidate
+drops every line, dirty ones included, without a write. Each tile starts the
+command once its pipeline is empty and takes no quad until it is done. To include
+all earlier quads in a flush, wait for ``STATUS.idle`` first. The command is done
+when ``STATUS`` shows it no longer busy.
+
+Resets
+------
+
+A core reset alone (``rst_n`` low) empties the pipeline, the queues and the
+tags. Dirty lines are lost. While it lasts, ``quad_ready``, ``res_valid``,
+``mem_rq_valid``, ``mem_rd_ready``, ``mem_wr_valid`` and ``zcull_valid`` are 0,
+and APB accesses end with an error. The configuration registers return to their
+reset values. The link partners are not reset with it: read beats of requests
+made before the reset are taken and dropped after the reset ends, and no new
+read is issued until every such beat has arrived. A write cut off by the reset
+is abandoned after the beats already taken.
+
+An APB reset alone (``presetn`` low) resets the APB interface only. The core
+keeps running on the configuration it holds, and an access in progress is
+abandoned.
+
+Tile boundary
+-------------
+
+Every ``zrop_tile`` port is a register inside the tile, on both sides. A signal
+that one side drives from a register at edge n is taken by the other side's
+register at edge n+1. The tile's ``rst_n`` is the top's synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``fd_valid``
+     - in
+     - 1
+     - A quad enters the tile queue.
+   * - ``fd_qx``, ``fd_qy``
+     - in
+     - 13
+     - Position.
+   * - ``fd_cov``
+     - in
+     - 4
+     - Coverage, not zero.
+   * - ``fd_func``
+     - in
+     - 3
+     - Test function.
+   * - ``fd_slot``
+     - in
+     - 7
+     - Plane slot, returned with the result.
+   * - ``fd_plane``
+     - in
+     - 128
+     - Plane word. Comes straight from the plane SRAM or the feeder's hold
+       register.
+   * - ``fd_credit``
+     - out
+     - 1
+     - Pulse: a queue entry is free. The feeder starts with 3 credits.
+   * - ``ram_ce``, ``ram_we``
+     - out
+     - 1
+     - SRAM enable and write.
+   * - ``ram_fill``
+     - out
+     - 1
+     - The write takes the fill bus in place of ``ram_wdata``.
+   * - ``ram_addr``
+     - out
+     - 8
+     - ``{slot, word}``.
+   * - ``ram_wdata``
+     - out
+     - 128
+     - Write data.
+   * - ``ram_rdata``
+     - in
+     - 128
+     - SRAM read data, straight from the macro.
+   * - ``mq_evict``
+     - out
+     - 1
+     - Pulse: a dirty line at ``mq_evict_tag`` must be written back.
+   * - ``mq_evict_tag``
+     - out
+     - 19
+     - ``{qx[12:4], qy[12:3]}`` of the victim.
+   * - ``mq_evict_grant``
+     - in
+     - 1
+     - Pulse: the eviction buffer is reserved for this tile.
+   * - ``mq_evict_rd``
+     - out
+     - 1
+     - Set with the ``ram_`` registers of each eviction read.
+   * - ``mq_miss``
+     - out
+     - 1
+     - Pulse: request the line at ``mq_tag``.
+   * - ``mq_tag``
+     - out
+     - 19
+     - ``{qx[12:4], qy[12:3]}`` of the missing line.
+   * - ``mq_fill``
+     - in
+     - 1
+     - Pulse: a fill word is coming.
+   * - ``mq_fill_word``
+     - in
+     - 4
+     - Its word number.
+   * - ``rs_valid``
+     - out
+     - 1
+     - A result.
+   * - ``rs_mask``
+     - out
+     - 4
+     - Pass mask.
+   * - ``rs_qx``, ``rs_qy``
+     - out
+     - 13
+     - Position.
+   * - ``rs_slot``
+     - out
+     - 7
+     - Plane slot.
+   * - ``rs_credit``
+     - in
+     - 1
+     - Pulse: a result buffer entry is free. The tile starts with 2.
+   * - ``bd_valid``
+     - out
+     - 1
+     - A bound update.
+   * - ``bd_bx``, ``bd_by``
+     - out
+     - 11
+     - Block, ``qx[12:2]`` and ``qy[12:2]``.
+   * - ``bd_zmin``, ``bd_zmax``
+     - out
+     - 32
+     - Minimum and maximum of the updated word.
+   * - ``bd_credit``
+     - in
+     - 1
+     - Pulse: a bound buffer entry is free. The tile starts with 2.
+   * - ``ctl_flush``, ``ctl_invalidate``
+     - in
+     - 1
+     - Pulse: start the command.
+   * - ``ctl_idle``
+     - out
+     - 1
+     - Queue and pipeline empty, no miss, no command running.
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock and synchronized reset.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1
+     - Scan.
+
+SRAM access
+~~~~~~~~~~~
+
+The cache wrapper at the top connects the tile's ``ram_`` registers to the
+macro: ``ce_in`` = ``ram_ce``, ``we_in`` = ``ram_we``, ``addr_in`` =
+``ram_addr``, ``wd_in`` = the fill bus if ``ram_fill`` is 1, else
+``ram_wdata``. The macro takes them at the next edge. A read whose ``ram_``
+registers are loaded at edge n returns data that the tile takes at edge n+2.
+
+Eviction
+~~~~~~~~
+
+A tile with a dirty victim pulses ``mq_evict``. After ``mq_evict_grant`` it
+issues exactly 16 reads, words 0 to 15 in order, on consecutive cycles, each
+with ``mq_evict_rd`` = 1 in the same cycle as its ``ram_`` registers. The top
+takes the read data at edge n+2 into its eviction buffer, which then writes the
+line out on ``mem_wr_``. A clean victim needs no eviction.
+
+Fill
+~~~~
+
+After its eviction reads, or at once with a clean victim, the tile pulses
+``mq_miss``. Each tile has at most one miss outstanding. The top issues the
+read and, for each returned word, pulses ``mq_fill`` with ``mq_fill_word`` at
+some edge n, words 0 to 15 in order and at most one a cycle. The tile loads its
+``ram_`` registers with a fill write of that word (``ram_we`` = ``ram_fill`` =
+1) at edge n+2, and the top drives the word on the fill bus from edge n+2 to
+edge n+3. The tile uses its SRAM for nothing else while it waits, and marks the
+line valid and clean after word 15.
+
+Credits
+~~~~~~~
+
+Each ``fd_credit``, ``rs_credit`` and ``bd_credit`` pulse returns one credit.
+A side sends only while it holds a credit and holds its credit count through
+nothing but reset. The tile takes a quad from its queue only while it holds a
+result credit, and, if the quad may update, a bound credit.
