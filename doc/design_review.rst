@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Findings R1 to R12 come from that review, and S1 to S5 from a second review of
+the revised plan. Each fix is part of the specification, and each row names the
+testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Quads A, B and C of one tile hit words W, V and W in a row. C reads W
+       before A's write reaches the SRAM while forwarding holds only V, so A's
+       update is lost.
+     - serious
+     - Forward from every update in flight between a quad's read and its
+       compare, newest first, and never across a fill or invalidate of the
+       slot.
+     - ``+test=functions``, tile pipeline model of ``make model``
+   * - R2
+     - With the first interleave, 4x1 stamps at qx 0 to 3 and 4 to 7 both land
+       on tiles 0, 1, 4 and 5, which then get a quad each cycle, and
+       throughput falls to 8 samples per cycle.
+     - serious
+     - Tile = ``{qx[1]^qy[1], qy[0]^qx[2], qx[0]^qy[2]}``, so each stamp hits
+       four tiles and its neighbours the other four.
+     - ``+test=workload`` (``FIGURE samples_per_cycle``)
+   * - R3
+     - Plane loads took a beat of their own, so primitives of one stamp gave 8
+       samples per cycle.
+     - serious
+     - The plane rides in the first beat of its primitive and is used
+       directly, and later beats read the slot.
+     - ``+test=workload`` (mixed primitive sizes), ``+test=planes``
+   * - R4
+     - At a serpentine turn one set of tiles gets two groups in a row, and the
+       waits raise a hit latency to 17 cycles.
+     - serious
+     - A 10-cycle path without waits, up to 3 cycles of queue and read-slot
+       wait, 1 of result-lane wait and 2 spare, with the traffic bound and the
+       extra wait beyond it stated.
+     - ``+test=latency``, ``+test=workload`` (``FIGURE hit_latency_cycles``)
+   * - R5
+     - ``rst_n`` falls between a read request and its first beat. After the
+       release the controller's beats fill the next miss with the wrong
+       line, and a write cut off mid-line is framed with the next eviction.
+     - serious
+     - Read ids with an epoch bit, stale beats dropped, and an address on
+       every write beat.
+     - ``+test=core_reset``, message model of ``make model``
+   * - R6
+     - With nothing allowed between a ``zcull_`` pin and its register, the
+       output register cannot tell whether its report was taken, so reports
+       are lost or sent twice under backpressure.
+     - serious
+     - A ready input drives the load enable of its output register and skid
+       entry, about 150 ps of the 284 ps on ``zcull_``.
+     - ``+test=backpressure``, port budgets in sign-off
+   * - R7
+     - An asynchronous reset assertion reaches synchronous-reset flops at any
+       phase, so port flops reset on different edges or go metastable.
+     - serious
+     - Both edges of each reset are synchronized, and ports drop valid and
+       ready from a flop on the synchronized reset.
+     - ``+test=core_reset``, ``+test=apb_reset``, crossing check in sign-off
+   * - R8
+     - Outlines sized from synthesized area at 58% would place at 61% to 76%
+       once scan flops, tree and repair are in.
+     - serious
+     - Outlines sized from an estimate of placed area (tile 95 x 64 um, top
+       443 x 277 um), with utilization measured after placement.
+     - ``scripts/check_floorplan.tcl`` on the placed tile and top
+   * - R9
+     - With the stock macro tree, SRAM-to-tile and top-to-tile paths fail hold
+       by about 40 to 60 ps, and aligned clocks fail the SRAM hold on 1,250
+       inputs.
+     - serious
+     - Tile ``clk`` pins early by the tile's insertion delay, SRAM clock pins
+       about 50 ps ahead of their drivers, and remaining hold buffers
+       budgeted.
+     - flat timing of both levels at SS and FF (hold on ``ram_`` and ``fd_``
+       paths)
+   * - R10
+     - c = +0, a = -2^-149, b = +0 and dx = +0.5 round to -0, which compares
+       above 1.0 as an integer and beats every stored depth.
+     - minor
+     - Clamp on the sign bit, so -0 and every negative result store as +0.
+     - evaluator vector set, on the reference model and the lane's unit
+       testbench
+   * - R11
+     - The shipped cache SRAM model ORs write data into the old word, so a
+       fill into a used slot or a lowered depth simulates wrong.
+     - minor
+     - Own simulation models for both macros that replace the word.
+     - ``+test=misses`` (fill, lowering update, read back)
+   * - R12
+     - An upright north-row cache has its read pins 47 to 84 um from its
+       tile.
+     - minor
+     - North-row caches are flipped (MX or R180).
+     - ``scripts/check_floorplan.tcl`` (cache orientation), flat timing
+   * - S1
+     - A miss picks a slot that an older quad still in the pipeline has yet to
+       update. The slot looks clean, the fill overwrites the older write, and
+       with a dirty victim the eviction reads stale words.
+     - serious
+     - The victim is chosen, and eviction or fill started, only after every
+       older update of the tile has reached the SRAM. Flush and invalidate
+       wait likewise.
+     - ``+test=misses``, tile pipeline model of ``make model``
+   * - S2
+     - Two core resets flip the epoch back, and a slow read from before both
+       returns with a matching id and fills a line with stale data.
+     - serious
+     - A count of read beats owed, not cleared by a core reset. Beats are
+       dropped and no read issued until it is zero. The epoch bit stays.
+     - ``+test=core_reset`` (two resets before a slow read returns), message
+       model of ``make model``
+   * - S3
+     - A miss in one tile holds the whole beat in the feeder, so hits for
+       other tiles already taken wait far beyond 16 cycles.
+     - serious
+     - A two-beat input stage, each quad sent to its tile as soon as that
+       tile has credit, and ``quad_ready`` only while a beat slot is free.
+     - ``+test=backpressure`` (a miss in one tile, later hits in others)
+   * - S4
+     - A feeder repeater makes the credit loop five cycles, and two credits
+       then give a tile two quads in five cycles, so throughput falls to
+       about 13 samples per cycle.
+     - serious
+     - Tile queue depth 3 with 3 credits, sized for the longest loop, fixed
+       before the tile is hardened.
+     - ``+test=workload`` (``FIGURE samples_per_cycle``)
+   * - S5
+     - The IR-drop analysis of the top loads only the SRAMs, so the current
+       of the eight tiles is missing from the 2% of the top.
+     - serious
+     - Each tile instance is loaded with the full-load power of the tile's
+       own sign-off run, beside 3 mW per cache and 1.5 mW per plane SRAM.
+     - IR-drop analysis of the top with each tile at its measured power
+
+Findings R1, R5, S1 and S2 concern the cache protocol, and their cases are also
+states of the Murphi models. Every counterexample that a model gives becomes a
+testbench case.

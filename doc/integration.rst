@@ -1,0 +1,124 @@
+Integration notes
+=================
+
+douro-zrop is one of the twelve depth test arrays of the GPU, one for each
+memory channel. You connect it to the rasterizer on the west edge, the result
+consumer on the east edge, the channel's memory controller on the south edge,
+and the coarse-cull unit and the APB bus on the north edge. The port contract
+is the interface specification. This page gives what the neighbours of the
+block must do, and what they can rely on, beyond the pin-level rules.
+
+Memory controller
+-----------------
+
+The controller must answer read requests in the order it takes them. Each
+request is answered with eight beats in order, beat b holding words 2b and
+2b+1 of the line, and each beat carries the ``mem_rq_id`` of its request on
+``mem_rd_id``. The controller must not interleave the beats of two requests.
+
+A read must return the last write to that address that the controller accepted
+before it accepted the read request. The block relies on this whenever a
+line that it wrote back, by an eviction or a flush, is read again. It issues no
+read of a line while any beat of its write is still held inside the block, so
+read-after-write order inside the controller is the only remaining condition.
+A controller with independent read and write queues must check reads against
+its pending writes to provide it.
+
+Each write beat carries its own 32-byte aligned address. You must treat every
+beat as a write of its own, with no framing across beats, because a core reset
+can cut a line write off after any beat.
+
+Core reset and the link partners
+--------------------------------
+
+The rasterizer, the result consumer, the memory controller and the coarse-cull
+unit are not reset with ``rst_n``. While the core reset lasts, the block holds
+``quad_ready``, ``res_valid``, ``mem_rq_valid``, ``mem_rd_ready``,
+``mem_wr_valid`` and ``zcull_valid`` at 0. Note that a valid the block had
+raised is withdrawn at reset without a transfer, and the partner must accept
+that. Dirty lines and results still in the block are lost.
+
+The memory controller must still deliver all eight beats of every read request
+it accepted, across any number of core resets. The block keeps a count of
+beats owed that the core reset does not clear. After the release it takes and
+drops returning beats until the count is zero, and it issues no read before
+then. The epoch bit in ``mem_rq_id`` changes at each release, so a beat of an
+earlier request is also recognizable by its id. A controller that drops
+requests on its own reset must be reset together with both resets of the block,
+because that is the only time the count is cleared.
+
+A write cut off by the reset leaves the beats that were taken in memory and
+sends no more. The line it belonged to was dirty and is lost with the rest of
+the cache.
+
+Power-up
+~~~~~~~~
+
+Both clocks must run while either reset is asserted, because the resets are
+synchronous behind their synchronizers. At power-up you assert ``rst_n`` and
+``presetn`` together, so that the count of owed beats is cleared. Hold each
+reset low for at least four cycles of its own clock, which covers the two
+synchronizer flops and the first register stage, and keep both low together for
+at least four ``pclk`` cycles at power-up.
+
+Coarse-cull bound reports
+-------------------------
+
+A report on ``zcull_`` covers the updates of one 8x8-pixel block that the bound
+merger combined. ``zcull_zmin`` and ``zcull_zmax`` are the exact minimum and
+maximum of the depths of every word written by those updates, all four samples
+of each word included. Each update appears in one report only. A block can be
+reported many times, and a report says nothing about words of the block that
+were not updated, so the coarse-cull unit must widen its own range for the
+block with each report and never narrow it.
+
+Reports are not ordered against results on ``res_``. ``zcull_ready`` can hold
+them back for any time without loss, but once the bound buffers are full, tiles
+stop taking quads that may update depth. Updates not yet reported when a core
+reset starts are lost with the cache, and with ``CONTROL.bound_enable`` at 0
+no update is reported. The coarse-cull unit drives ``zcull_ready`` and samples
+the other ``zcull_`` outputs through an unregistered route, with 578 ps of the
+period outside the block in each direction.
+
+APB clock
+---------
+
+``pclk`` runs at 200 MHz, asynchronous to ``clk``, and the block is signed off
+with that period. Every register lives in the core domain behind a request and
+acknowledge handshake, so an access takes several ``pclk`` cycles and its
+length varies with the phase of the two clocks. The crossing makes no
+assumption about the ratio of the clocks. An APB reset alone leaves the core
+running on its configuration.
+
+Scan
+----
+
+The block has two modes. In mode ``func`` you hold ``scan_en`` at 0. In mode
+``shift`` you hold it at 1 and run both clocks at 10 ns (100 MHz). ``scan_en``
+also enables every clock gate, so each of the ten chains shifts on its own
+clock. Chain 0 holds the top's ``clk`` flops, chain 1 its ``pclk`` flops and
+chain 2+k the flops of ``u_tile<k>``, which reach the top through the tile's
+own ``scan_in`` and ``scan_out``.
+
+The chains are stitched after placement, so the RTL drives ``scan_out`` low
+and only the netlists of the hand-off carry the chains. No chain ends on the
+first flop of a synchronizer. Chain lengths are taken from the stitched
+netlist.
+
+Hardened tile
+-------------
+
+``zrop_tile`` is hardened once and placed eight times, the south row mirrored
+about the x axis so that every tile's pins face the spine. Its views are the
+GDS, the LEF abstract, the Liberty timing view, the netlist and the SPEF of its
+own sign-off run. The tile routes on M1 to M6 and brings its supplies out on
+M6 pins. The LEF blocks M1 to M6 over the outline apart from those pins, so the
+top routes over a tile on M7 only.
+
+The top uses three figures from the tile's views. The tile's clock insertion
+delay, from the timing view, sets how early the top tree reaches each tile
+``clk`` pin. The tile's full-load power, measured in its sign-off run, loads
+each tile instance in the IR-drop analysis of the top. The tile netlist and
+SPEF are read into the flat timing of both levels at SS and FF. A change of the
+tile queue depth, the lane count or the tile pins needs the tile to be
+hardened again before the top is rebuilt.

@@ -1,0 +1,456 @@
+Specification
+=============
+
+douro-zrop is the reversed-Z depth test array of one memory channel of a
+desktop GPU raster partition. It takes groups of four quads from the
+rasterizer, evaluates the depth of each covered sample from the plane of its
+primitive, tests it against the depth held in a write-back cache, stores the
+samples that pass and returns a pass mask for each quad. On cache hits it
+sustains 16 samples per cycle at 1.125 GHz (889 ps), which matches the 72 GB/s
+of FP32 depth that the channel's 32-bit, 18 Gb/s GDDR6 carries. The block is
+built in ASAP7.
+
+The design has two levels. The top, ``zrop``, contains the ten SRAMs, the input
+stage, the feeder, the memory unit, the result collector, the bound merger and
+the APB registers. It instantiates eight copies of one hardened tile,
+``zrop_tile``, as ``u_tile0`` to ``u_tile7``. A tile contains an input queue,
+the 16 tags of its cache, two evaluator lanes (``LANES`` = 2), the compare and
+update stage, and its bound and result registers. The tile contains no macro.
+The ports of both levels are given in the interface specification.
+
+Data flow
+---------
+
+A beat of the quad link carries four quads of one primitive, with a plane slot
+and a test function. The first beat of a primitive also carries the plane. The
+input stage writes that plane into the plane buffer and passes it on with its
+group, so that a plane never costs a beat of its own. Any other beat reads its
+slot. The single-port plane buffer therefore sees one access per beat, and
+plane loads and groups take effect in link order.
+
+The input stage holds up to two beats. The feeder sends each quad, with its
+plane, to the tile that owns its position, and it does so for each quad
+independently as soon as that tile has credit. Quads of one tile keep their
+order. At most one quad goes to a tile in a cycle. ``quad_ready`` is high only
+while a beat slot is certain to be free, so a quad already taken never waits
+for a tile other than its own. The feeder holds one credit for each of the
+three entries of a tile queue, so that no ready signal has to cross the die in
+one cycle.
+
+A tile takes quads from its queue in order. The fully associative tags, held in
+flops, give the slot, and the quad position gives the word. While the tag is
+looked up and the cache is read, the two lanes evaluate the four samples, one
+sample per lane per cycle, with the second pair one cycle behind the first.
+Each lane computes z = c + a*dx + b*dy with exact products and one rounding, as
+the interface specification defines it. The clamp works on the sign bit, so
+that -0 stores as +0.
+
+The compare stage applies the test function to each covered sample, comparing
+depths as unsigned integers, and writes the whole word back. The pass mask is
+coverage AND test. A quad's cache read is taken before the writes of the two or
+three quads just ahead of it in its tile have reached the SRAM. Forwarding
+therefore covers every update still in flight between a quad's read and its
+compare, newest first, and it never forwards across a fill or an invalidate of
+that slot. The loop from the newest update register through the compare, the
+function and the select back into that register closes in one cycle.
+
+Every updated word sends its minimum and maximum to the bound merger, which
+combines updates of one 8x8-pixel block that arrive close together. Every quad
+sends its pass mask, position and slot to the result collector, which places
+the results of eight tiles into four result lanes, taking any free lane.
+Results of one tile leave in arrival order, and results of different tiles may
+pass each other, because quads at one position always go to one tile.
+
+Cache and memory unit
+~~~~~~~~~~~~~~~~~~~~~
+
+Each tile owns one 256x128 SRAM at the top, beside its pin edge. A word holds
+the four depths of one quad, and a slot holds the 16 words of one line. In
+normal operation the SRAM is read in even cycles and written in odd cycles, so
+a tile handles one quad in two cycles and the eight tiles handle four quads per
+cycle. The read data is taken by the tile register exactly one cycle after the
+edge at which the macro takes the read.
+
+A miss blocks its tile. Before the victim is chosen, every older quad of the
+tile must have written its update to the SRAM. The tile then evicts a dirty
+victim with 16 back-to-back reads into the eviction buffer at the top, asks for
+the line, and writes each of the 16 returned words as a fill write. Fill
+data goes from the memory unit to the SRAM wrapper directly, and eviction data
+is taken from the SRAM read data at the top, so neither passes through the
+tile. A flush and an invalidate wait for the same condition before they touch
+any line.
+
+The memory unit serves every tile over one 256-bit read link and one 256-bit
+write link. It issues no read of a line while a write of that line is still held
+in the block. Each read request carries the id ``{epoch, tile}``, and each write
+beat carries its own address. What the memory controller must do in return is
+given in the integration notes.
+
+Screen mapping
+--------------
+
+Quad positions ``qx`` and ``qy`` are 13-bit quad coordinates.
+
+==================  ===========================================================
+Item                Definition
+==================  ===========================================================
+tile of a quad      ``{qx[1]^qy[1], qy[0]^qx[2], qx[0]^qy[2]}``
+line                the 16 quads of one tile in a region of 16x8 quads
+                    (32x16 pixels)
+tag                 ``{qx[12:4], qy[12:3]}``, 19 bits
+word in the line    ``{qx[3:2], qy[2:1]}``
+SRAM address        ``{slot, word}``, 4 bits each
+bound block         8x8 pixels (4x4 quads), two quads in each tile
+==================  ===========================================================
+
+An enumeration over a region confirms the properties that the throughput and
+the cache rely on. Every aligned stamp of 2x2, 4x1 or 1x4 quads lands on four
+different tiles, and the next stamp along x or along y lands on the other four.
+Tile and word together name each quad of a region once. A rasterizer that walks
+such stamps gives every tile one quad in two cycles, apart from bursts of one
+at the turns of a serpentine walk. Traffic that gives one tile more is served
+at that tile's rate.
+
+Pipeline and latency
+--------------------
+
+On a cache hit a quad's pass mask must leave within 16 cycles of its arrival,
+waits included. The budget counts clock edges from the edge that takes the
+beat to the edge that loads the result into the ``res_`` registers.
+
+=========================================================  ======
+Step                                                       Cycles
+=========================================================  ======
+plane buffer access and feeder register                    1
+quad and plane into the tile queue                         1
+queue head, tag lookup, lane operands                      1
+evaluator, four stages, second sample pair one behind      5
+compare and update, mask register at the tile port         1
+result lane and output register                            1
+path without waits                                         10
+wait in the tile queue and for the read slot, at most      3
+wait for a result lane, at most                            1
+spare                                                      2
+total                                                      16
+=========================================================  ======
+
+The cache read (read slot, address out, data register) runs beside the
+evaluator, which is the longest branch. The evaluator must not exceed four
+stages. A spare cycle can be spent on one repeater register in the feeder or in
+the result path. The bound holds for traffic that gives no tile more than one
+quad in two cycles plus a burst of one, with no miss, flush or invalidate ahead
+in the quad's tile and ``res_ready`` held high. Beyond that bound each extra
+quad ahead in the tile adds two cycles, as the interface specification states.
+
+The feeder credit loop sets the tile queue depth. With the read-slot wait and
+one feeder repeater the loop is five cycles from a send to the return of its
+credit. Three credits keep a tile at one quad in two cycles, plus a burst of
+one, on that loop, where two would allow only two quads in five cycles. The
+queue depth of 3 is fixed before the tile is hardened. The result and bound
+buffers at the top hold two entries for each tile, and each tile starts with
+two credits of each.
+
+Memories
+--------
+
+=============================  =================  ===============  =============================
+Instances                      Macro              Size (um)        Use
+=============================  =================  ===============  =============================
+``u_plane/u_ram_lo``, ``_hi``  fakeram7_128x64    16.72 x 21.6     128 planes of 128 bits
+``u_cache0/u_ram`` to 7        fakeram_256x128    16.72 x 84.0     depth cache of tile k
+=============================  =================  ===============  =============================
+
+Every SRAM sits behind a wrapper module. The macros have typical views only, so
+their timing is derated by 10%, and every figure that rests on them is an
+estimate. The project supplies its own simulation model for both macros,
+because fakeram7_128x64 comes with an empty stub and the fakeram_256x128 model
+of the platform ORs new data into the old word. The models replace the word on
+a write, and their read data is unknown after a cycle without a read, so a
+design that relies on it holding fails in a four-state run.
+
+The pins of both macros are on the left edge on M4. On the cache macro the read
+data lies from 0 to 37 um of the 84 um edge, the write data above it, and the
+address and control at the top. Only R0, MX, MY and R180 are used, so the pins
+stay on a vertical edge. Each cache is turned so that its read pins are at the
+end nearest its tile, which means that caches of the north row are flipped (MX
+or R180) and those of the south row are not (R0 or MY).
+
+Clocks, resets and modes
+------------------------
+
+======================  ===================================  =============  ===========
+Clock                   Domain                               ``func``       ``shift``
+======================  ===================================  =============  ===========
+``clk``                 core, every link except APB          889 ps         10 ns
+``pclk``                APB, asynchronous to ``clk``         5 ns           10 ns
+======================  ===================================  =============  ===========
+
+In mode ``func`` you hold ``scan_en`` at 0, and in mode ``shift`` at 1.
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes, with 5% OCV.
+Setup is signed off at SS (0.63 V, 100 C), and hold at SS and FF.
+
+Each reset is synchronized to its own clock by two flops on both edges, and
+registers use a synchronous reset from the synchronizer output. ASAP7 scan
+flops have no asynchronous reset, and an asynchronous assertion would reach
+synchronous-reset flops at any phase while the clocks run. Ports drop valid and
+ready from a flop on the synchronized reset.
+
+A core reset alone empties the pipeline, the queues and the tags, and dirty
+lines are lost. No core port accepts a transfer while it lasts, and APB accesses
+end with an error. The epoch bit of the read id changes at each release. The
+memory unit also keeps a count of read beats still owed by the memory
+controller, which a core reset does not clear. The count is cleared only while
+both resets are asserted. After the release, returning beats are taken and
+dropped, and no read is issued until the count is zero. The count covers two or
+more resets in a row, where the epoch bit alone could match again.
+
+An APB reset alone resets the APB interface. The core keeps running on the
+configuration it holds. The registers are in the core domain behind a request
+and acknowledge handshake. Besides that handshake, each domain sees the reset
+of the other through a two-flop synchronizer, so that the APB side can answer
+with an error during a core reset and the core can clear the count of owed
+beats.
+
+Every pipeline register is loaded under its stage's valid, so that synthesis
+infers the clock gates, and each evaluator lane has its own explicit gate
+(``zrop_clock_gate``). At least 90% of flops must be behind clock gates. The
+lane input registers hold while their lane is idle, which isolates the
+evaluator operands. Each gate and isolation enable is registered one stage
+ahead, because it lands on the evaluator's critical paths.
+
+Scan chains are stitched after placement. Chain 0 holds the flops of the top on
+``clk``, chain 1 those on ``pclk``, and chain 2+k the flops of tile k. No chain
+ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The top is a landscape rectangle. North of a horizontal spine is a row of tiles
+0 to 3, and south of it tiles 4 to 7, with tile k above tile k+4. The south row
+is the tile mirrored (MX), so the pins of every tile face the spine. The spine
+holds the cache SRAMs upright, two per column back to back under the pin edges
+of tiles k and k+4, with their pins facing the top logic beside them. The spine
+also holds the plane buffer and the input stage at its west end, the feeder and
+result buses, the memory unit in the middle and the result output stage at the
+east end. A band along the north edge holds the APB block, the synchronizers
+and the ``zcull_`` registers, and a band along the south edge holds the
+``mem_`` registers. Memory and north-edge signals cross the tile rows on M7 over
+the tiles and through the channels, which are no wider than 10 um.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+Utilization is measured on the placed design with scan flops, clock tree and
+repair buffers in, so the outlines are sized from an estimate of placed area.
+The estimate uses 0.12 um2 per cell at synthesis, 6% more for scan flops and
+15% more for the tree and repair. Every figure in this table is that estimate,
+to be replaced by the first synthesis and the first placement of each level.
+
+=========================================  ==================================
+Item                                       Estimate
+=========================================  ==================================
+tile cells                                 24,000
+top cells of its own                       17,000
+placed cells in all (8 x 24,000 + 17,000)  209,000
+tile placed area                           24,000 x 0.12 x 1.06 x 1.15
+                                           = 3,510 um2
+top placed cell area                       2,490 um2, taken as 2,600 with
+                                           room for hold buffers
+=========================================  ==================================
+
+Both levels count cells at the first synthesis for ``LANES`` = 1 and 2.
+``LANES`` stays 2, because one lane halves the throughput to 8 samples per
+cycle. If one lane comes nearer 24,000 cells per tile, the planned size is
+corrected instead.
+
+Outlines
+~~~~~~~~
+
+At 58%, 3,510 um2 needs 6,050 um2. The tile is 95 x 64 um (6,080 um2, 57.7%),
+with its long side on the spine.
+
+The top contains 8 x 6,080 = 48,640 um2 of tiles, 8 x 1,404 + 2 x 361 =
+11,960 um2 of SRAMs and 2,600 um2 of its own cells, 63,200 um2 in all. At 52%
+that needs 121,500 um2, which at 1.6:1 is about 441 x 276 um. The outline is
+443 x 277 um (51.5% on the estimate). From north to south it stacks a 14 um
+band, a 64 um tile row, a 120 um spine, a tile row and a band. A row of four tiles with three channels
+of 10 um takes 410 um of the 443 um width. A cache centred in the spine ends
+18 um from its tile row, so the read pins lie within 55 um of the tile edge,
+inside the 100 um allowed for the read wires.
+
+Pins
+~~~~
+
+============  =====  ========  ================================================
+Edge          Pins   Length    Content
+============  =====  ========  ================================================
+west          262    277 um    ``quad_``, ``clk``
+east          153    277 um    ``res_``
+south         590    443 um    ``mem_``
+north         189    443 um    ``zcull_``, ``apb_``, ``scan_``, ``pclk``,
+                               ``rst_n``, ``presetn``
+tile, spine   619    95 um     ``fd_``, ``ram_``, ``mq_``, ``rs_``, ``bd_``,
+                               ``ctl_``, clock, reset, scan
+============  =====  ========  ================================================
+
+The tile edge is the densest, at one pin for every 153 nm. Pins on that
+horizontal edge go on vertical layers, and M3 and M5 alone give 2,640 and 1,980
+tracks along it.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Tiles route on M1 to M6 and bring their supplies out on M6. The top routes
+signals up to M7 and carries power on M8 and M9, with M7 joining them to the
+tile supply pins. The grid of the top is fed at bump positions on M9, not along
+every strap. The static IR-drop limit of 3% per rail is split between the
+levels, because the drop inside a tile adds to the drop of the top grid at the
+tile's supply pins.
+
+=====================  ========  ============================================
+Level                  IR drop   Load in the analysis
+=====================  ========  ============================================
+``zrop_tile``          1%        the tile's cells at full load
+``zrop``               2%        each cache SRAM 3 mW, each plane-buffer SRAM
+                                 1.5 mW, and each tile instance at the full-load
+                                 power measured in the tile's sign-off run
+=====================  ========  ============================================
+
+Timing budgets
+--------------
+
+Ports
+~~~~~
+
+Inputs are driven by BUFx4_ASAP7_75t_L and outputs carry 5 fF. Each output is
+driven by a register next to its pin, and each input goes straight to a
+register. A ready input also drives the load enable of its link's output
+register and skid entry, and nothing else.
+
+==========  ==========  ============  ============  ====================
+Prefix      Period      Port delay    Left inside   Less uncertainty
+==========  ==========  ============  ============  ====================
+``quad_``   889 ps      356 ps        533 ps        506 ps
+``res_``    889 ps      356 ps        533 ps        506 ps
+``mem_``    889 ps      444 ps        445 ps        418 ps
+``zcull_``  889 ps      578 ps        311 ps        284 ps
+``apb_``    5 ns        2 ns          3,000 ps      2,973 ps
+==========  ==========  ============  ============  ====================
+
+The same budget applies to inputs and outputs. The ``zcull_`` port is the tight
+one, with 35% of the period inside the block. Its ready to load enable path is
+estimated at 150 ps of the 284 ps, which is why only a register and its enable
+may touch that port.
+
+SRAM paths
+~~~~~~~~~~
+
+The SRAM clock to output is 218 ps, or 240 ps derated. Read data goes from the
+macro to a tile register over at most 100 um of wire. The SRAM clock pins are
+about 50 ps ahead of the registers that drive them, so the read path has
+889 + 50 - 27 - 240 = 672 ps for the wire, the tile's input and the register
+setup. A tile or top register that drives an SRAM input has 889 - 50 - 27 - 55
+= 757 ps (setup of 50 ps, derated) for its clock to output and the wire, of
+which about 600 ps remains for the wire. The SRAM hold of 50 ps is met by the
+early SRAM clock alone, so no delay chain is needed on the 1,250 SRAM inputs.
+
+Clock arrival targets
+~~~~~~~~~~~~~~~~~~~~~
+
+The top tree reaches the ``clk`` pin of each tile early by the tile's own
+insertion delay, taken from the tile's timing view, so that tile registers and
+top registers share one mean arrival. The SRAM clock pins are taken off the
+macro tree.
+
+===========================  =====================================================
+Sink                         Target arrival
+===========================  =====================================================
+top registers                mean arrival T
+tile ``clk`` pin             T less the tile's insertion delay
+tile registers               T
+SRAM clock pins (10)         T less about 50 ps
+===========================  =====================================================
+
+Hold buffers that remain after repair are budgeted in the cells of the top,
+with room left beside the SRAM pin edges.
+
+Vt and power targets
+--------------------
+
+==================================  ==========================================
+Target                              Limit
+==================================  ==========================================
+SLVT cells                          at most 28% (20% planned at placement)
+flops behind clock gates            at least 90%
+idle power, clock running           at most 15% of full load
+quarter-rate power                  at most 40% of full load
+==================================  ==========================================
+
+Power is measured on standard cells with the activity of the testbench runs
+``workload`` (full load), ``quarter`` and ``idle``. LVT is the default Vt.
+
+Verification
+------------
+
+The specification and a reference model in SystemVerilog come before the RTL.
+The evaluator of the model is checked against exact rational arithmetic on a
+vector set (``tests/cases/eval_vectors.txt``, written by
+``scripts/gen_eval_vectors.py``), and the same vectors run on the unit
+testbench of the evaluator lane. The set contains the -0 case of the clamp.
+
+The cache protocol is model-checked in Murphi before its RTL is written
+(``make model``, in ``model/murphi``). The message model covers the tile, the
+memory unit and a memory controller that the core reset does not reset, at the
+smallest size at which two requests meet on one line. It checks ownership of
+each line, the data a read returns, the order of beats and deadlock, with core
+resets in mid-traffic. The tile pipeline model steps the pipeline cycle by
+cycle with its slots, tags, forwarding, eviction and fill, using the read and
+write edges stated above. It checks that every quad sees the depth written by
+every older quad at its position. Each counterexample becomes a testbench case.
+
+The top-level testbench ``zrop_tb`` is written from this specification and the
+interface specification, apart from the RTL. It selects a run by plusargs.
+
+===========================  ==================================================
+Run                          Content
+===========================  ==================================================
+``+test=workload``           full-rate 2x2, 4x1 and 1x4 stamps with serpentine
+                             turns and mixed primitive sizes, prints
+                             ``FIGURE samples_per_cycle`` and
+                             ``FIGURE hit_latency_cycles``
+``+test=quarter``            quads at a quarter of peak rate, for power
+``+test=idle``               clock running without traffic, for power
+``+test=misses``             dirty evictions, a victim hit by an older quad in
+                             flight, fill then lowering update then read back,
+                             same-line read after eviction
+``+test=functions``          all eight functions with forwarding one, two and
+                             three quads apart, fill just after an update
+``+test=planes``             plane reloads and load-only beats
+``+test=apb``                registers, errors, flush and invalidate
+``+test=core_reset``         ``rst_n`` alone at random phases in mid-traffic,
+                             between a request and its first beat, in
+                             mid-write, twice before a slow read returns, and
+                             an access in the first cycle after
+``+test=apb_reset``          ``presetn`` alone in mid-traffic, with an access
+                             in the first cycle after
+``+test=backpressure``       random stalls, one-cycle pulses and long highs on
+                             every ready input, and a miss in one tile with
+                             later hits for other tiles
+``+test=random +seed=1``     random traffic
+``+test=latency``            serpentine walks, repeated stamps and diagonal
+                             groups against the latency formula of the
+                             interface specification
+===========================  ==================================================
+
+``FIGURE samples_per_cycle`` is taken over the all-hit stretch of the workload
+and must be 16. ``FIGURE hit_latency_cycles`` is the longest hit latency, waits
+included, in traffic within the stated bound, with no miss ahead in the tile
+and no backpressure on the result port, and it must be at most 16.
+
+Sign-off runs on both levels. Scripts of the project add a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across both levels at SS and FF
+(with hold on the ``ram_`` and ``fd_`` paths), the floorplan check
+``scripts/check_floorplan.tcl`` (cache orientation, pin sides, utilization),
+the IR-drop analysis of the top with the tile loads above, and the power
+ratios.
