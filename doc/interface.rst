@@ -569,7 +569,7 @@ register at edge n+1. The tile's ``rst_n`` is the top's synchronized core reset.
    * - ``rs_credit``
      - in
      - 1
-     - Pulse: a result buffer entry is free. The tile starts with 2.
+     - Pulse: a result buffer entry is free. The tile starts with 5.
    * - ``bd_valid``
      - out
      - 1
@@ -585,7 +585,7 @@ register at edge n+1. The tile's ``rst_n`` is the top's synchronized core reset.
    * - ``bd_credit``
      - in
      - 1
-     - Pulse: a bound buffer entry is free. The tile starts with 2.
+     - Pulse: a bound buffer entry is free. The tile starts with 5.
    * - ``ctl_flush``, ``ctl_invalidate``
      - in
      - 1

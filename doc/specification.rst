@@ -146,9 +146,12 @@ The feeder credit loop sets the tile queue depth. With the read-slot wait and
 one feeder repeater the loop is five cycles from a send to the return of its
 credit. Three credits keep a tile at one quad in two cycles, plus a burst of
 one, on that loop, where two would allow only two quads in five cycles. The
-queue depth of 3 is fixed before the tile is hardened. The result and bound
-buffers at the top hold two entries for each tile, and each tile starts with
-two credits of each.
+queue depth of 3 is fixed before the tile is hardened. A tile reserves its
+result and bound entries when a quad leaves the queue, because its pipeline
+never stalls, and the credit returns about eight cycles later. The result and
+bound buffers at the top therefore hold five entries for each tile, and each
+tile starts with five credits of each. With two credits a tile managed one
+quad in five cycles.
 
 Memories
 --------
