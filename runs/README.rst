@@ -1,0 +1,35 @@
+Runs
+====
+
+Each run that decided something has a record of its own in this folder,
+``NNN-name.rst``, with the lines of the reports that mattered, the cause, the
+fix and the figures before and after. The table lists every recorded run.
+
+Until a level is placed, WNS is the synthesis estimate of the layout (negative
+is a miss) and TNS is synthesis's own timing with ideal clocks and unbuffered
+fan-outs. Area is the cell area of the level without macros and tiles. A dash
+marks a figure that the stage reached does not have.
+
+=====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
+Run    Date        Commit           Stage reached       WNS      TNS        Hold  Overflow  DRC count  Area (um2)
+=====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
+001a   2026-12-21  901a8f7 + tree   tile synthesis      -19 ps   -20.9 ns   --    --        --         3,064.8
+001b   2026-12-21  e1a6e1e + tree   tile synthesis      +1 ps    -0.87 ns   --    --        --         3,110.4
+001c   2026-12-21  e1a6e1e + tree   top synthesis       +19 ps   -0.70 ns   --    --        --         4,620.4
+002a   2026-12-21  169778a + tree   tile early check    +1 ps    -1.71 ns   --    --        --         3,120.1
+002b   2026-12-21  e1a6e1e + tree   top early check     -54 ps   --         --    --        --         4,555.6
+003a   2026-12-21  901a8f7 + tree   tile placement      +38 ps   0          --    --        --         3,354.4
+003b   2026-12-21  901a8f7 + tree   tile placement      +38 ps   0          --    --        --         3,373.3
+003c   2026-12-21  169778a + tree   tile placement      +44 ps   0          --    --        --         3,389.0
+003d   2026-12-21  169778a + tree   tile routing        +24 ps   0          +10   0         0          3,438.9
+004a   2026-12-21  901a8f7 + tree   top placement       -98 ps   -9.67 ns   --    --        --         8,617.9
+004b   2026-12-21  901a8f7 + tree   top placement       -68 ps   -2.14 ns   --    --        --         8,495.6
+004c   2026-12-21  169778a + tree   top placement       -182 ps  --         --    --        --         --
+004d   2026-12-21  169778a + tree   top placement       -158 ps  -18.4 ns   --    --        --         10,482.1
+005a   2026-12-21  169778a + tree   top synthesis       -65 ps   -13.5 ns   --    --        --         6,516.2
+005b   2026-12-21  169778a + tree   top synthesis       +1 ps    -27.5 ns   --    --        --         5,692.3
+=====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
+
+"+ tree" marks a run on RTL that was not yet committed.
+
+The lane count study (``make lanes``) writes its own table to ``lanes.rst``.
