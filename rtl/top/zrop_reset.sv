@@ -1,0 +1,62 @@
+// Reset synchronizers
+
+module zrop_reset (
+  input  logic clk,
+  input  logic pclk,
+  input  logic rst_n,
+  input  logic presetn,
+  output logic core_rst_n,
+  output logic tile_rst_n,
+  output logic account_rst_n,
+  output logic apb_rst_n,
+  output logic core_in_apb_n
+);
+
+  logic        core_sync_n;
+  logic        apb_in_core_n;
+  logic [1:0]  core_delay_n;
+
+  // Synchronize both edges of each reset
+  zrop_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_core_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (core_sync_n)
+  );
+
+  zrop_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_apb_sync (
+    .clk      (pclk),
+    .rst_n    (1'b1),
+    .async_in (presetn),
+    .sync_out (apb_rst_n)
+  );
+
+  zrop_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_core_apb_sync (
+    .clk      (pclk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (core_in_apb_n)
+  );
+
+  zrop_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_apb_core_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (presetn),
+    .sync_out (apb_in_core_n)
+  );
+
+  // Release the top after the tiles
+  // The top enters reset on the same edge as a tile that uses rst_n straight, and leaves it two edges
+  // later, so no transfer started across the tile boundary before a reset is taken after it.
+  always_ff @(posedge clk) begin
+    core_delay_n <= {core_delay_n[0], core_sync_n};
+    tile_rst_n <= core_sync_n;
+    core_rst_n <= core_sync_n & core_delay_n[0] & core_delay_n[1];
+  end
+
+  // Combine both resets
+  always_ff @(posedge clk) begin
+    account_rst_n <= core_sync_n | apb_in_core_n;
+  end
+
+endmodule
