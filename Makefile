@@ -10,7 +10,7 @@ RTL_TOP = $(sort $(wildcard rtl/top/*.sv))
 
 include tools/tools.mk
 
-.PHONY: synth-tile synth-top eqcheck-tile eqcheck-top early bench lanes ci
+.PHONY: synth-tile synth-top equiv-tile equiv-top early bench lanes ci
 
 # Synthesis
 synth-tile: build/zrop_tile/synth/synth.v
@@ -21,14 +21,16 @@ synth-top: build/zrop/synth/synth.v
 # Physical flow
 # Place-and-route targets go in this section. They move the hand-off variables
 # below on as their stages land: the tile's slow view for the top's synthesis
-# (empty: guessed), the netlists that eqcheck proves, the inputs of the early
+# (empty: guessed), the netlists that equivalence checking proves, the inputs of the early
 # sign-off runs, and the flow targets that ci runs.
-TILE_SYNTH_VIEW =
-TILE_NETLIST = build/zrop_tile/synth/synth.v
+include flow/flow.mk
+
+TILE_SYNTH_VIEW = build/zrop_tile/views/zrop_tile_ss.lib
+TILE_NETLIST = build/zrop_tile/place.v
 TOP_NETLIST = build/zrop/synth/synth.v
-TILE_EARLY = build/zrop_tile/synth/synth.v
+TILE_EARLY = build/zrop_tile/place.def
 TOP_EARLY = build/zrop/synth/synth.v
-CI_FLOW =
+CI_FLOW = zrop_tile-place zrop_tile-check
 
 # The top reads its own RTL and, once the flow names one, the tile's slow view
 build/zrop/synth/synth.v: $(RTL_TOP) $(TILE_SYNTH_VIEW)
@@ -38,10 +40,10 @@ build/zrop/synth/synth.v: SYNTH_SETTINGS = $(if $(TILE_SYNTH_VIEW),TILE_LIB=$(TI
 # Checks
 
 # Prove a netlist equal to its RTL
-eqcheck-tile: $(TILE_NETLIST) build/zrop_tile/synth/synth.v
+equiv-tile: $(TILE_NETLIST) build/zrop_tile/synth/synth.v
 	$(call equivalence,zrop_tile,$(TILE_NETLIST),$(RTL_COMMON) $(RTL_TILE),,clk)
 
-eqcheck-top: $(TOP_NETLIST) build/zrop/synth/synth.v
+equiv-top: $(TOP_NETLIST) build/zrop/synth/synth.v
 	$(call equivalence,zrop,$(TOP_NETLIST),$(RTL_COMMON) $(RTL_TILE) $(RTL_TOP),zrop_tile,clk pclk)
 
 # Hold each level's constraints to its limits before routing
@@ -89,4 +91,4 @@ lanes: build/lanes/zrop_tile-1/summary.txt build/lanes/zrop_tile-2/summary.txt b
 # What CI runs on every landing
 ci: bench synth-tile synth-top $(CI_FLOW)
 	$(MAKE) early
-	$(MAKE) eqcheck-tile
+	$(MAKE) equiv-tile

@@ -48,6 +48,6 @@ from the tiles, whose guessed outputs (at 0.4 of the period) make them late.
 Synthesized against the tile's slow view from the first placement, the same top
 gives 25,253 cells and 95.5% gated flops, met by 3 ps.
 
-The tile's netlist was proved equal to its RTL (``make eqcheck-tile``,
+The tile's netlist was proved equal to its RTL (``make equiv-tile``,
 EQUIVALENT, exit 0, 42 s). A copy with one XOR cell turned into an XNOR gave
 NOT-EQUIVALENT (exit 1), and the target failed.

@@ -26,8 +26,14 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 004b   2026-12-21  901a8f7 + tree   top placement       -68 ps   -2.14 ns   --    --        --         8,495.6
 004c   2026-12-21  169778a + tree   top placement       -182 ps  --         --    --        --         --
 004d   2026-12-21  169778a + tree   top placement       -158 ps  -18.4 ns   --    --        --         10,482.1
+004e   2026-12-21  169778a + tree   top placement       -136 ps  -87.7 ns   --    --        --         10,804.6
 005a   2026-12-21  169778a + tree   top synthesis       -65 ps   -13.5 ns   --    --        --         6,516.2
 005b   2026-12-21  169778a + tree   top synthesis       +1 ps    -27.5 ns   --    --        --         5,692.3
+006a   2026-12-21  169778a + tree   tile clock tree     +21 ps   0          +10   --        --         3,431.6
+006b   2026-12-21  169778a + tree   tile ECO, routed    +30 ps   0          +10   0         0          3,439.4
+006c   2026-12-21  169778a + tree   top clock tree      -428 ps  --         -205  --        --         --
+006d   2026-12-21  169778a + tree   top clock tree      -139 ps  -128.7 ns  +5    --        --         10,582.9
+006e   2026-12-21  169778a + tree   top routing         -120 ps  -53.2 ns   +7    0         0          10,936.7
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL that was not yet committed.

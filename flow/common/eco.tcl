@@ -1,0 +1,30 @@
+# Timing ECO
+
+# Time on sign-off's parasitics where they are given, else extract afresh
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+  foreach corner $stage_corners {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+# Repair on the routed layout, moving only new and resized cells
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $repair_setup_margin -skip_vt_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# Fill again and route what changed
+set fillers {}
+foreach vt $vt_flavours {
+  foreach cell $filler_cells {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $report_dir/eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer

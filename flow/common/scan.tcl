@@ -1,0 +1,173 @@
+# Scan insertion
+
+# Replaces every flop by its scan twin, keeping the instance name so that
+# the equivalence check and the chain records find it again.
+proc swap_scan_flops {flop_table enable_port} {
+  set flop_map [dict create]
+  foreach {cell scan_cell polarity} $flop_table {
+    dict set flop_map $cell [list $scan_cell $polarity]
+  }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set swapped 0
+  set inverters 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(\w+)_ASAP7_75t_(\w+)$} $master_name -> cell vt]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL)} $cell] && ![dict exists $flop_map $cell]} {
+      if {![string match SDF* $cell]} {
+        error "swap_scan_flops: no scan twin for $master_name ([$inst getName])"
+      }
+      continue
+    }
+    if {![dict exists $flop_map $cell]} {
+      continue
+    }
+    lassign [dict get $flop_map $cell] scan_cell polarity
+    set scan_master [$db findMaster ${scan_cell}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set data_net [[$inst findITerm D] getNet]
+    set output_pin [expr {$polarity eq "same" ? "QN" : "Q"}]
+    set output_net [[$inst findITerm $output_pin] getNet]
+    odb::dbInst_destroy $inst
+
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    [$scan_inst findITerm CLK] connect $clock_net
+    [$scan_inst findITerm SE] connect $enable_net
+    if {$output_net ne "NULL"} {
+      [$scan_inst findITerm QN] connect $output_net
+    }
+    if {$polarity eq "same"} {
+      [$scan_inst findITerm D] connect $data_net
+    } else {
+      set inverter [odb::dbInst_create $block \
+        [$db findMaster INVx1_ASAP7_75t_$vt] ${name}_scan_inv]
+      set inverted_net [odb::dbNet_create $block ${name}_scan_d]
+      [$inverter findITerm A] connect $data_net
+      [$inverter findITerm Y] connect $inverted_net
+      [$scan_inst findITerm D] connect $inverted_net
+      incr inverters
+    }
+    incr swapped
+  }
+  puts "swap_scan_flops: $swapped flops swapped, $inverters inverters added"
+  return $swapped
+}
+
+# Ties the test enable of every clock gate to the scan enable. Synthesis ties
+# the gates that it infers low, which would hold their flops still in shift.
+proc connect_clock_gate_enables {enable_port} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set connected 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_pin [$inst findITerm SE]
+    set old_net [$test_pin getNet]
+    if {$old_net eq $enable_net} {
+      continue
+    }
+    if {$old_net ne "NULL"} {
+      $test_pin disconnect
+      if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        set driver [[lindex [$old_net getITerms] 0] getInst]
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $old_net
+        }
+      }
+    }
+    $test_pin connect $enable_net
+    incr connected
+  }
+  puts "connect_clock_gate_enables: $connected clock gates joined to $enable_port"
+  return $connected
+}
+
+# Orders the scan flops along bands of the given height, west to east in
+# even bands and back in odd ones, and threads SI from the previous QN. A
+# synchronizer's first stage never ends a chain, so the last flop whose name
+# matches none of the avoid patterns moves to the end.
+proc stitch_scan_chain {instances in_port out_port band_height avoid} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set band [expr {round($band_height * $unit)}]
+  set keyed {}
+  foreach inst $instances {
+    set x [[$inst getBBox] xCenter]
+    set y [[$inst getBBox] yCenter]
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $ordered $index 2] getName]
+    set matched 0
+    foreach pattern $avoid {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      set last [lindex $ordered $index]
+      set ordered [linsert [lreplace $ordered $index $index] end $last]
+      break
+    }
+  }
+
+  set in_net [[$block findBTerm $in_port] getNet]
+  set out_term [$block findBTerm $out_port]
+  set previous_net $in_net
+  foreach entry $ordered {
+    set inst [lindex $entry 2]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+  }
+
+  # Drop the constant that drove the scan output in the RTL
+  set old_net [$out_term getNet]
+  $out_term disconnect
+  if {$old_net ne "NULL"} {
+    if {[llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0} {
+      foreach iterm [$old_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_term connect $previous_net
+  puts "stitch_scan_chain: $in_port -> $out_port, [llength $ordered] flops"
+  return [llength $ordered]
+}
+
+# Scan flops of one chain, by clock name, or all of them for *
+proc scan_chain_flops {clock} {
+  set block [ord::get_db_block]
+  set flops {}
+  if {$clock eq "*"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+        lappend flops $inst
+      }
+    }
+  } else {
+    foreach cell [all_registers -cells -clock $clock -edge_triggered] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+        lappend flops $inst
+      }
+    }
+  }
+  return $flops
+}

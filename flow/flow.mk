@@ -1,0 +1,136 @@
+# Layout flow
+
+# The router's command line is PNR, from the tools include. OpenROAD itself
+# only draws pictures and runs the floorplan check, since it can't read the
+# router's databases. Each stage writes build/LEVEL/STAGE.odb and reruns only
+# when the hash of its inputs (scripts, settings section, netlist,
+# constraints and the previous stage's database) changes.
+
+OPENROAD ?= openroad -no_init -exit
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+zrop_tile_BUILD ?= build/zrop_tile
+zrop_tile_NETLIST ?= build/zrop_tile/synth/synth.v
+zrop_tile_SDC ?= constraints/zrop_tile.sdc
+zrop_tile_EXTRA :=
+
+zrop_BUILD ?= build/zrop
+zrop_NETLIST ?= build/zrop/synth/synth.v
+zrop_SDC ?= constraints/zrop.sdc
+
+# The top reads the tile's abstract and timing view, written from this stage
+zrop_tile_VIEW_STAGE ?= route
+zrop_tile_VIEWS = $(zrop_tile_BUILD)/views
+zrop_EXTRA = $(zrop_tile_VIEWS)/zrop_tile.lef $(zrop_tile_VIEWS)/zrop_tile_ss.lib \
+  $(zrop_tile_VIEWS)/zrop_tile_ff.lib $(zrop_tile_VIEWS)/zrop_tile_clock.txt
+
+# Scripts that every stage sources; each stage adds its own from flow/common
+FLOW_COMMON := flow/common/setup.tcl flow/common/stage.tcl flow/common/scan.tcl flow/common/pins.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# flow_stage LEVEL STAGE PREVIOUS
+define flow_stage
+$$($(1)_BUILD)/$(2).stamp: FORCE $(if $(3),$$($(1)_BUILD)/$(3).odb,$$($(1)_NETLIST) $$($(1)_EXTRA))
+	@tclsh flow/common/stamp.tcl $$@ flow/$(1)/settings.tcl $(2) "$$(PNR)" \
+	  $$(FLOW_COMMON) $(wildcard flow/common/$(2).tcl) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$($(1)_SDC) \
+	  $(if $(3),$$($(1)_BUILD)/$(3).odb,$$($(1)_NETLIST) $$($(1)_EXTRA))
+
+$$($(1)_BUILD)/$(2).odb: $$($(1)_BUILD)/$(2).stamp
+	@mkdir -p $$($(1)_BUILD)/logs
+	@echo "flow: $(1) $(2)"
+	@BUILD_DIR=$$($(1)_BUILD) FLOW_NETLIST=$$($(1)_NETLIST) FLOW_SDC="$$($(1)_SDC)" \
+	  TILE_VIEWS=$$(zrop_tile_VIEWS) \
+	  $$(PNR) flow/$(1)/$(2).tcl > $$($(1)_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -20 $$($(1)_BUILD)/logs/$(2).log; rm -f $$@; exit 1; }
+	@grep -E "^(utilization|cells|worst_setup_slack_ps) " $$($(1)_BUILD)/reports/$(2).figures || true
+
+$$($(1)_BUILD)/$(2).def: $$($(1)_BUILD)/$(2).odb ;
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $$($(1)_BUILD)/$(2).odb
+endef
+
+$(eval $(call flow_stage,zrop_tile,floorplan,))
+$(eval $(call flow_stage,zrop_tile,place,floorplan))
+$(eval $(call flow_stage,zrop_tile,clock,place))
+$(eval $(call flow_stage,zrop_tile,route,clock))
+$(eval $(call flow_stage,zrop_tile,eco,route))
+$(eval $(call flow_stage,zrop,floorplan,))
+$(eval $(call flow_stage,zrop,place,floorplan))
+$(eval $(call flow_stage,zrop,clock,place))
+$(eval $(call flow_stage,zrop,route,clock))
+$(eval $(call flow_stage,zrop,eco,route))
+
+# Tile views for the top
+$(zrop_tile_VIEWS)/views.stamp: FORCE $(zrop_tile_BUILD)/$(zrop_tile_VIEW_STAGE).odb
+	@tclsh flow/common/stamp.tcl $@ flow/zrop_tile/settings.tcl abstract "$(PNR)" \
+	  $(FLOW_COMMON) flow/zrop_tile/setup.tcl flow/zrop_tile/abstract.tcl \
+	  $(zrop_tile_SDC) $(zrop_tile_BUILD)/$(zrop_tile_VIEW_STAGE).odb
+
+$(zrop_tile_VIEWS)/zrop_tile.lef $(zrop_tile_VIEWS)/zrop_tile_ss.lib $(zrop_tile_VIEWS)/zrop_tile_ff.lib \
+  $(zrop_tile_VIEWS)/zrop_tile_clock.txt &: \
+  $(zrop_tile_VIEWS)/views.stamp
+	@mkdir -p $(zrop_tile_BUILD)/logs
+	@echo "flow: zrop_tile views from $(zrop_tile_VIEW_STAGE)"
+	@for corner in slow fast; do \
+	  BUILD_DIR=$(zrop_tile_BUILD) FLOW_SDC="$(zrop_tile_SDC)" TILE_VIEWS=$(zrop_tile_VIEWS) \
+	  VIEW_STAGE=$(zrop_tile_VIEW_STAGE) VIEW_CORNER=$$corner \
+	  $(PNR) flow/zrop_tile/abstract.tcl > $(zrop_tile_BUILD)/logs/abstract_$$corner.log 2>&1 \
+	  || { tail -20 $(zrop_tile_BUILD)/logs/abstract_$$corner.log; rm -f $@; exit 1; }; \
+	done
+
+.PHONY: zrop_tile-views
+zrop_tile-views: $(zrop_tile_VIEWS)/zrop_tile.lef
+
+# Hand-off of the routed tile: DEF, netlist and GDS
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(zrop_tile_BUILD)/final/zrop_tile.gds: $(zrop_tile_BUILD)/route.odb scripts/def_to_gds.py
+	@mkdir -p $(@D)
+	cp $(zrop_tile_BUILD)/route.def $(@D)/zrop_tile.def
+	cp $(zrop_tile_BUILD)/route.v $(@D)/zrop_tile.v
+	python3 scripts/def_to_gds.py zrop_tile $(@D)/zrop_tile.def $@ \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) --gds $(KIT_GDS)
+
+.PHONY: zrop_tile-final
+zrop_tile-final: $(zrop_tile_BUILD)/final/zrop_tile.gds
+
+# Pictures and floorplan checks
+PICTURE_WIDTH = 1600
+%.png: %.def
+	@PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_picture.tcl > $(@:.png=.picture.log) 2>&1 \
+	  || { tail -20 $(@:.png=.picture.log); exit 1; }
+	@echo "flow: picture $@"
+
+# Cells of the top are drawn only at a finer scale
+$(zrop_BUILD)/%.png: PICTURE_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(zrop_tile_VIEWS)/zrop_tile.lef
+$(zrop_BUILD)/%.png: PICTURE_WIDTH = 3000
+
+.PHONY: place-pictures place-checks zrop_tile-check zrop-check
+place-pictures: $(zrop_tile_BUILD)/place.png $(zrop_BUILD)/place.png
+
+place-checks: zrop_tile-check zrop-check
+
+zrop_tile-check: $(zrop_tile_BUILD)/place.def
+	CHECK_LEVEL=zrop_tile CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+zrop-check: $(zrop_BUILD)/place.def $(zrop_tile_VIEWS)/zrop_tile.lef
+	CHECK_LEVEL=zrop CHECK_DEF=$< TILE_VIEWS=$(zrop_tile_VIEWS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a tile whose ram_rdata[0] pin is moved to the north edge
+.PHONY: place-check-fails
+place-check-fails: $(zrop_tile_BUILD)/place.def
+	awk '/^    - ram_rdata\[0\] /{moved=1} moved && /PLACED/{sub(/\( [0-9]+ [0-9]+ \) N/, "( 40000 64758 ) S"); moved=0} {print}' \
+	  $< > $(zrop_tile_BUILD)/place_moved_pin.def
+	! CHECK_LEVEL=zrop_tile CHECK_DEF=$(zrop_tile_BUILD)/place_moved_pin.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(zrop_tile_BUILD)/place_moved_pin.log 2>&1
+	grep "^FAIL pins: 1 misplaced (ram_rdata\[0\] on top" $(zrop_tile_BUILD)/place_moved_pin.log

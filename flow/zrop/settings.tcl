@@ -1,0 +1,127 @@
+# Top settings
+
+# Setup
+set design zrop
+set thread_count 4
+set vt_flavours {L R SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL*}
+set tile_views $::env(TILE_VIEWS)
+set macro_lefs [list \
+  $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $::env(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+  $tile_views/zrop_tile.lef]
+set sram_libs [list \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib]
+set macro_libs [dict create \
+  slow [concat $sram_libs $tile_views/zrop_tile_ss.lib] \
+  fast [concat $sram_libs $tile_views/zrop_tile_ff.lib]]
+set clock_wire_layer M5
+# scan_en stays free of its case analysis so that the flow repairs hold on
+# the shift paths too. Sign-off's modes hold it at 0 or 1.
+set free_ports {scan_en}
+# M8 and M9 carry no resistance in the platform, which stops drop analysis
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Floorplan
+# The die is sized from the placed area of the first run at 52 %, 1.6:1
+# (see the run records); the extra over the plan goes to the spine.
+set die_area {0 0 468.288 292.68}
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 20
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set macro_halo 2.16
+
+# Tile rows: tile k of the north row stands above tile k+4 of the south row.
+# x and y are the lower left corners of the placed outlines.
+set tile_width 95.04
+set tile_height 64.8
+set tile_x0 31.104
+set tile_pitch 103.68
+set south_row_y 14.04
+set north_row_y 213.84
+set tile_cache_column 47.52
+
+# Spine: cache k below tile k's pin edge, two caches back to back in each
+# column. The north-row cache is flipped so its read pins face its tile.
+set spine_y0 78.84
+set spine_y1 213.84
+set cache_height 84.0
+set cache_width 16.72
+set north_cache_orientation MX
+set south_cache_orientation MY
+set plane_rams {u_plane.u_ram_lo u_plane.u_ram_hi}
+set plane_ram_height 21.6
+set plane_ram_orientation MY
+
+set power_pin_layer M9
+set power_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
+  M8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+  M9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+}
+# The cut pitches keep the stacked vias of M6-M7 and M8-M9 at the spacing
+# that the rule deck wants, which pdngen's default arrays break.
+set power_connects {
+  {M1 M2} {} {M2 M5} {} {M5 M6} {} {M6 M7} 0.078 {M7 M8} {} {M8 M9} 0.114
+}
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set pin_groups {
+  quad_       {quad_valid quad_ready quad_slot* quad_func* quad_load quad_qx* quad_qy* quad_cov*}
+              left   82.0 144.5
+  clk         {clk}  left  145.3 147.3
+  quad_plane  {quad_plane*}                 left  148.0 211.0
+  res_        {res_*}                       right  82.0 211.0
+  mem_        {mem_*}                       bottom  4.0 464.0
+  zcull_      {zcull_*}                     top    60.0 180.0
+  apb_        {apb_* pclk presetn rst_n}    top   200.0 300.0
+  scan_       {scan_*}                      top   320.0 400.0
+}
+
+set scan_enable_port scan_en
+set scan_chains {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] pclk}
+}
+set scan_chain_end_avoid {*_sync.stage1*}
+set scan_flop_map {
+  DFFHQNx1 SDFHx1 same
+  DFFHQNx2 SDFHx2 same
+  DFFHQNx3 SDFHx3 same
+  DFFHQx4  SDFHx4 inverted
+}
+
+# Place
+set target_utilization 0.52
+set utilization_tolerance 3
+set place_density 0.6
+set stitch_band_height 5.4
+set repair_setup_margin 0
+
+# Clock
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 10
+# SRAM clock pins lead the registers that drive them by about their hold
+# time. Each early pin gets a buffer of its own on a tap of the tree.
+set sram_cells fakeram*
+set sram_clock_lead 50
+set early_clock_buffer BUFx4_ASAP7_75t_L
+set early_buffer_delay 15
+set early_rounds 6
+set early_damping 0.6
+set early_tap_radius 150
+set early_wire_delay 0.25
+
+# Route
+set routing_adjustment 0.25
+set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
