@@ -10,7 +10,7 @@ RTL_TOP = $(sort $(wildcard rtl/top/*.sv))
 
 include tools/tools.mk
 
-.PHONY: synth-tile synth-top equiv-tile equiv-top early bench lanes ci
+.PHONY: synth-tile synth-top equiv-tile equiv-top early bench lanes ci model
 
 # Synthesis
 synth-tile: build/zrop_tile/synth/synth.v
@@ -92,3 +92,7 @@ lanes: build/lanes/zrop_tile-1/summary.txt build/lanes/zrop_tile-2/summary.txt b
 ci: bench synth-tile synth-top $(CI_FLOW)
 	$(MAKE) early
 	$(MAKE) equiv-tile
+
+# Model-check the cache protocol, outside CI
+model:
+	$(MAKE) -C model/murphi
