@@ -1,0 +1,80 @@
+// APB master
+
+module zrop_apb_master (
+  input  logic        pclk,
+  output logic [7:0]  apb_addr,
+  output logic        apb_sel,
+  output logic        apb_enable,
+  output logic        apb_write,
+  output logic [31:0] apb_wdata,
+  input  logic [31:0] apb_rdata,
+  input  logic        apb_ready,
+  input  logic        apb_slverr
+);
+  import zrop_tb_pkg::*;
+
+  localparam int TIMEOUT_CYCLES = 500;
+
+  bit busy;
+  bit abandon;
+
+  initial begin
+    busy = 1'b0;
+    abandon = 1'b0;
+    apb_addr = '0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_wdata = '0;
+  end
+
+  // One transfer from the next pclk edge; cycles counts the access phase
+  task automatic transfer(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit slverr, output int cycles,
+                          output bit abandoned);
+    wait (!busy);
+    busy = 1'b1;
+    abandoned = 1'b0;
+    cycles = 0;
+    rdata = '0;
+    slverr = 1'b0;
+
+    // Set-up phase, driven a little after the edge
+    @(posedge pclk);
+    #100ps;
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_addr = address;
+    apb_write = write;
+    apb_wdata = write ? wdata : 32'hDEAD_BEEF;
+
+    // Access phase until ready
+    @(posedge pclk);
+    #100ps;
+    apb_enable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      cycles++;
+      if (apb_ready === 1'b1) begin
+        rdata = apb_rdata;
+        slverr = apb_slverr;
+        if (apb_slverr !== 1'b0 && apb_slverr !== 1'b1)
+          bench_error($sformatf("apb_slverr unknown at the end of an access to %h", address));
+        break;
+      end
+      if (abandon) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (cycles >= TIMEOUT_CYCLES) begin
+        bench_error($sformatf("APB access to %h did not end in %0d cycles", address, TIMEOUT_CYCLES));
+        break;
+      end
+    end
+    #100ps;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    busy = 1'b0;
+  endtask
+
+endmodule

@@ -1,0 +1,1710 @@
+// Top-level testbench
+
+module zrop_tb;
+  import zrop_ref_pkg::*;
+  import zrop_tb_pkg::*;
+  import zrop_traffic_pkg::*;
+  import zrop_scoreboard_pkg::*;
+
+  localparam int RESET_SETTLE_EDGES = 5;
+  localparam int QUIET_LIMIT = 60000;
+  localparam int BOUND_QUIET_EDGES = 64;
+
+  // A rectangle of 4x4 regions fills every tile's 16 cache lines exactly
+  localparam int AREA_X = 1024;
+  localparam int AREA_Y = 512;
+  localparam int AREA_WIDTH = 64;
+  localparam int AREA_HEIGHT = 32;
+
+  // Clocks, resets and scan
+  logic         clk;
+  logic         pclk;
+  logic         rst_n;
+  logic         presetn;
+  logic         scan_en;
+  logic [9:0]   scan_in;
+  logic [9:0]   scan_out;
+
+  // Quad link
+  logic         quad_valid;
+  logic         quad_ready;
+  logic [6:0]   quad_slot;
+  logic [2:0]   quad_func;
+  logic         quad_load;
+  logic [127:0] quad_plane;
+  logic [51:0]  quad_qx;
+  logic [51:0]  quad_qy;
+  logic [15:0]  quad_cov;
+
+  // Result link
+  logic [3:0]   res_valid;
+  logic [15:0]  res_mask;
+  logic [51:0]  res_qx;
+  logic [51:0]  res_qy;
+  logic [27:0]  res_slot;
+  logic         res_ready;
+
+  // Memory links
+  logic         mem_rq_valid;
+  logic         mem_rq_ready;
+  logic [31:0]  mem_rq_addr;
+  logic [3:0]   mem_rq_id;
+  logic         mem_rd_valid;
+  logic         mem_rd_ready;
+  logic [255:0] mem_rd_data;
+  logic [3:0]   mem_rd_id;
+  logic         mem_wr_valid;
+  logic         mem_wr_ready;
+  logic [31:0]  mem_wr_addr;
+  logic [255:0] mem_wr_data;
+
+  // Bound port
+  logic         zcull_valid;
+  logic         zcull_ready;
+  logic [10:0]  zcull_bx;
+  logic [10:0]  zcull_by;
+  logic [31:0]  zcull_zmin;
+  logic [31:0]  zcull_zmax;
+
+  // APB
+  logic [7:0]   apb_addr;
+  logic         apb_sel;
+  logic         apb_enable;
+  logic         apb_write;
+  logic [31:0]  apb_wdata;
+  logic [31:0]  apb_rdata;
+  logic         apb_ready;
+  logic         apb_slverr;
+
+  zrop dut (
+    .clk          (clk),
+    .pclk         (pclk),
+    .rst_n        (rst_n),
+    .presetn      (presetn),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .quad_valid   (quad_valid),
+    .quad_ready   (quad_ready),
+    .quad_slot    (quad_slot),
+    .quad_func    (quad_func),
+    .quad_load    (quad_load),
+    .quad_plane   (quad_plane),
+    .quad_qx      (quad_qx),
+    .quad_qy      (quad_qy),
+    .quad_cov     (quad_cov),
+    .res_valid    (res_valid),
+    .res_mask     (res_mask),
+    .res_qx       (res_qx),
+    .res_qy       (res_qy),
+    .res_slot     (res_slot),
+    .res_ready    (res_ready),
+    .mem_rq_valid (mem_rq_valid),
+    .mem_rq_ready (mem_rq_ready),
+    .mem_rq_addr  (mem_rq_addr),
+    .mem_rq_id    (mem_rq_id),
+    .mem_rd_valid (mem_rd_valid),
+    .mem_rd_ready (mem_rd_ready),
+    .mem_rd_data  (mem_rd_data),
+    .mem_rd_id    (mem_rd_id),
+    .mem_wr_valid (mem_wr_valid),
+    .mem_wr_ready (mem_wr_ready),
+    .mem_wr_addr  (mem_wr_addr),
+    .mem_wr_data  (mem_wr_data),
+    .zcull_valid  (zcull_valid),
+    .zcull_ready  (zcull_ready),
+    .zcull_bx     (zcull_bx),
+    .zcull_by     (zcull_by),
+    .zcull_zmin   (zcull_zmin),
+    .zcull_zmax   (zcull_zmax),
+    .apb_addr     (apb_addr),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_wdata    (apb_wdata),
+    .apb_rdata    (apb_rdata),
+    .apb_ready    (apb_ready),
+    .apb_slverr   (apb_slverr)
+  );
+
+  zrop_mem_model u_memory (
+    .clk          (clk),
+    .mem_rq_valid (mem_rq_valid),
+    .mem_rq_ready (mem_rq_ready),
+    .mem_rq_addr  (mem_rq_addr),
+    .mem_rq_id    (mem_rq_id),
+    .mem_rd_valid (mem_rd_valid),
+    .mem_rd_ready (mem_rd_ready),
+    .mem_rd_data  (mem_rd_data),
+    .mem_rd_id    (mem_rd_id),
+    .mem_wr_valid (mem_wr_valid),
+    .mem_wr_ready (mem_wr_ready),
+    .mem_wr_addr  (mem_wr_addr),
+    .mem_wr_data  (mem_wr_data)
+  );
+
+  zrop_apb_master u_apb (
+    .pclk       (pclk),
+    .apb_addr   (apb_addr),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr)
+  );
+
+  // Run settings and helpers
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  zrop_traffic traffic;
+  zrop_scoreboard sb;
+  zrop_random random;
+  zrop_ready_pattern result_ready;
+  zrop_ready_pattern bound_ready;
+
+  // Configuration the core holds
+  logic [31:0] cfg_base;
+  logic [31:0] cfg_pitch;
+
+  // Monitor state
+  longint edge_number;
+  int core_low_edges;
+  int apb_low_edges;
+  bit monitors_on;
+  bit link_noise;
+  bit offering;
+  int gap_count;
+  beat_t current_beat;
+  longint lane_shown[4];
+  bit lane_fresh[4];
+  int read_beat_index;
+  longint last_report_edge;
+  longint beats_taken;
+  longint quad_stalls;
+  longint result_beats;
+  longint result_lanes;
+  real measure_start_ns;
+  real measure_end_ns;
+
+  // Outputs offered but not taken at the last edge
+  logic [3:0] held_res_valid;
+  logic [51:0] held_res_qx;
+  logic [51:0] held_res_qy;
+  logic [27:0] held_res_slot;
+  logic [15:0] held_res_mask;
+  bit held_zcull;
+  logic [85:0] held_zcull_data;
+  bit held_request;
+  logic [35:0] held_request_data;
+  bit held_write;
+  logic [287:0] held_write_data;
+
+  // Counter bases and read id epoch since the last core reset
+  longint requests_base;
+  longint lines_base;
+  int last_epoch;
+  int resets_since_request;
+
+  // Clocks
+
+  task automatic wait_ps(input int amount);
+    if (amount[12]) #4096ps;
+    if (amount[11]) #2048ps;
+    if (amount[10]) #1024ps;
+    if (amount[9]) #512ps;
+    if (amount[8]) #256ps;
+    if (amount[7]) #128ps;
+    if (amount[6]) #64ps;
+    if (amount[5]) #32ps;
+    if (amount[4]) #16ps;
+    if (amount[3]) #8ps;
+    if (amount[2]) #4ps;
+    if (amount[1]) #2ps;
+    if (amount[0]) #1ps;
+  endtask
+
+  // Use fixed delays at the specified period and build any other from powers of two
+  initial begin
+    int period_ps;
+    int high_ps;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      if (period_ps == 889) begin
+        #444ps clk = 1'b1;
+        #445ps clk = 1'b0;
+      end else begin
+        wait_ps(high_ps);
+        clk = 1'b1;
+        wait_ps(period_ps - high_ps);
+        clk = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #1300ps;
+    forever begin
+      #2500ps pclk = 1'b1;
+      #2500ps pclk = 1'b0;
+    end
+  end
+
+  // Start-up values
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    quad_valid = 1'b0;
+    quad_slot = '0;
+    quad_func = '0;
+    quad_load = 1'b0;
+    quad_plane = '0;
+    quad_qx = '0;
+    quad_qy = '0;
+    quad_cov = '0;
+    res_ready = 1'b1;
+    zcull_ready = 1'b1;
+    edge_number = 0;
+    core_low_edges = 0;
+    apb_low_edges = 0;
+    monitors_on = 1'b0;
+    link_noise = 1'b0;
+    offering = 1'b0;
+    gap_count = 0;
+    current_beat = '0;
+    read_beat_index = 0;
+    last_report_edge = 0;
+    beats_taken = 0;
+    quad_stalls = 0;
+    result_beats = 0;
+    result_lanes = 0;
+    measure_start_ns = 0.0;
+    measure_end_ns = 0.0;
+    held_res_valid = '0;
+    held_res_qx = '0;
+    held_res_qy = '0;
+    held_res_slot = '0;
+    held_res_mask = '0;
+    held_zcull = 1'b0;
+    held_zcull_data = '0;
+    held_request = 1'b0;
+    held_request_data = '0;
+    held_write = 1'b0;
+    held_write_data = '0;
+    requests_base = 0;
+    lines_base = 0;
+    last_epoch = -1;
+    resets_since_request = 0;
+    cfg_base = '0;
+    cfg_pitch = '0;
+    for (int i = 0; i < 4; i++) begin
+      lane_shown[i] = 0;
+      lane_fresh[i] = 1'b1;
+    end
+  end
+
+  // Progress lines carry the simulation time
+  function automatic void progress(input string text);
+    $display("zrop_tb %0.1f ns: %s", $realtime / 1ns, text);
+  endfunction
+
+  // Monitors
+
+  function automatic void take_beat(input beat_t beat);
+    logic [12:0] qx;
+    logic [12:0] qy;
+    logic [21:0] key;
+    for (int i = 0; i < 4; i++) begin
+      if (beat.cov[4*i +: 4] == 4'd0) continue;
+      qx = beat.qx[13*i +: 13];
+      qy = beat.qy[13*i +: 13];
+      key = line_key_of(qx, qy);
+      if (!sb.model.has_line(key)) sb.model.set_line(key, u_memory.peek_line(line_address(cfg_base, cfg_pitch, key)));
+    end
+    if (beat.measure) begin
+      if (sb.measure_beats == 0) measure_start_ns = $realtime / 1ns;
+      measure_end_ns = $realtime / 1ns;
+    end
+    sb.accept_beat(beat, edge_number);
+    beats_taken++;
+  endfunction
+
+  function automatic void note_activity(input logic [2:0] tile, input longint at_edge);
+    if (at_edge > sb.tile_activity[tile]) sb.tile_activity[tile] = at_edge;
+  endfunction
+
+  function automatic void check_reset_quiet();
+    if (quad_ready !== 1'b0) bench_error("quad_ready is not 0 while the core is in reset");
+    if (res_valid !== 4'd0) bench_error("res_valid is not 0 while the core is in reset");
+    if (mem_rq_valid !== 1'b0) bench_error("mem_rq_valid is not 0 while the core is in reset");
+    if (mem_rd_ready !== 1'b0) bench_error("mem_rd_ready is not 0 while the core is in reset");
+    if (mem_wr_valid !== 1'b0) bench_error("mem_wr_valid is not 0 while the core is in reset");
+    if (zcull_valid !== 1'b0) bench_error("zcull_valid is not 0 while the core is in reset");
+  endfunction
+
+  function automatic void monitor_results(input bit in_reset);
+    logic [3:0] valid;
+    valid = res_valid;
+
+    // Offered lanes are held until taken
+    if (!in_reset) begin
+      for (int i = 0; i < 4; i++) begin
+        if (held_res_valid[i] && (valid[i] !== 1'b1 || res_qx[13*i +: 13] !== held_res_qx[13*i +: 13] ||
+                                  res_qy[13*i +: 13] !== held_res_qy[13*i +: 13] ||
+                                  res_slot[7*i +: 7] !== held_res_slot[7*i +: 7] ||
+                                  res_mask[4*i +: 4] !== held_res_mask[4*i +: 4]))
+          bench_error($sformatf("result lane %0d changed before it was taken", i));
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      if (valid[i] !== 1'b1) begin
+        lane_fresh[i] = 1'b1;
+      end else if (lane_fresh[i]) begin
+        lane_shown[i] = edge_number - 1;
+        lane_fresh[i] = 1'b0;
+        if ($isunknown({res_qx[13*i +: 13], res_qy[13*i +: 13], res_slot[7*i +: 7], res_mask[4*i +: 4]}))
+          bench_error($sformatf("result lane %0d is valid with unknown bits", i));
+      end
+    end
+
+    if (res_ready) begin
+      if (valid != 4'd0) begin
+        result_beats++;
+        result_lanes += longint'(popcount4(valid));
+        sb.take_results(valid, res_qx, res_qy, res_slot, res_mask, lane_shown);
+        for (int i = 0; i < 4; i++) begin
+          if (valid[i]) lane_fresh[i] = 1'b1;
+        end
+      end
+      held_res_valid = '0;
+    end else begin
+      sb.res_ready_low_edge = edge_number;
+      held_res_valid = valid;
+      held_res_qx = res_qx;
+      held_res_qy = res_qy;
+      held_res_slot = res_slot;
+      held_res_mask = res_mask;
+    end
+  endfunction
+
+  function automatic void monitor_bounds(input bit in_reset);
+    if (!in_reset && held_zcull && (zcull_valid !== 1'b1 || {zcull_bx, zcull_by, zcull_zmin, zcull_zmax} !== held_zcull_data))
+      bench_error("bound report changed before it was taken");
+    held_zcull = 1'b0;
+    if (zcull_valid === 1'b1) begin
+      if ($isunknown({zcull_bx, zcull_by, zcull_zmin, zcull_zmax})) bench_error("bound report with unknown bits");
+      if (zcull_ready) begin
+        sb.take_report(zcull_bx, zcull_by, zcull_zmin, zcull_zmax);
+        last_report_edge = edge_number;
+      end else begin
+        held_zcull = 1'b1;
+        held_zcull_data = {zcull_bx, zcull_by, zcull_zmin, zcull_zmax};
+      end
+    end
+    if (!zcull_ready) sb.bound_ready_low_edge = edge_number;
+  endfunction
+
+  function automatic void monitor_memory(input bit in_reset);
+    logic [2:0] tile;
+
+    // Requests and writes are held until taken
+    if (!in_reset && held_request && (mem_rq_valid !== 1'b1 || {mem_rq_addr, mem_rq_id} !== held_request_data))
+      bench_error("read request changed before it was taken");
+    if (!in_reset && held_write && (mem_wr_valid !== 1'b1 || {mem_wr_addr, mem_wr_data} !== held_write_data))
+      bench_error("write beat changed before it was taken");
+    held_request = mem_rq_valid === 1'b1 && !mem_rq_ready;
+    held_request_data = {mem_rq_addr, mem_rq_id};
+    held_write = mem_wr_valid === 1'b1 && !mem_wr_ready;
+    held_write_data = {mem_wr_addr, mem_wr_data};
+
+    if (mem_rq_valid === 1'b1 && mem_rq_ready) begin
+      if ($isunknown({mem_rq_addr, mem_rq_id})) bench_error("read request with unknown bits");
+      tile = mem_rq_id[2:0];
+      note_activity(tile, edge_number);
+      sb.reads_outstanding[tile]++;
+
+      // The id's epoch changes at each release of the core reset
+      if (last_epoch >= 0 && resets_since_request > 0 &&
+          int'(mem_rq_id[3]) != (last_epoch ^ (resets_since_request % 2)))
+        bench_error($sformatf("read id epoch %0d after %0d core resets, the last one before was %0d",
+                              mem_rq_id[3], resets_since_request, last_epoch));
+      last_epoch = int'(mem_rq_id[3]);
+      resets_since_request = 0;
+    end
+
+    if (mem_rd_valid && mem_rd_ready === 1'b1) begin
+      tile = mem_rd_id[2:0];
+      read_beat_index++;
+      if (read_beat_index == 8) begin
+        read_beat_index = 0;
+        if (sb.reads_outstanding[tile] > 0) sb.reads_outstanding[tile]--;
+        note_activity(tile, edge_number + longint'(FILL_MARGIN));
+      end else begin
+        note_activity(tile, edge_number);
+      end
+    end
+
+    if (mem_wr_valid === 1'b1 && mem_wr_ready) begin
+      if ($isunknown({mem_wr_addr, mem_wr_data})) bench_error("write beat with unknown bits");
+      note_activity(mem_wr_addr[10:8], edge_number);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    int previous_low;
+    bit reset_quiet;
+    bit in_reset;
+    logic [31:0] noise;
+
+    edge_number++;
+
+    // Ports idle once the synchronized core reset has acted
+    previous_low = core_low_edges;
+    if (rst_n === 1'b0) core_low_edges++;
+    else core_low_edges = 0;
+    reset_quiet = core_low_edges >= RESET_SETTLE_EDGES ||
+                  (core_low_edges == 0 && previous_low >= RESET_SETTLE_EDGES);
+    in_reset = core_low_edges > 0 || previous_low > 0;
+    if (reset_quiet) check_reset_quiet();
+
+    if (monitors_on) begin
+      if ($isunknown({quad_ready, res_valid, mem_rq_valid, mem_rd_ready, mem_wr_valid, zcull_valid}))
+        bench_error("a valid or ready output is unknown");
+
+      // Quad link
+      if (offering && quad_ready === 1'b1) begin
+        take_beat(current_beat);
+        offering = 1'b0;
+      end else if (offering) begin
+        quad_stalls++;
+      end
+
+      monitor_results(in_reset);
+      monitor_bounds(in_reset);
+      monitor_memory(in_reset);
+    end
+
+    // Offer the next beat after its gap
+    if (!offering) begin
+      if (traffic != null && traffic.beats.size() > 0 && gap_count >= int'(traffic.beats[0].gap)) begin
+        current_beat = traffic.beats.pop_front();
+        gap_count = 0;
+        offering = 1'b1;
+        quad_valid <= 1'b1;
+        quad_slot <= current_beat.slot;
+        quad_func <= current_beat.func;
+        quad_load <= current_beat.load;
+        quad_plane <= current_beat.plane;
+        quad_qx <= current_beat.qx;
+        quad_qy <= current_beat.qy;
+        quad_cov <= current_beat.cov;
+      end else begin
+        gap_count++;
+        quad_valid <= 1'b0;
+        if (link_noise) begin
+          noise = random.next();
+          quad_slot <= noise[6:0];
+          quad_func <= noise[9:7];
+          quad_load <= noise[10];
+          quad_cov <= noise[31:16];
+          quad_qx <= {random.next(), noise[19:0]};
+          quad_qy <= {random.next(), noise[31:12]};
+          quad_plane <= {random.next(), random.next(), random.next(), random.next()};
+        end
+      end
+    end
+
+    res_ready <= result_ready.next();
+    zcull_ready <= bound_ready.next();
+  end
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0) apb_low_edges++;
+    else apb_low_edges = 0;
+    if (apb_low_edges >= RESET_SETTLE_EDGES && apb_sel && apb_enable && apb_ready === 1'b1)
+      bench_error("an APB transfer ended while presetn was low");
+  end
+
+  // APB helpers
+
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output int cycles);
+    bit abandoned;
+    u_apb.transfer(write, address, wdata, rdata, slverr, cycles, abandoned);
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    register_access(1'b1, address, value, rdata, slverr, cycles);
+    if (slverr) bench_error($sformatf("APB write of %h to %h ended with slverr", value, address));
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] value);
+    bit slverr;
+    int cycles;
+    register_access(1'b0, address, 32'd0, value, slverr, cycles);
+    if (slverr) bench_error($sformatf("APB read of %h ended with slverr", address));
+    if ($isunknown(value)) bench_error($sformatf("APB read of %h returned unknown bits", address));
+  endtask
+
+  task automatic register_expect(input logic [7:0] address, input logic [31:0] value, input logic [31:0] care = '1);
+    logic [31:0] data;
+    register_read(address, data);
+    if ((data & care) !== (value & care))
+      bench_error($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, care));
+  endtask
+
+  task automatic register_expect_error(input bit write, input logic [7:0] address);
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    register_access(write, address, 32'h5A5A_A5A5, rdata, slverr, cycles);
+    if (slverr !== 1'b1) bench_error($sformatf("APB %s of %h ended without slverr", write ? "write" : "read", address));
+  endtask
+
+  task automatic configure(input logic [31:0] base, input logic [31:0] pitch);
+    register_write(REG_BASE, base);
+    register_write(REG_PITCH, pitch);
+    cfg_base = {base[31:11], 11'd0};
+    cfg_pitch = {pitch[31:11], 11'd0};
+    register_expect(REG_BASE, cfg_base);
+    register_expect(REG_PITCH, cfg_pitch);
+    progress($sformatf("base %h, pitch %h", cfg_base, cfg_pitch));
+  endtask
+
+  task automatic set_bound_enable(input bit enable);
+    register_write(REG_CONTROL, {31'd0, enable});
+    register_expect(REG_CONTROL, {31'd0, enable}, 32'h1);
+    sb.bound_enable = enable;
+  endtask
+
+  // Resets
+
+  // Step a fixed, irregular fraction of a clock period
+  task automatic clock_phase();
+    case (random.below(8))
+      0: #37ps;
+      1: #113ps;
+      2: #198ps;
+      3: #263ps;
+      4: #341ps;
+      5: #512ps;
+      6: #655ps;
+      default: #788ps;
+    endcase
+  endtask
+
+  task automatic apb_phase();
+    case (random.below(4))
+      0: #170ps;
+      1: #1230ps;
+      2: #2890ps;
+      default: #4410ps;
+    endcase
+  endtask
+
+  function automatic void core_reset_released();
+    if (monitors_on)
+      progress($sformatf("core reset released with %0d line writes cut off and %0d reads outstanding",
+                         u_memory.write_progress.num(), u_memory.pending_reads()));
+    sb.clear();
+    sb.bound_enable = 1'b1;
+    sb.model.forget_planes();
+    traffic.end_primitive();
+    u_memory.core_reset_released();
+    cfg_base = '0;
+    cfg_pitch = '0;
+    requests_base = u_memory.requests;
+    lines_base = u_memory.lines_written;
+    resets_since_request++;
+  endfunction
+
+  task automatic core_reset(input int low_cycles);
+    @(negedge clk);
+    clock_phase();
+    rst_n = 1'b0;
+    progress($sformatf("core reset for %0d cycles", low_cycles));
+    repeat (low_cycles) @(negedge clk);
+    clock_phase();
+    rst_n = 1'b1;
+    core_reset_released();
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    apb_phase();
+    presetn = 1'b1;
+    repeat (30) @(negedge clk);
+    clock_phase();
+    rst_n = 1'b1;
+    core_reset_released();
+    resets_since_request = 0;
+    monitors_on = 1'b1;
+    u_memory.checks_enabled = 1'b1;
+    repeat (8) @(negedge clk);
+  endtask
+
+  // Waiting for the design
+
+  task automatic wait_results(input string phase);
+    int waited;
+    waited = 0;
+    while (traffic.beats.size() != 0 || offering || sb.outstanding() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > QUIET_LIMIT) begin
+        for (int t = 0; t < 8; t++) begin
+          if (sb.expected[t].size() > 0)
+            $display("  tile %0d: %0d results missing, oldest quad (%0d,%0d) taken at edge %0d", t,
+                     sb.expected[t].size(), sb.expected[t][0].qx, sb.expected[t][0].qy, sb.expected[t][0].accept_edge);
+        end
+        bench_error($sformatf("%s: %0d beats unsent and %0d results missing after %0d cycles", phase,
+                              traffic.beats.size(), sb.outstanding(), waited));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status(input logic [31:0] value, input logic [31:0] care, input string phase);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    register_read(REG_STATUS, status);
+    while ((status & care) != (value & care)) begin
+      polls++;
+      if (polls > 2000) begin
+        bench_error($sformatf("%s: STATUS stays %h", phase, status));
+        return;
+      end
+      register_read(REG_STATUS, status);
+    end
+  endtask
+
+  task automatic wait_quiet(input string phase);
+    int waited;
+    wait_results(phase);
+    wait_status(32'h1, 32'h7, phase);
+    waited = 0;
+    while (edge_number - last_report_edge < longint'(BOUND_QUIET_EDGES) || u_memory.pending_reads() != 0 ||
+           !u_memory.writes_complete()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > QUIET_LIMIT) begin
+        bench_error($sformatf("%s: memory or bound port still busy", phase));
+        return;
+      end
+    end
+  endtask
+
+  // Commands
+
+  function automatic void compare_memory(input string phase);
+    logic [2047:0] expected_line;
+    logic [2047:0] actual_line;
+    logic [31:0] address;
+    logic [12:0] qx;
+    logic [12:0] qy;
+    int lines;
+    lines = 0;
+    foreach (sb.model.line[key]) begin
+      address = line_address(cfg_base, cfg_pitch, key);
+      expected_line = sb.model.line[key];
+      actual_line = u_memory.peek_line(address);
+      lines++;
+      if (actual_line !== expected_line) begin
+        for (int w = 0; w < 16; w++) begin
+          if (actual_line[128*w +: 128] !== expected_line[128*w +: 128]) begin
+            word_position(key, 4'(w), qx, qy);
+            bench_error($sformatf("%s: memory at %h (quad (%0d,%0d), tile %0d, word %0d) holds %h, expected %h", phase,
+                                  address + 32'(16 * w), qx, qy, key[21:19], w, actual_line[128*w +: 128],
+                                  expected_line[128*w +: 128]));
+            break;
+          end
+        end
+      end
+    end
+    progress($sformatf("%s: memory image matches the reference on %0d lines", phase, lines));
+  endfunction
+
+  task automatic start_command(input logic [31:0] command);
+    sb.command_active = 1'b1;
+    register_write(REG_COMMAND, command);
+  endtask
+
+  task automatic end_command(input string phase);
+    wait_status(32'h1, 32'h7, phase);
+    sb.command_active = 1'b0;
+    sb.command_end_edge = edge_number + longint'(FILL_MARGIN);
+  endtask
+
+  task automatic flush_and_compare(input string phase);
+    wait_quiet(phase);
+    progress($sformatf("%s: flush", phase));
+    start_command(32'h1);
+    end_command(phase);
+    wait_quiet(phase);
+    compare_memory(phase);
+  endtask
+
+  // Drop every line, dirty ones included; memory then holds the truth again
+  task automatic invalidate(input string phase);
+    longint writes_before;
+    wait_quiet(phase);
+    writes_before = u_memory.write_beats;
+    progress($sformatf("%s: invalidate", phase));
+    start_command(32'h2);
+    end_command(phase);
+    wait_quiet(phase);
+    if (u_memory.write_beats != writes_before)
+      bench_error($sformatf("%s: invalidate wrote %0d beats", phase, u_memory.write_beats - writes_before));
+    sb.model.clear_lines();
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] quads;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] evictions;
+    register_read(REG_QUADS, quads);
+    register_read(REG_HITS, hits);
+    register_read(REG_MISSES, misses);
+    register_read(REG_EVICTIONS, evictions);
+    progress($sformatf("counters: quads %0d, hits %0d, misses %0d, evictions %0d", quads, hits, misses, evictions));
+    if (quads != 32'(sb.quads_taken))
+      bench_error($sformatf("QUADS reads %0d, %0d covered quads were taken", quads, sb.quads_taken));
+    if (misses != 32'(u_memory.requests - requests_base))
+      bench_error($sformatf("MISSES reads %0d, %0d lines were read", misses, u_memory.requests - requests_base));
+    if (evictions != 32'(u_memory.lines_written - lines_base))
+      bench_error($sformatf("EVICTIONS reads %0d, %0d lines were written", evictions, u_memory.lines_written - lines_base));
+    if (hits != quads - misses)
+      bench_error($sformatf("HITS reads %0d with %0d quads and %0d misses", hits, quads, misses));
+  endtask
+
+  task automatic all_ready();
+    result_ready.set(READY_ALWAYS);
+    bound_ready.set(READY_ALWAYS);
+    u_memory.request_ready.set(READY_ALWAYS);
+    u_memory.write_ready.set(READY_ALWAYS);
+    u_memory.data_valid.set(READY_ALWAYS);
+  endtask
+
+  task automatic finish_run();
+    progress("closing the run");
+    all_ready();
+    link_noise = 1'b0;
+    flush_and_compare("final");
+    sb.check_bounds_covered();
+    check_counters();
+    progress($sformatf("%0d beats, %0d results, %0d bound reports, %0d hit latencies checked (%0d within the bound, %0d beyond)",
+             beats_taken, sb.results_seen, sb.reports_seen, sb.latency_checked, sb.latency_within_bound,
+             sb.latency_checked - sb.latency_within_bound));
+    progress($sformatf("quad link stalled %0d cycles, %0d result beats carried %0d results",
+             quad_stalls, result_beats, result_lanes));
+    if (sb.latency_within_bound > 0) $display("FIGURE hit_latency_cycles %0d", sb.max_latency_within_bound);
+    if (error_count > 0) begin
+      $display("BENCH FAIL");
+      $error("%0d errors", error_count);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Quad placement
+
+  // Quad of one tile in the line of region (region_x, region_y), regions being 16x8 quads
+  function automatic void quad_at(input int tile, input int region_x, input int region_y, input int word,
+                                  output int qx, output int qy);
+    logic [12:0] x;
+    logic [12:0] y;
+    word_position({3'(tile), 9'(region_x), 10'(region_y)}, 4'(word), x, y);
+    qx = int'(x);
+    qy = int'(y);
+  endfunction
+
+  function automatic beat_t single_beat(input int qx, input int qy, input logic [3:0] coverage,
+                                        input logic [2:0] func, input logic [127:0] plane);
+    beat_t beat;
+    beat = traffic.custom_beat(traffic.take_slot(), func, 1'b1, plane);
+    traffic.set_quad(beat, 0, qx, qy, coverage);
+    return beat;
+  endfunction
+
+  function automatic void warm_area(input int x0, input int y0);
+    void'(traffic.walk(SHAPE_2X2, x0, y0, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    void'(traffic.walk(SHAPE_1X4, x0, y0, AREA_WIDTH, AREA_HEIGHT, 1'b1));
+  endfunction
+
+  function automatic void print_window();
+    $display("FIGURE load_start_ns %0.3f", measure_start_ns);
+    $display("FIGURE load_end_ns %0.3f", measure_end_ns);
+  endfunction
+
+  function automatic void require_latency_checks(input int minimum, input string phase);
+    if (sb.latency_within_bound < minimum)
+      bench_error($sformatf("%s: only %0d hit latencies within the bound were measured", phase, sb.latency_within_bound));
+  endfunction
+
+  // Replacement hazards in one tile. Rounds aim at the victim that LRU and FIFO
+  // replacement would pick next, so that a quad updates the very line a following miss replaces.
+  task automatic victim_rounds(input int tile, input int region_x, input int region_y, input int rounds,
+                               input bit fill_case, input string phase);
+    int lru[$];
+    int fifo[$];
+    int fresh;
+    int target;
+    int word;
+    int qx;
+    int qy;
+    int mx;
+    int my;
+    int fx;
+    int fy;
+    logic [31:0] depth;
+    logic [31:0] other;
+
+    invalidate(phase);
+    progress($sformatf("%s: %0d rounds in tile %0d", phase, rounds, tile));
+
+    // Fill sixteen lines in order, clean
+    for (int j = 0; j < 16; j++) begin
+      quad_at(tile, region_x + j, region_y, 0, qx, qy);
+      traffic.push(single_beat(qx, qy, 4'hF, 3'd0, traffic.flat_plane(traffic.unit_depth(), 1'b0)));
+      lru.push_back(j);
+      fifo.push_back(j);
+    end
+    wait_results(phase);
+    fresh = 16;
+
+    for (int r = 0; r < rounds; r++) begin
+      target = (r % 2 == 0) ? lru[0] : fifo[0];
+      word = int'(random.below(16));
+      depth = traffic.unit_depth();
+      other = traffic.unit_depth();
+      quad_at(tile, region_x + target, region_y, word, qx, qy);
+      quad_at(tile, region_x + fresh, region_y, word, mx, my);
+      quad_at(tile ^ 1, region_x + target, region_y, word, fx, fy);
+
+      // Update the predicted victim, then miss right behind it
+      traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(depth, 1'b1)));
+      if (!fill_case) traffic.push(single_beat(fx, fy, 4'hF, 3'd0, traffic.flat_plane(other, 1'b0)));
+      traffic.push(single_beat(mx, my, 4'hF, 3'd0, traffic.flat_plane(other, 1'b0)));
+      if (fill_case) begin
+        traffic.push(single_beat(mx, my, 4'(random.range(1, 15)), 3'd7, traffic.flat_plane(other, 1'b1)));
+        traffic.push(single_beat(qx, qy, 4'hF, 3'd2, traffic.flat_plane(depth, 1'b0)));
+      end
+      wait_results(phase);
+      if (!fill_case) begin
+        traffic.push(single_beat(qx, qy, 4'hF, 3'd2, traffic.flat_plane(depth, 1'b0)));
+        wait_results(phase);
+      end
+
+      // Follow both replacement guesses
+      foreach (lru[i]) begin
+        if (lru[i] == target) begin
+          lru.delete(i);
+          break;
+        end
+      end
+      lru.push_back(target);
+      void'(lru.pop_front());
+      lru.push_back(fresh);
+      void'(fifo.pop_front());
+      fifo.push_back(fresh);
+      fresh++;
+    end
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    longint requests_before;
+    longint cycles;
+    real samples_per_cycle;
+    configure(32'h4000_0000, 32'h0010_0000);
+    traffic.write_percent = 90;
+    traffic.primitive_min = 1;
+    traffic.primitive_max = 12;
+
+    progress($sformatf("workload: warming a %0dx%0d quad area", AREA_WIDTH, AREA_HEIGHT));
+    warm_area(AREA_X, AREA_Y);
+    wait_results("warm-up");
+
+    progress("workload: all-hit stretch of 2x2, 4x1 and 1x4 serpentine walks");
+    requests_before = u_memory.requests;
+    traffic.end_primitive();
+    traffic.measure = 1'b1;
+    void'(traffic.walk(SHAPE_2X2, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    void'(traffic.walk(SHAPE_4X1, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    void'(traffic.walk(SHAPE_1X4, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b1));
+    void'(traffic.walk(SHAPE_2X2, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b1));
+    void'(traffic.walk(SHAPE_4X1, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b1));
+    void'(traffic.walk(SHAPE_1X4, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    traffic.measure = 1'b0;
+    wait_results("stretch");
+
+    cycles = sb.measure_last_edge - sb.measure_first_edge + 1;
+    samples_per_cycle = real'(sb.measure_samples) / real'(cycles);
+    progress($sformatf("workload: %0d beats, %0d samples in %0d cycles, %0d reads during the stretch",
+             sb.measure_beats, sb.measure_samples, cycles, u_memory.requests - requests_before));
+    progress($sformatf("workload: longest hit latency in the stretch %0d cycles", sb.max_latency_measured));
+    $display("FIGURE samples_per_cycle %0.3f", samples_per_cycle);
+    print_window();
+    require_latency_checks(1000, "workload");
+  endtask
+
+  task automatic test_quarter();
+    longint cycles;
+    configure(32'h4000_0000, 32'h0010_0000);
+    progress("quarter: warming");
+    warm_area(AREA_X, AREA_Y);
+    wait_results("warm-up");
+
+    progress("quarter: one beat every four cycles");
+    traffic.end_primitive();
+    traffic.gap = 3;
+    traffic.measure = 1'b1;
+    void'(traffic.walk(SHAPE_2X2, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    void'(traffic.walk(SHAPE_4X1, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b1));
+    traffic.measure = 1'b0;
+    traffic.gap = 0;
+    wait_results("quarter rate");
+    cycles = sb.measure_last_edge - sb.measure_first_edge + 1;
+    progress($sformatf("quarter: %0.3f samples per cycle", real'(sb.measure_samples) / real'(cycles)));
+    print_window();
+    require_latency_checks(500, "quarter");
+  endtask
+
+  task automatic test_idle();
+    configure(32'h4000_0000, 32'h0010_0000);
+    progress("idle: clock running, no traffic");
+    measure_start_ns = $realtime / 1ns;
+    for (int i = 0; i < 6; i++) begin
+      repeat (600) @(negedge clk);
+      register_expect(REG_STATUS, 32'h1);
+      register_expect(REG_QUADS, 32'h0);
+    end
+    measure_end_ns = $realtime / 1ns;
+    print_window();
+  endtask
+
+  task automatic test_misses();
+    int qx;
+    int qy;
+    logic [31:0] low;
+    configure(32'h4000_0000, 32'h0010_0000);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 80;
+
+    progress("misses: 40 lines per tile, dirty evictions");
+    traffic.func_policy = FUNC_UNIFORM;
+    traffic.write_percent = 100;
+    traffic.partial_percent = 30;
+    u_memory.write_ready.set(READY_RANDOM, 70);
+    void'(traffic.walk(SHAPE_2X2, 2048, 1024, 160, 32, 1'b0));
+    void'(traffic.walk(SHAPE_1X4, 2048, 1024, 160, 32, 1'b1));
+    wait_results("evictions");
+    u_memory.write_ready.set(READY_ALWAYS);
+    flush_and_compare("evictions");
+
+    // A hit to a clean slot two cycles ahead of a miss that may replace it
+    victim_rounds(5, 256, 200, 32, 1'b0, "hit before miss");
+    flush_and_compare("hit before miss");
+
+    progress("misses: fill, lower, read back");
+    for (int t = 0; t < 8; t++) begin
+      low = {1'b0, 8'd120, random.mantissa()};
+      quad_at(t, 300 + t, 210, int'(random.below(16)), qx, qy);
+      traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(low, 1'b1)));
+      traffic.push(single_beat(qx, qy, 4'hF, 3'd2, traffic.flat_plane(low, 1'b0)));
+      traffic.push(single_beat(qx, qy, 4'hF, 3'd1, traffic.flat_plane(low, 1'b1)));
+    end
+    wait_results("fill and lower");
+
+    // Cycle 17 dirty lines through one tile with slow writes, so a line is read again right after its eviction
+    progress("misses: reads right behind evictions");
+    u_memory.write_ready.set(READY_RANDOM, 20);
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int j = 0; j < 17; j++) begin
+        quad_at(2, 400 + j, 220, int'(random.below(16)), qx, qy);
+        traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.make_plane(2 * qx, 2 * qy, 1'b1)));
+      end
+    end
+    wait_results("same line");
+    u_memory.write_ready.set(READY_ALWAYS);
+  endtask
+
+  // Same-word sequences W,W / W,V,W / W,V,U,W in one tile for one function
+  task automatic forwarding_sequence(input logic [2:0] func, input int distance, input int spacing);
+    int tile;
+    int words[3];
+    int regions[3];
+    int step;
+    int qx;
+    int qy;
+    int fx;
+    int fy;
+    int pick;
+    logic [31:0] depths[4];
+    logic [127:0] plane;
+    beat_t beat;
+
+    tile = int'(random.below(8));
+    for (int i = 0; i < 3; i++) begin
+      words[i] = int'(random.below(16));
+      regions[i] = int'(random.below(16));
+    end
+    depths[0] = traffic.unit_depth();
+    depths[1] = depths[0] + 32'd1;
+    depths[2] = traffic.unit_depth();
+    depths[3] = depths[0] - 32'd1;
+
+    for (int n = 0; n < 12; n++) begin
+      step = n % (distance + 1);
+      pick = (step == 0 || step == distance) ? 0 : step;
+      quad_at(tile, AREA_X / 16 + regions[pick] % 4, AREA_Y / 8 + regions[pick] / 4, words[pick], qx, qy);
+      if (random.chance(30)) plane = traffic.make_plane(2 * qx, 2 * qy, random.chance(90));
+      else plane = traffic.flat_plane(depths[random.below(4)], random.chance(90));
+      beat = single_beat(qx, qy, 4'(random.range(1, 15)), func, plane);
+
+      // Quads of the other tiles fill the beat
+      for (int i = 1; i < 4; i++) begin
+        quad_at((tile + i) % 8, AREA_X / 16 + int'(random.below(4)), AREA_Y / 8 + int'(random.below(4)),
+                int'(random.below(16)), fx, fy);
+        traffic.set_quad(beat, i, fx, fy, 4'(random.below(16)));
+      end
+      traffic.push(beat);
+
+      if (spacing == 2) begin
+        beat = traffic.custom_beat(traffic.take_slot(), func, 1'b1, traffic.flat_plane(traffic.unit_depth(), 1'b1));
+        for (int i = 0; i < 4; i++) begin
+          quad_at((tile + 4 + i) % 8, AREA_X / 16 + int'(random.below(4)), AREA_Y / 8 + int'(random.below(4)),
+                  int'(random.below(16)), fx, fy);
+          traffic.set_quad(beat, i, fx, fy, 4'(random.below(16)));
+        end
+        traffic.push(beat);
+      end
+    end
+  endtask
+
+  task automatic test_functions();
+    configure(32'h4000_0000, 32'h0010_0000);
+    warm_area(AREA_X, AREA_Y);
+    wait_results("warm-up");
+
+    progress("functions: same word one, two and three quads apart, every function");
+    for (int func = 0; func < 8; func++) begin
+      for (int distance = 1; distance <= 3; distance++) begin
+        forwarding_sequence(3'(func), distance, 1);
+        forwarding_sequence(3'(func), distance, 2);
+      end
+    end
+    wait_results("forwarding");
+
+    progress("functions: random stamps at full rate");
+    traffic.func_policy = FUNC_UNIFORM;
+    traffic.partial_percent = 40;
+    traffic.primitive_max = 3;
+    for (int i = 0; i < 1500; i++) traffic.random_stamp(AREA_X, AREA_Y, 16, 8);
+    wait_results("stamps");
+    flush_and_compare("functions");
+
+    // A fill of a slot right after an update to it
+    victim_rounds(6, 400, 300, 32, 1'b1, "fill after update");
+  endtask
+
+  task automatic test_planes();
+    beat_t beat;
+    logic [6:0] slot;
+    configure(32'h4000_0000, 32'h0010_0000);
+    traffic.func_policy = FUNC_UNIFORM;
+    traffic.partial_percent = 20;
+
+    progress("planes: one slot reloaded by every primitive");
+    traffic.fixed_slot_enable = 1'b1;
+    traffic.fixed_slot = 7'd9;
+    traffic.primitive_min = 1;
+    traffic.primitive_max = 4;
+    warm_area(AREA_X, AREA_Y);
+    traffic.fixed_slot_enable = 1'b0;
+    wait_results("reloads");
+
+    progress("planes: load-only beats");
+    traffic.end_primitive();
+    for (int i = 0; i < 60; i++) begin
+      slot = 7'(random.below(128));
+      traffic.push(traffic.custom_beat(slot, 3'(random.below(8)), 1'b1, traffic.make_plane(2 * AREA_X, 2 * AREA_Y, 1'b1)));
+      if (random.chance(30))
+        traffic.push(traffic.custom_beat(slot, 3'(random.below(8)), 1'b1, traffic.make_plane(2 * AREA_X, 2 * AREA_Y, 1'b1)));
+      if (random.chance(10)) traffic.push(traffic.custom_beat(7'(random.below(128)), 3'd7, 1'b0, '0));
+      for (int j = random.range(1, 3); j > 0; j--) begin
+        beat = traffic.custom_beat(slot, 3'(random.below(8)), 1'b0, '0);
+        for (int q = 0; q < 4; q++) begin
+          traffic.set_quad(beat, q, AREA_X + int'(random.below(AREA_WIDTH)), AREA_Y + int'(random.below(AREA_HEIGHT)),
+                           traffic.pick_coverage());
+        end
+        traffic.push(beat);
+      end
+    end
+    wait_results("load-only");
+
+    progress("planes: mixed primitive sizes with loads between them");
+    traffic.primitive_min = 1;
+    traffic.primitive_max = 20;
+    for (int i = 0; i < 1200; i++) begin
+      traffic.random_stamp(AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT);
+      if (random.chance(10))
+        traffic.push(traffic.custom_beat(traffic.take_slot(), 3'd7, 1'b1, traffic.make_plane(2 * AREA_X, 2 * AREA_Y, 1'b1)));
+    end
+    wait_results("mixed sizes");
+
+    progress("planes: every slot loaded, then used in reverse order");
+    traffic.end_primitive();
+    for (int s = 0; s < 128; s++)
+      traffic.push(traffic.custom_beat(7'(s), 3'd0, 1'b1, traffic.make_plane(2 * AREA_X + s, 2 * AREA_Y, 1'b1)));
+    for (int s = 127; s >= 0; s--) begin
+      beat = traffic.custom_beat(7'(s), 3'(random.below(8)), 1'b0, '0);
+      for (int q = 0; q < 4; q++) begin
+        traffic.set_quad(beat, q, AREA_X + int'(random.below(AREA_WIDTH)), AREA_Y + int'(random.below(AREA_HEIGHT)),
+                         traffic.pick_coverage());
+      end
+      traffic.push(beat);
+    end
+    wait_results("all slots");
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] status;
+    logic [7:0] unmapped[10] = '{8'h24, 8'h28, 8'h3C, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h06, 8'h13};
+
+    progress("apb: reset values");
+    register_expect(REG_CONTROL, 32'h1);
+    register_expect(REG_STATUS, 32'h1);
+    register_expect(REG_BASE, 32'h0);
+    register_expect(REG_PITCH, 32'h0);
+    register_expect(REG_COMMAND, 32'h0);
+    register_expect(REG_QUADS, 32'h0);
+    register_expect(REG_HITS, 32'h0);
+    register_expect(REG_MISSES, 32'h0);
+    register_expect(REG_EVICTIONS, 32'h0);
+
+    progress("apb: read and write");
+    register_write(REG_BASE, 32'hFFFF_FFFF);
+    register_expect(REG_BASE, 32'hFFFF_F800);
+    register_write(REG_BASE, 32'h1234_5678);
+    register_expect(REG_BASE, 32'h1234_5000);
+    register_write(REG_PITCH, 32'hFFFF_FFFF);
+    register_expect(REG_PITCH, 32'hFFFF_F800);
+    register_write(REG_PITCH, 32'h8765_4321);
+    register_expect(REG_PITCH, 32'h8765_4000);
+    register_write(REG_CONTROL, 32'hFFFF_FFFE);
+    register_expect(REG_CONTROL, 32'h0, 32'h1);
+    register_write(REG_CONTROL, 32'h1);
+    register_expect(REG_CONTROL, 32'h1, 32'h1);
+    register_write(REG_COMMAND, 32'h0);
+    register_expect(REG_COMMAND, 32'h0);
+
+    progress("apb: writes to read-only registers");
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    register_write(REG_QUADS, 32'h0000_5555);
+    register_write(REG_HITS, 32'h0000_5555);
+    register_write(REG_MISSES, 32'h0000_5555);
+    register_write(REG_EVICTIONS, 32'h0000_5555);
+    register_expect(REG_STATUS, 32'h1);
+    register_expect(REG_QUADS, 32'h0);
+    register_expect(REG_HITS, 32'h0);
+    register_expect(REG_MISSES, 32'h0);
+    register_expect(REG_EVICTIONS, 32'h0);
+
+    progress("apb: unmapped offsets");
+    foreach (unmapped[i]) begin
+      register_expect_error(1'b0, unmapped[i]);
+      register_expect_error(1'b1, unmapped[i]);
+    end
+    register_expect(REG_BASE, 32'h1234_5000);
+
+    progress("apb: flush with commands refused while it runs");
+    configure(32'h8000_0000, 32'h0004_0000);
+    traffic.write_percent = 100;
+    warm_area(AREA_X, AREA_Y);
+    warm_area(AREA_X + AREA_WIDTH, AREA_Y);
+    wait_quiet("dirty lines");
+    u_memory.write_ready.set(READY_RANDOM, 3);
+    start_command(32'h1);
+    register_read(REG_STATUS, status);
+    if (status[1] !== 1'b1 || status[0] !== 1'b0)
+      bench_error($sformatf("STATUS reads %h during a flush of dirty lines", status));
+    register_expect_error(1'b1, REG_COMMAND);
+    register_expect_error(1'b1, REG_COMMAND);
+    u_memory.write_ready.set(READY_ALWAYS);
+    end_command("flush");
+    wait_quiet("flush");
+    compare_memory("flush");
+
+    progress("apb: bound reports off");
+    set_bound_enable(1'b0);
+    void'(traffic.walk(SHAPE_4X1, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    wait_quiet("bounds off");
+    set_bound_enable(1'b1);
+    void'(traffic.walk(SHAPE_2X2, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b1));
+    wait_quiet("bounds on");
+
+    progress("apb: invalidate with dirty lines");
+    void'(traffic.walk(SHAPE_1X4, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    invalidate("invalidate");
+    void'(traffic.walk(SHAPE_2X2, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    flush_and_compare("after invalidate");
+
+    progress("apb: new base and pitch");
+    invalidate("new surface");
+    configure(32'h1234_5800, 32'h0010_0000);
+    void'(traffic.walk(SHAPE_2X2, AREA_X, AREA_Y + 256, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    wait_results("new surface");
+  endtask
+
+  // Keep the quad link busy until told to stop
+  bit background_stop;
+  int background_x0;
+  int background_y0;
+  int background_width;
+  int background_height;
+
+  task automatic background_traffic();
+    while (!background_stop) begin
+      if (traffic.beats.size() < 4)
+        traffic.random_stamp(background_x0, background_y0, background_width, background_height);
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_background(input int x0, input int y0, input int width, input int height);
+    background_x0 = x0;
+    background_y0 = y0;
+    background_width = width;
+    background_height = height;
+    background_stop = 1'b0;
+    fork
+      background_traffic();
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background_stop = 1'b1;
+    @(negedge clk);
+  endtask
+
+  // Access in the first pclk cycle after a core reset: refused, or served with reset values
+  task automatic apb_after_core_reset();
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    register_access(1'b0, REG_CONTROL, 32'd0, rdata, slverr, cycles);
+    if (!slverr && rdata !== 32'h1) bench_error($sformatf("CONTROL reads %h right after a core reset", rdata));
+  endtask
+
+  task automatic apb_during_core_reset();
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    register_access(1'b0, REG_STATUS, 32'd0, rdata, slverr, cycles);
+    if (slverr !== 1'b1 || cycles > 2)
+      bench_error($sformatf("APB read during core reset: slverr %b after %0d cycles", slverr, cycles));
+    register_access(1'b1, REG_BASE, 32'hFFFF_F800, rdata, slverr, cycles);
+    if (slverr !== 1'b1 || cycles > 2)
+      bench_error($sformatf("APB write during core reset: slverr %b after %0d cycles", slverr, cycles));
+  endtask
+
+  task automatic test_core_reset();
+    longint requests;
+    configure(32'h0, 32'h0010_0000);
+    traffic.load_every_beat = 1'b1;
+    traffic.write_percent = 100;
+    traffic.func_policy = FUNC_UNIFORM;
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 60;
+
+    // One row of regions, so that the pitch a reset clears does not matter
+    start_background(0, 0, 640, 8);
+
+    progress("core_reset: resets at random phases in mid-traffic");
+    for (int i = 0; i < 4; i++) begin
+      repeat (random.range(300, 700)) @(negedge clk);
+      core_reset(random.range(2, 30));
+      apb_after_core_reset();
+      register_expect(REG_PITCH, 32'h0);
+    end
+
+    progress("core_reset: APB during a core reset");
+    repeat (400) @(negedge clk);
+    @(negedge clk);
+    clock_phase();
+    rst_n = 1'b0;
+    repeat (30) @(negedge clk);
+    apb_during_core_reset();
+    repeat (5) @(negedge clk);
+    clock_phase();
+    rst_n = 1'b1;
+    core_reset_released();
+    apb_after_core_reset();
+    register_expect(REG_BASE, 32'h0);
+
+    progress("core_reset: reset between a read request and its first beat");
+    u_memory.latency_min = 150;
+    u_memory.latency_max = 200;
+    repeat (100) @(negedge clk);
+    requests = u_memory.requests;
+    while (u_memory.requests == requests) @(negedge clk);
+    core_reset(10);
+    apb_after_core_reset();
+    repeat (600) @(negedge clk);
+
+    progress("core_reset: reset in the middle of a write");
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 60;
+    u_memory.write_ready.set(READY_PULSE);
+    while (u_memory.writes_complete()) @(negedge clk);
+    repeat (2) @(negedge clk);
+    core_reset(8);
+    u_memory.write_ready.set(READY_ALWAYS);
+    apb_after_core_reset();
+    repeat (600) @(negedge clk);
+
+    progress("core_reset: two resets before a slow read returns");
+    u_memory.latency_min = 400;
+    u_memory.latency_max = 450;
+    repeat (100) @(negedge clk);
+    requests = u_memory.requests;
+    while (u_memory.requests == requests) @(negedge clk);
+    core_reset(6);
+    repeat (20) @(negedge clk);
+    core_reset(6);
+    apb_after_core_reset();
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 60;
+    repeat (1200) @(negedge clk);
+
+    stop_background();
+    wait_results("core reset");
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    bit abandoned;
+    configure(32'h2000_0000, 32'h0008_0000);
+    set_bound_enable(1'b1);
+    traffic.write_percent = 100;
+    start_background(AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT);
+
+    for (int i = 0; i < 3; i++) begin
+      repeat (random.range(300, 800)) @(negedge clk);
+      progress("apb_reset: presetn low in mid-traffic, with an access in progress");
+
+      // Cut an access off with the reset and hold it through part of the reset
+      fork
+        u_apb.transfer(1'b0, REG_QUADS, 32'd0, rdata, slverr, cycles, abandoned);
+      join_none
+      repeat (2) @(posedge pclk);
+      apb_phase();
+      presetn = 1'b0;
+      repeat (8) @(posedge pclk);
+      u_apb.abandon = 1'b1;
+      while (u_apb.busy) @(posedge pclk);
+      u_apb.abandon = 1'b0;
+      repeat (random.range(2, 12)) @(posedge pclk);
+      apb_phase();
+      presetn = 1'b1;
+
+      // First cycle after the reset: the core kept its configuration
+      register_expect(REG_BASE, cfg_base);
+      register_expect(REG_PITCH, cfg_pitch);
+      register_expect(REG_CONTROL, 32'h1, 32'h1);
+    end
+
+    stop_background();
+    wait_results("apb reset");
+  endtask
+
+  task automatic test_backpressure();
+    int qx;
+    int qy;
+    int tile;
+    int miss_tile;
+    int item;
+    int hits_before;
+    beat_t beat;
+    configure(32'h4000_0000, 32'h0010_0000);
+    traffic.func_policy = FUNC_UNIFORM;
+    traffic.write_percent = 80;
+    traffic.partial_percent = 20;
+    u_memory.data_valid.set(READY_RANDOM, 70);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      case (phase)
+        0: begin
+          result_ready.set(READY_RANDOM, 50);
+          bound_ready.set(READY_RANDOM, 50);
+          u_memory.request_ready.set(READY_RANDOM, 50);
+          u_memory.write_ready.set(READY_RANDOM, 50);
+        end
+        1: begin
+          result_ready.set(READY_PULSE);
+          bound_ready.set(READY_PULSE);
+          u_memory.request_ready.set(READY_PULSE);
+          u_memory.write_ready.set(READY_PULSE);
+        end
+        2: begin
+          result_ready.set(READY_LONG);
+          bound_ready.set(READY_LONG);
+          u_memory.request_ready.set(READY_LONG);
+          u_memory.write_ready.set(READY_LONG);
+        end
+        default: begin
+          result_ready.set(READY_MIXED);
+          bound_ready.set(READY_MIXED);
+          u_memory.request_ready.set(READY_MIXED);
+          u_memory.write_ready.set(READY_MIXED);
+          u_memory.data_valid.set(READY_MIXED);
+        end
+      endcase
+      progress($sformatf("backpressure: stall pattern %0d", phase));
+      void'(traffic.walk(phase % 3, 2048, 1024 + 32 * phase, 96, 32, phase[0]));
+      wait_results("stalls");
+    end
+
+    // Single updates in separate blocks, so that a repeated or lost report shows
+    progress("backpressure: single bound reports under pulses");
+    bound_ready.set(READY_PULSE);
+    traffic.gap = 6;
+    for (int i = 0; i < 64; i++) begin
+      traffic.push(single_beat(AREA_X + 4 * (i % 16), AREA_Y + 4 * (i / 16), 4'hF, 3'd7,
+                               traffic.make_plane(2 * AREA_X, 2 * AREA_Y, 1'b1)));
+    end
+    traffic.gap = 0;
+    wait_quiet("single reports");
+
+    // A miss in one tile while the next beats hit in the other seven
+    progress("backpressure: hits in other tiles pass a miss");
+    all_ready();
+    warm_area(AREA_X, AREA_Y);
+    wait_quiet("warm-up");
+    u_memory.latency_min = 300;
+    u_memory.latency_max = 320;
+    hits_before = sb.latency_within_bound;
+    miss_tile = 3;
+    quad_at(miss_tile, 400, 700, 0, qx, qy);
+    traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(traffic.unit_depth(), 1'b1)));
+    item = 0;
+    for (int b = 0; b < 200; b++) begin
+      beat = traffic.custom_beat(traffic.take_slot(), 3'd6, 1'b1, traffic.make_plane(2 * AREA_X, 2 * AREA_Y, 1'b1));
+      for (int q = 0; q < 3; q++) begin
+        tile = item % 7;
+        if (tile >= miss_tile) tile++;
+        item++;
+        quad_at(tile, AREA_X / 16 + int'(random.below(4)), AREA_Y / 8 + int'(random.below(4)),
+                int'(random.below(16)), qx, qy);
+        traffic.set_quad(beat, q, qx, qy, 4'hF);
+      end
+      traffic.push(beat);
+    end
+    wait_results("miss and hits");
+    progress($sformatf("backpressure: %0d hits checked behind the miss", sb.latency_within_bound - hits_before));
+    if (sb.latency_within_bound - hits_before < 500)
+      bench_error($sformatf("only %0d hits in other tiles were checked against the bound", sb.latency_within_bound - hits_before));
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 40;
+  endtask
+
+  task automatic test_random();
+    logic [31:0] base;
+    int choice;
+    int x0;
+    int y0;
+    int width;
+    int height;
+    int qx;
+    int qy;
+    int tile;
+    beat_t beat;
+    base = random.next();
+    configure({1'b0, base[30:11], 11'd0}, 32'h0010_0000);
+    traffic.func_policy = FUNC_UNIFORM;
+    traffic.special_percent = 5;
+    traffic.partial_percent = 30;
+    traffic.empty_quad_percent = 10;
+    traffic.steep_percent = 10;
+    traffic.primitive_max = 16;
+    link_noise = 1'b1;
+    result_ready.set(READY_MIXED);
+    bound_ready.set(READY_MIXED);
+    u_memory.request_ready.set(READY_MIXED);
+    u_memory.write_ready.set(READY_MIXED);
+    u_memory.data_valid.set(READY_MIXED);
+    u_memory.latency_min = 5;
+    u_memory.latency_max = 150;
+
+    for (int segment = 0; segment < 24; segment++) begin
+      choice = int'(random.below(10));
+      x0 = 16 * int'(random.below(500));
+      y0 = 8 * int'(random.below(1000));
+      width = 16 * random.range(1, 4);
+      height = 8 * random.range(1, 4);
+      case (choice)
+        0, 1, 2: begin
+          progress($sformatf("random: walk at (%0d,%0d)", x0, y0));
+          void'(traffic.walk(int'(random.below(3)), x0, y0, width, height, random.coin()));
+        end
+        3, 4: begin
+          progress($sformatf("random: stamps at (%0d,%0d)", x0, y0));
+          for (int i = 0; i < 200; i++) traffic.random_stamp(x0, y0, width, height);
+        end
+        5: begin
+          progress("random: groups on one tile");
+          for (int i = 0; i < 60; i++) begin
+            tile = int'(random.below(8));
+            beat = traffic.custom_beat(traffic.take_slot(), 3'(random.below(8)), 1'b1,
+                                       traffic.make_plane(2 * x0, 2 * y0, random.chance(80)));
+            for (int q = 0; q < 4; q++) begin
+              quad_at(tile, x0 / 16 + int'(random.below(2)), y0 / 8, int'(random.below(16)), qx, qy);
+              traffic.set_quad(beat, q, qx, qy, traffic.pick_coverage());
+            end
+            traffic.push(beat);
+          end
+        end
+        6: begin
+          progress("random: flush while quads flow");
+          for (int i = 0; i < 100; i++) traffic.random_stamp(x0, y0, width, height);
+          repeat (20) @(negedge clk);
+          start_command(32'h1);
+          end_command("flush in traffic");
+        end
+        7: begin
+          flush_and_compare("random");
+        end
+        8: begin
+          invalidate("random");
+        end
+        default: begin
+          progress("random: repeated stamps");
+          for (int i = 0; i < 40; i++) begin
+            traffic.random_stamp(x0, y0, width, height);
+            for (int r = random.range(0, 4); r > 0; r--) traffic.push(traffic.beats[traffic.beats.size() - 1]);
+          end
+        end
+      endcase
+      while (traffic.beats.size() > 50) @(negedge clk);
+    end
+    wait_results("random");
+  endtask
+
+  task automatic test_latency();
+    int x;
+    int y;
+    int tile;
+    int qx;
+    int qy;
+    beat_t beat;
+    configure(32'h4000_0000, 32'h0010_0000);
+    warm_area(AREA_X, AREA_Y);
+    wait_results("warm-up");
+
+    progress("latency: serpentine walks at full rate");
+    void'(traffic.walk(SHAPE_4X1, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b1));
+    void'(traffic.walk(SHAPE_1X4, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    void'(traffic.walk(SHAPE_2X2, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b1));
+    wait_results("walks");
+
+    progress("latency: repeated stamps");
+    for (int i = 0; i < 80; i++) begin
+      traffic.random_stamp(AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT);
+      for (int r = random.range(1, 5); r > 0; r--) traffic.push(traffic.beats[traffic.beats.size() - 1]);
+    end
+    wait_results("repeats");
+
+    // Diagonals put three quads on one tile; explicit groups put two to four there
+    progress("latency: diagonal groups");
+    for (int i = 0; i < 150; i++) begin
+      x = AREA_X + 4 * int'(random.below(AREA_WIDTH / 4));
+      y = AREA_Y + 4 * int'(random.below(AREA_HEIGHT / 4));
+      beat = traffic.custom_beat(traffic.take_slot(), 3'd6, 1'b1, traffic.make_plane(2 * x, 2 * y, 1'b1));
+      if (random.chance(50)) begin
+        for (int q = 0; q < 4; q++) traffic.set_quad(beat, q, random.coin() ? x + q : x + 3 - q, y + q, 4'hF);
+      end else begin
+        tile = int'(random.below(8));
+        for (int q = random.range(1, 3); q >= 0; q--) begin
+          quad_at(tile, AREA_X / 16 + int'(random.below(4)), AREA_Y / 8 + int'(random.below(4)),
+                  int'(random.below(16)), qx, qy);
+          traffic.set_quad(beat, q, qx, qy, 4'hF);
+        end
+      end
+      traffic.push(beat);
+      if (random.chance(60)) traffic.random_stamp(AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT);
+      if (random.chance(30)) traffic.random_stamp(AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT);
+    end
+    wait_results("diagonals");
+    require_latency_checks(2000, "latency");
+    progress($sformatf("latency: %0d quads beyond the bound checked with their extra cycles",
+             sb.latency_checked - sb.latency_within_bound));
+  endtask
+
+  // Watchdog
+
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 150;
+    repeat (limit_us) #1us;
+    $display("ERROR: watchdog: the run did not end within %0d us", limit_us);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  // Main
+
+  initial begin
+    int limit;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("max_errors=%d", limit)) error_limit = limit;
+    random = new(seed);
+    traffic = new(seed * 7 + 3);
+    sb = new();
+    result_ready = new(seed * 7 + 4);
+    bound_ready = new(seed * 7 + 5);
+    background_stop = 1'b1;
+    progress($sformatf("test %s, seed %0d", test_name, seed));
+
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "quarter": test_quarter();
+      "idle": test_idle();
+      "misses": test_misses();
+      "functions": test_functions();
+      "planes": test_planes();
+      "apb": test_apb();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "backpressure": test_backpressure();
+      "random": test_random();
+      "latency": test_latency();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
