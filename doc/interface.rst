@@ -437,7 +437,9 @@ A flush writes every dirty line back and keeps it valid and clean. An invalidate
 drops every line, dirty ones included, without a write. Each tile starts the
 command once its pipeline is empty and takes no quad until it is done. To include
 all earlier quads in a flush, wait for ``STATUS.idle`` first. The command is done
-when ``STATUS`` shows it no longer busy.
+when ``STATUS`` shows it no longer busy. A write that sets both bits flushes
+first and then invalidates, so every dirty line is written back before the
+lines are dropped.
 
 Resets
 ------
@@ -455,12 +457,20 @@ An APB reset alone (``presetn`` low) resets the APB interface only. The core
 keeps running on the configuration it holds, and an access in progress is
 abandoned.
 
+At power-up both resets must be asserted together, because the count of read
+beats owed by the memory controller is cleared only then. An APB access that
+starts within two ``pclk`` cycles after ``rst_n`` rises can still end with
+``apb_slverr`` = 1.
+
 Tile boundary
 -------------
 
 Every ``zrop_tile`` port is a register inside the tile, on both sides. A signal
 that one side drives from a register at edge n is taken by the other side's
-register at edge n+1. The tile's ``rst_n`` is the top's synchronized core reset.
+register at edge n+1. The tile's ``rst_n`` is the top's synchronized core reset,
+which the tile registers once more. The tile therefore enters reset one edge
+after the top and leaves it one edge before, and the top holds every tile input
+idle until then.
 
 .. list-table::
    :header-rows: 1
@@ -492,8 +502,8 @@ register at edge n+1. The tile's ``rst_n`` is the top's synchronized core reset.
    * - ``fd_plane``
      - in
      - 128
-     - Plane word. Comes straight from the plane SRAM or the feeder's hold
-       register.
+     - Plane word, from the plane register of the input stage entry that
+       holds the quad.
    * - ``fd_credit``
      - out
      - 1
@@ -569,7 +579,7 @@ register at edge n+1. The tile's ``rst_n`` is the top's synchronized core reset.
    * - ``rs_credit``
      - in
      - 1
-     - Pulse: a result buffer entry is free. The tile starts with 5.
+     - Pulse: a result buffer entry is free. The tile starts with 6.
    * - ``bd_valid``
      - out
      - 1
@@ -585,7 +595,7 @@ register at edge n+1. The tile's ``rst_n`` is the top's synchronized core reset.
    * - ``bd_credit``
      - in
      - 1
-     - Pulse: a bound buffer entry is free. The tile starts with 5.
+     - Pulse: a bound buffer entry is free. The tile starts with 8.
    * - ``ctl_flush``, ``ctl_invalidate``
      - in
      - 1

@@ -28,9 +28,14 @@ group, so that a plane never costs a beat of its own. Any other beat reads its
 slot. The single-port plane buffer therefore sees one access per beat, and
 plane loads and groups take effect in link order.
 
-The input stage holds up to two beats. The feeder sends each quad, with its
-plane, to the tile that owns its position, and it does so for each quad
-independently as soon as that tile has credit. Quads of one tile keep their
+The input stage holds up to three beats. A beat without a plane reads the
+buffer in the cycle after it is taken, and its quads leave one cycle later with
+the plane from the entry's own register, so every tile input comes from a
+register at the top. The third entry covers that read. A new beat is taken only
+while two entries are free, which keeps the stage from filling up with beats
+that wait for busy tiles. The feeder sends each quad, with its plane, to the
+tile that owns its position, and it does so for each quad independently as soon
+as that tile has credit. Quads of one tile keep their
 order. At most one quad goes to a tile in a cycle. ``quad_ready`` is high only
 while a beat slot is certain to be free, so a quad already taken never waits
 for a tile other than its own. The feeder holds one credit for each of the
@@ -121,26 +126,28 @@ beat to the edge that loads the result into the ``res_`` registers.
 =========================================================  ======
 Step                                                       Cycles
 =========================================================  ======
-plane buffer access and feeder register                    1
+plane buffer access                                        1
+plane register and feeder register                         1
 quad and plane into the tile queue                         1
 queue head, tag lookup, lane operands                      1
 evaluator, four stages, second sample pair one behind      5
 compare and update, mask register at the tile port         1
 result lane and output register                            1
-path without waits                                         10
+path without waits                                         11
 wait in the tile queue and for the read slot, at most      3
 wait for a result lane, at most                            1
-spare                                                      2
+spare                                                      1
 total                                                      16
 =========================================================  ======
 
 The cache read (read slot, address out, data register) runs beside the
 evaluator, which is the longest branch. The evaluator must not exceed four
-stages. A spare cycle can be spent on one repeater register in the feeder or in
-the result path. The bound holds for traffic that gives no tile more than one
-quad in two cycles plus a burst of one, with no miss, flush or invalidate ahead
-in the quad's tile and ``res_ready`` held high. Beyond that bound each extra
-quad ahead in the tile adds two cycles, as the interface specification states.
+stages. The plane register takes one cycle of the budget, so that the plane
+buffer read and the wires along the spine fall in separate cycles. The bound
+holds for traffic that gives no tile more than one quad in two cycles plus a
+burst of one, with no miss, flush or invalidate ahead in the quad's tile and
+``res_ready`` held high. Beyond that bound each extra quad ahead in the tile
+adds two cycles, as the interface specification states.
 
 The feeder credit loop sets the tile queue depth. With the read-slot wait and
 one feeder repeater the loop is five cycles from a send to the return of its
@@ -148,10 +155,14 @@ credit. Three credits keep a tile at one quad in two cycles, plus a burst of
 one, on that loop, where two would allow only two quads in five cycles. The
 queue depth of 3 is fixed before the tile is hardened. A tile reserves its
 result and bound entries when a quad leaves the queue, because its pipeline
-never stalls, and the credit returns about eight cycles later. The result and
-bound buffers at the top therefore hold five entries for each tile, and each
-tile starts with five credits of each. With two credits a tile managed one
-quad in five cycles.
+never stalls. A result credit can be used again 10 cycles after the issue that
+took it, and a bound credit 12 cycles after, because the bound path has two
+register stages more than the result path. At one quad in two cycles that
+takes 5 and 6 credits. The result buffers at the top hold six entries for each
+tile, which leaves one spare for a cycle of arbitration in the result
+collector. The bound buffers hold eight, because the bound merger serves one
+block at a time and can leave an update waiting for a few cycles. Each tile
+starts with as many credits.
 
 Memories
 --------

@@ -56,6 +56,8 @@ module zrop_tile #(
   localparam int STEP_BITS = (LANES == 2) ? 1 : 2;
   localparam int STAGES    = 2 + STEPS / 2;
 
+  logic                   rst_n_port;
+
   logic                   head_valid;
   logic [12:0]            head_qx;
   logic [12:0]            head_qy;
@@ -116,10 +118,15 @@ module zrop_tile #(
   logic                   fill_request;
   logic [7:0]             fill_address;
 
+  // Register the reset at the port
+  always_ff @(posedge clk) begin
+    rst_n_port <= rst_n;
+  end
+
   // Queue
   zrop_tile_queue u_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_port),
     .fd_valid   (fd_valid),
     .fd_qx      (fd_qx),
     .fd_qy      (fd_qy),
@@ -145,7 +152,7 @@ module zrop_tile #(
   // Tags
   zrop_tile_tags u_tags (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_port),
     .lookup_tag   (head_tag),
     .hit          (head_hit),
     .hit_line     (head_line),
@@ -169,7 +176,7 @@ module zrop_tile #(
     .LANES (LANES)
   ) u_issue (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_port),
     .rs_credit       (rs_credit),
     .bd_credit       (bd_credit),
     .head_valid      (head_valid),
@@ -201,7 +208,7 @@ module zrop_tile #(
   // Evaluator lanes
   zrop_eval_lane u_lane0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_port),
     .scan_en   (scan_en),
     .in_valid  (lane_in_valid),
     .in_a      (head_plane[31:0]),
@@ -216,7 +223,7 @@ module zrop_tile #(
   if (LANES == 2) begin : g_lane1
     zrop_eval_lane u_lane1 (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (rst_n_port),
       .scan_en   (scan_en),
       .in_valid  (lane_in_valid),
       .in_a      (head_plane[31:0]),
@@ -234,7 +241,7 @@ module zrop_tile #(
     .STAGES (STAGES)
   ) u_context (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_port),
     .read_edge        (read_edge),
     .issue            (issue),
     .issue_qx         (head_qx),
@@ -258,7 +265,7 @@ module zrop_tile #(
   // SRAM port
   zrop_tile_sram u_sram (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_port),
     .read_edge     (read_edge),
     .read_request  (stage_valid[0]),
     .read_address  (read_address),
@@ -285,7 +292,7 @@ module zrop_tile #(
     .LANES (LANES)
   ) u_compare (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_port),
     .lane_valid       (lane_out_valid),
     .lane_depth       (lane_out_depth),
     .read_edge        (read_edge),
@@ -313,7 +320,7 @@ module zrop_tile #(
   // Bound output
   zrop_tile_bound u_bound (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_port),
     .update_pending (update_pending),
     .update_word    (update_word),
     .update_qx      (rs_qx[12:2]),
@@ -330,7 +337,7 @@ module zrop_tile #(
   // Miss, eviction, fill and commands
   zrop_tile_control u_control (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_port),
     .ctl_flush      (ctl_flush),
     .ctl_invalidate (ctl_invalidate),
     .mq_evict_grant (mq_evict_grant),

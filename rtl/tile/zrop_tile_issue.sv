@@ -3,8 +3,8 @@
 module zrop_tile_issue #(
   parameter int LANES          = 2,
   parameter int STEP_BITS      = (LANES == 2) ? 1 : 2,
-  parameter int RESULT_CREDITS = 5,
-  parameter int BOUND_CREDITS  = 5
+  parameter int RESULT_CREDITS = 6,
+  parameter int BOUND_CREDITS  = 8
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -23,16 +23,18 @@ module zrop_tile_issue #(
   output logic                 busy
 );
 
-  localparam int STEPS = 4 / LANES;
+  localparam int STEPS       = 4 / LANES;
+  localparam int RESULT_BITS = $clog2(RESULT_CREDITS + 1);
+  localparam int BOUND_BITS  = $clog2(BOUND_CREDITS + 1);
 
-  logic                 rs_credit_port;
-  logic                 bd_credit_port;
-  logic [2:0]           result_credits;
-  logic [2:0]           bound_credits;
-  logic                 result_ready;
-  logic                 bound_ready;
-  logic [STEP_BITS-1:0] step;
-  logic                 take_bound;
+  logic                   rs_credit_port;
+  logic                   bd_credit_port;
+  logic [RESULT_BITS-1:0] result_credits;
+  logic [BOUND_BITS-1:0]  bound_credits;
+  logic                   result_ready;
+  logic                   bound_ready;
+  logic [STEP_BITS-1:0]   step;
+  logic                   take_bound;
 
   // Register the credit inputs
   always_ff @(posedge clk) begin
@@ -46,8 +48,8 @@ module zrop_tile_issue #(
   end
 
   // Count a returning credit in the cycle it arrives
-  assign result_ready = result_credits != 3'd0 || rs_credit_port;
-  assign bound_ready  = bound_credits != 3'd0 || bd_credit_port || bound_refund;
+  assign result_ready = result_credits != '0 || rs_credit_port;
+  assign bound_ready  = bound_credits != '0 || bd_credit_port || bound_refund;
 
   // Issue on a read edge with credits for every output the quad can send
   assign issue = head_valid
@@ -75,17 +77,17 @@ module zrop_tile_issue #(
   // Keep the result and bound credits, reserved at issue because the pipeline never stalls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_credits <= 3'(RESULT_CREDITS);
-      bound_credits  <= 3'(BOUND_CREDITS);
+      result_credits <= RESULT_BITS'(RESULT_CREDITS);
+      bound_credits  <= BOUND_BITS'(BOUND_CREDITS);
     end else begin
-      result_credits <= result_credits - 3'(issue) + 3'(rs_credit_port);
-      bound_credits  <= bound_credits - 3'(take_bound) + 3'(bd_credit_port) + 3'(bound_refund);
+      result_credits <= result_credits - RESULT_BITS'(issue) + RESULT_BITS'(rs_credit_port);
+      bound_credits  <= bound_credits - BOUND_BITS'(take_bound) + BOUND_BITS'(bd_credit_port) + BOUND_BITS'(bound_refund);
     end
   end
 
-  result_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
-    result_credits <= 3'(RESULT_CREDITS));
-  bound_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
-    bound_credits <= 3'(BOUND_CREDITS));
+  result_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    result_credits <= RESULT_BITS'(RESULT_CREDITS));
+  bound_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bound_credits <= BOUND_BITS'(BOUND_CREDITS));
 
 endmodule

@@ -64,17 +64,16 @@ module zrop (
   logic  apb_rst_n;
   logic  core_in_apb_n;
 
-  logic [1:0]         entry_fresh;
-  logic [1:0]         entry_load;
-  logic               entry0_older;
-  logic [1:0][6:0]    entry_slot;
-  logic [1:0][2:0]    entry_func;
-  logic [1:0][51:0]   entry_qx;
-  logic [1:0][51:0]   entry_qy;
-  logic [1:0][15:0]   entry_cov;
-  logic [1:0][3:0]    entry_pending;
-  logic [1:0][127:0]  entry_plane;
-  logic [1:0][3:0]    entry_sent;
+  logic [2:0]         entry_fresh;
+  logic [2:0][2:0]    entry_older;
+  logic [2:0][6:0]    entry_slot;
+  logic [2:0][2:0]    entry_func;
+  logic [2:0][51:0]   entry_qx;
+  logic [2:0][51:0]   entry_qy;
+  logic [2:0][15:0]   entry_cov;
+  logic [2:0][3:0]    entry_pending;
+  logic [2:0][127:0]  entry_plane;
+  logic [2:0][3:0]    entry_sent;
   logic               plane_ce;
   logic               plane_we;
   logic [6:0]         plane_addr;
@@ -159,7 +158,7 @@ module zrop (
     .core_in_apb_n (core_in_apb_n)
   );
 
-  // Take beats and hold up to two
+  // Take beats and hold up to three
   zrop_input_stage u_input (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -173,8 +172,7 @@ module zrop (
     .quad_qy       (quad_qy),
     .quad_cov      (quad_cov),
     .entry_fresh   (entry_fresh),
-    .entry_load    (entry_load),
-    .entry0_older  (entry0_older),
+    .entry_older   (entry_older),
     .entry_slot    (entry_slot),
     .entry_func    (entry_func),
     .entry_qx      (entry_qx),
@@ -206,8 +204,7 @@ module zrop (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .entry_fresh   (entry_fresh),
-    .entry_load    (entry_load),
-    .entry0_older  (entry0_older),
+    .entry_older   (entry_older),
     .entry_slot    (entry_slot),
     .entry_func    (entry_func),
     .entry_qx      (entry_qx),
@@ -215,7 +212,6 @@ module zrop (
     .entry_cov     (entry_cov),
     .entry_pending (entry_pending),
     .entry_plane   (entry_plane),
-    .plane_rdata   (plane_rdata),
     .entry_sent    (entry_sent),
     .fd_credit     (fd_credit),
     .fd_valid      (fd_valid),

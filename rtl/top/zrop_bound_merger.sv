@@ -22,7 +22,7 @@ module zrop_bound_merger (
   output logic               idle
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 8;
   localparam int POINTER_BITS = $clog2(DEPTH - 1);
 
   logic [7:0]                    first_valid;
@@ -36,12 +36,17 @@ module zrop_bound_merger (
   logic [7:0][POINTER_BITS-1:0]  read_pointer;
   logic [7:0][2:0]               queue_count;
   logic [7:0]                    passed;
+  logic [7:0][21:0]              head_block;
+  logic [7:0][31:0]              head_min;
+  logic [7:0][31:0]              head_max;
 
   logic [7:0]   refill;
   logic [7:0]   to_first;
   logic [7:0]   to_queue;
   logic [7:0]   first_pick;
   logic [7:0]   lead;
+  logic [2:0]   lead_tile;
+  logic [2:0]   turn;
   logic [21:0]  lead_block;
   logic [7:0]   match;
   logic [7:0]   take;
@@ -88,9 +93,13 @@ module zrop_bound_merger (
     candidates = (|(first_valid & passed)) ? (first_valid & passed) : first_valid;
     lead = '0;
     found = 1'b0;
-    for (int t = 0; t < 8; t++) begin
+    lead_tile = turn;
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] t;
+      t = turn + 3'(k);
       if (candidates[t] && !found) begin
         lead[t] = 1'b1;
+        lead_tile = t;
         found = 1'b1;
       end
     end
@@ -102,6 +111,15 @@ module zrop_bound_merger (
       match[t] = first_valid[t] & (first_block[t] == lead_block);
       first_pick[t] = bound_enable ? match[t] : first_valid[t];
       take[t] = first_pick[t] & ~stall;
+    end
+  end
+
+  // Start the search after the last lead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (!stall && |first_valid) begin
+      turn <= lead_tile + 3'd1;
     end
   end
 
@@ -242,7 +260,7 @@ module zrop_bound_merger (
     end
   end
 
-  // Queue five updates per tile
+  // Queue eight updates per tile
   // The oldest sits in a register of its own, which keeps the queue pointers out of the merge path.
   // The queue is empty whenever that register is, so the queue count alone picks its source.
   always_comb begin
@@ -279,12 +297,29 @@ module zrop_bound_merger (
     end
   end
 
+  // Read the oldest queued update
+  // The queue has no power-of-two depth, so only entries that exist are selected.
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      head_block[t] = '0;
+      head_min[t] = '0;
+      head_max[t] = '0;
+      for (int k = 0; k < DEPTH - 1; k++) begin
+        if (read_pointer[t] == POINTER_BITS'(k)) begin
+          head_block[t] = queue_block[t][k];
+          head_min[t] = queue_min[t][k];
+          head_max[t] = queue_max[t][k];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (refill[t] || to_first[t]) begin
-        first_block[t] <= (queue_count[t] != 3'd0) ? queue_block[t][read_pointer[t]] : {bd_by[t], bd_bx[t]};
-        first_min[t] <= (queue_count[t] != 3'd0) ? queue_min[t][read_pointer[t]] : bd_zmin[t];
-        first_max[t] <= (queue_count[t] != 3'd0) ? queue_max[t][read_pointer[t]] : bd_zmax[t];
+        first_block[t] <= (queue_count[t] != 3'd0) ? head_block[t] : {bd_by[t], bd_bx[t]};
+        first_min[t] <= (queue_count[t] != 3'd0) ? head_min[t] : bd_zmin[t];
+        first_max[t] <= (queue_count[t] != 3'd0) ? head_max[t] : bd_zmax[t];
       end
     end
   end

@@ -62,6 +62,7 @@ module zrop_read_unit (
 
   logic [1:0]         entry_valid;
   logic [1:0][3:0]    entry_id;
+  logic [1:0]         entry_owed;
   logic [1:0][255:0]  entry_data;
   logic               write_pointer;
   logic               head;
@@ -231,15 +232,17 @@ module zrop_read_unit (
     for (int j = 0; j < 2; j++) begin
       if (take[j]) begin
         entry_id[j] <= mem_rd_id;
+        entry_owed[j] <= draining;
         entry_data[j] <= mem_rd_data;
       end
     end
   end
 
   // Fill two words from each beat
-  // A beat of an older epoch is dropped.
+  // Drop a beat of an older epoch, and every beat taken while owed beats drain. After two resets the
+  // epoch of an owed beat can match again, so the epoch alone does not mark it.
   assign head_valid = entry_valid[head];
-  assign stale = head_valid & (entry_id[head][3] != epoch);
+  assign stale = head_valid & (entry_owed[head] | (entry_id[head][3] != epoch));
   assign issue = head_valid & ~stale;
 
   always_comb begin

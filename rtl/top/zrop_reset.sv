@@ -46,8 +46,8 @@ module zrop_reset (
   );
 
   // Release the top after the tiles
-  // The top enters reset on the same edge as a tile that uses rst_n straight, and leaves it two edges
-  // later, so no transfer started across the tile boundary before a reset is taken after it.
+  // A tile registers its reset once more, so it enters reset one edge after the top and leaves it one
+  // edge before. No transfer that the top starts reaches a tile still in reset.
   always_ff @(posedge clk) begin
     core_delay_n <= {core_delay_n[0], core_sync_n};
     tile_rst_n <= core_sync_n;

@@ -22,12 +22,13 @@ module zrop_result_collector (
 );
 
   localparam int WIDTH = 37;
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 6;
   localparam int POINTER_BITS = $clog2(DEPTH - 1);
 
   logic [7:0]                        first_valid;
   logic [7:0][WIDTH-1:0]             first;
   logic [7:0][DEPTH-2:0][WIDTH-1:0]  queue;
+  logic [7:0][WIDTH-1:0]             head;
   logic [7:0][POINTER_BITS-1:0]      write_pointer;
   logic [7:0][POINTER_BITS-1:0]      read_pointer;
   logic [7:0][2:0]                   queue_count;
@@ -82,7 +83,7 @@ module zrop_result_collector (
     end
   end
 
-  // Queue five results per tile
+  // Queue six results per tile
   // The queue is empty whenever the register of the oldest is, so the queue count alone picks its source.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
@@ -114,10 +115,23 @@ module zrop_result_collector (
     end
   end
 
+  // Read the oldest queued result
+  // The queue has no power-of-two depth, so only entries that exist are selected.
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      head[t] = '0;
+      for (int k = 0; k < DEPTH - 1; k++) begin
+        if (read_pointer[t] == POINTER_BITS'(k)) begin
+          head[t] = queue[t][k];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (refill[t] || to_first[t]) begin
-        first[t] <= (queue_count[t] != 3'd0) ? queue[t][read_pointer[t]] : incoming[t];
+        first[t] <= (queue_count[t] != 3'd0) ? head[t] : incoming[t];
       end
     end
   end
