@@ -264,7 +264,13 @@ cache hit it is at most 16 when all of the following hold:
 - no tile receives more than one quad in any two cycles, plus a burst of one
   (every walk of aligned 2x2, 4x1 and 1x4 stamps does this),
 - no miss, flush or invalidate is ahead of the quad in its own tile,
-- ``res_ready`` has been high since the beat was taken.
+- ``res_ready`` and ``zcull_ready`` have been high since the beat was taken,
+- the quads of each beat that update the depth buffer lie in one 8x8-pixel
+  block (every aligned 2x2, 4x1 and 1x4 stamp does this).
+
+The last condition keeps the bound port at one report a cycle at most. Traffic
+whose updates reach more blocks than that waits for bound credits, because
+every update is reported and the port carries one report a cycle.
 
 Traffic that gives one tile more is served at that tile's rate, one quad every
 two cycles: each quad ahead of it in its tile beyond the bound adds two cycles.
