@@ -24,6 +24,7 @@ synth-top: build/zrop/synth/synth.v
 # (empty: guessed), the netlists that equivalence checking proves, the inputs of the early
 # sign-off runs, and the flow targets that ci runs.
 include flow/flow.mk
+include scripts/checks.mk
 
 TILE_SYNTH_VIEW = build/zrop_tile/views/zrop_tile_ss.lib
 TILE_NETLIST = build/zrop_tile/place.v

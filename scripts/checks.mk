@@ -1,0 +1,82 @@
+# Project checks beyond sign-off
+
+STA ?= sta
+STA_RUN = $(STA) -no_init -exit
+CHECK_LOGS = build/own-checks/logs
+
+include tools/checks_tools.mk
+
+# Netlists under check
+# TILE_NETLIST and TOP_NETLIST follow the flow as its stages land. Scan needs
+# stitched netlists, so it takes the final ones, as flat timing does.
+CHECK_TILE_NETLIST ?= $(TILE_NETLIST)
+CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
+FINAL_TILE_NETLIST ?= build/zrop_tile/final/zrop_tile.v
+FINAL_TOP_NETLIST ?= build/zrop/final/zrop.v
+SCAN_TILE_NETLIST ?= $(FINAL_TILE_NETLIST)
+SCAN_TOP_NETLIST ?= $(FINAL_TOP_NETLIST)
+
+# Final layouts
+FINAL_TILE_DEF ?= build/zrop_tile/final/zrop_tile.def
+FINAL_TOP_DEF ?= build/zrop/final/zrop.def
+TILE_LEF ?= build/zrop_tile/views/zrop_tile.lef
+FINAL_SPEF_DIR = build/own-checks/spef
+
+.PHONY: own-checks check-vt-gating check-power check-xcheck check-scan check-flat-timing
+
+# Run every check, and fail if any fails
+own-checks:
+	status=0; \
+	for check in check-vt-gating check-xcheck check-scan check-flat-timing check-power; do \
+	    $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Threshold mix and clock gating, on the tile and on the whole block
+check-vt-gating:
+	@mkdir -p $(CHECK_LOGS)
+	CHECK_TOP=zrop_tile CHECK_NETLISTS="$(CHECK_TILE_NETLIST)" \
+	  $(STA_RUN) scripts/check_vt_gating.tcl > $(CHECK_LOGS)/vt_gating_tile.log 2>&1 \
+	  || { tail -20 $(CHECK_LOGS)/vt_gating_tile.log; exit 1; }
+	@grep -E '^(check_vt_gating|slvt_pct|gated_flops_pct)' $(CHECK_LOGS)/vt_gating_tile.log
+	CHECK_TOP=zrop CHECK_NETLISTS="$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)" \
+	  $(STA_RUN) scripts/check_vt_gating.tcl > $(CHECK_LOGS)/vt_gating.log 2>&1 \
+	  || { tail -20 $(CHECK_LOGS)/vt_gating.log; exit 1; }
+	@grep -E '^(check_vt_gating|slvt_pct|gated_flops_pct)' $(CHECK_LOGS)/vt_gating.log
+
+# Standard-cell power at idle and quarter rate against full load
+check-power:
+	@mkdir -p $(CHECK_LOGS)
+	$(POWER_ACTIVITY_RUN) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(STA_RUN) scripts/power_ratios.tcl > $(CHECK_LOGS)/power_ratios.log 2>&1 \
+	  || { grep -E '^power' $(CHECK_LOGS)/power_ratios.log; tail -5 $(CHECK_LOGS)/power_ratios.log; exit 1; }
+	@grep -E '^power' $(CHECK_LOGS)/power_ratios.log
+
+# Control outputs known after reset, on the RTL and on the netlists
+check-xcheck:
+	$(XCHECK_RUN) rtl
+	$(XCHECK_RUN) netlist $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+
+# Scan shift through every chain of the tile and of the top
+check-scan:
+	$(SCAN_SHIFT_RUN) tile $(SCAN_TILE_NETLIST)
+	$(SCAN_SHIFT_RUN) top $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
+
+# Flat timing of both levels in both modes
+# The parasitics are extracted afresh from each final DEF, so that they always match it.
+check-flat-timing:
+	@mkdir -p $(CHECK_LOGS) $(FINAL_SPEF_DIR)
+	EXTRACT_DEF=$(FINAL_TILE_DEF) EXTRACT_SPEF=$(FINAL_SPEF_DIR)/zrop_tile.spef THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/extract_spef.tcl > $(CHECK_LOGS)/extract_tile.log 2>&1 \
+	  || { tail -5 $(CHECK_LOGS)/extract_tile.log; exit 1; }
+	EXTRACT_DEF=$(FINAL_TOP_DEF) EXTRACT_SPEF=$(FINAL_SPEF_DIR)/zrop.spef EXTRACT_LEFS=$(TILE_LEF) THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/extract_spef.tcl > $(CHECK_LOGS)/extract_top.log 2>&1 \
+	  || { tail -5 $(CHECK_LOGS)/extract_top.log; exit 1; }
+	status=0; \
+	for mode in func shift; do \
+	    FLAT_MODE=$$mode FLAT_TILE_NETLIST=$(FINAL_TILE_NETLIST) FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) \
+	      FLAT_TILE_SPEF=$(FINAL_SPEF_DIR)/zrop_tile.spef FLAT_TOP_SPEF=$(FINAL_SPEF_DIR)/zrop.spef \
+	      $(STA_RUN) scripts/flat_timing.tcl > $(CHECK_LOGS)/flat_timing_$$mode.log 2>&1 || status=1; \
+	    grep -E '^flat_timing' $(CHECK_LOGS)/flat_timing_$$mode.log || tail -5 $(CHECK_LOGS)/flat_timing_$$mode.log; \
+	done; \
+	exit $$status

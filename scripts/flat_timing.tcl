@@ -1,0 +1,191 @@
+# Flat timing of the top and its tiles
+
+# Usage: FLAT_MODE=func|shift FLAT_TILE_SPEF=TILE.spef FLAT_TOP_SPEF=TOP.spef sta -no_init -exit scripts/flat_timing.tcl
+# Each mode takes a session of its own, as the SDC's port budgets allow one set per session.
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc fail {message} {
+  puts "flat_timing: FAIL: $message"
+  exit 1
+}
+
+# Read the settings
+set tile_netlist [setting FLAT_TILE_NETLIST build/zrop_tile/final/zrop_tile.v]
+set top_netlist [setting FLAT_TOP_NETLIST build/zrop/final/zrop.v]
+set tile_spef [setting FLAT_TILE_SPEF build/own-checks/spef/zrop_tile.spef]
+set top_spef [setting FLAT_TOP_SPEF build/own-checks/spef/zrop.spef]
+set sdc [setting FLAT_SDC constraints/zrop.sdc]
+set mode [setting FLAT_MODE func]
+set report_dir [setting FLAT_REPORTS build/own-checks/flat_timing]
+
+# FLAT_PARASITICS=none and FLAT_CLOCKS=ideal give a look before routing or before the
+# clock tree. Such a run reports its figures and then fails.
+set parasitics [setting FLAT_PARASITICS spef]
+set clocks [setting FLAT_CLOCKS propagated]
+set tiles 8
+file mkdir $report_dir
+
+# Check the inputs
+set inputs [list $tile_netlist $top_netlist $sdc]
+if {$parasitics eq "spef"} {
+  lappend inputs $tile_spef $top_spef
+} elseif {$parasitics ne "none"} {
+  fail "FLAT_PARASITICS is $parasitics, not spef or none"
+}
+if {$clocks ni {propagated ideal}} {
+  fail "FLAT_CLOCKS is $clocks, not propagated or ideal"
+}
+if {$mode ni {func shift}} {
+  fail "FLAT_MODE is $mode, not func or shift"
+}
+foreach input $inputs {
+  if {![file exists $input]} {
+    fail "$input is missing"
+  }
+}
+
+# Read both corners
+# The SRAMs have a typical view only, which both corners share. The SDC derates them.
+source [file join [file dirname [info script]] cell_libraries.tcl]
+foreach corner {SS FF} {
+  if {[catch {cell_libraries $corner} libraries($corner)]} {
+    fail $libraries($corner)
+  }
+  foreach library [lrange $libraries($corner) 0 end-2] {
+    read_liberty $library
+  }
+}
+foreach library [lrange $libraries(SS) end-1 end] {
+  read_liberty $library
+}
+
+# Link the top over the tile's netlist
+puts "flat_timing: tile $tile_netlist, top $top_netlist"
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design zrop
+set tile_instances [get_cells -quiet u_tile*]
+if {[llength $tile_instances] != $tiles} {
+  fail "found [llength $tile_instances] tile instances, not $tiles"
+}
+foreach instance $tile_instances {
+  if {![get_property $instance is_hierarchical]} {
+    fail "[get_full_name $instance] is not linked to the tile's netlist"
+  }
+}
+
+# Set up the mode at both corners
+set_mode $mode
+foreach corner {SS FF} {
+  define_scene [string tolower $corner]_$mode -mode $mode -liberty $libraries($corner)
+}
+
+# Read the parasitics of the top and of every tile copy
+if {$parasitics eq "spef"} {
+  puts "flat_timing: parasitics $top_spef, and $tile_spef for each tile"
+  read_spef $top_spef
+  foreach instance $tile_instances {
+    read_spef -path [get_full_name $instance] $tile_spef
+  }
+  report_parasitic_annotation > $report_dir/${mode}_parasitics.txt
+  set stream [open $report_dir/${mode}_parasitics.txt]
+  set annotation [read $stream]
+  close $stream
+  if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    puts "flat_timing: $unannotated drivers without parasitics"
+  }
+} else {
+  puts "flat_timing: no parasitics read, so wire delays are left out and the figures are not sign-off figures"
+}
+
+# Read the constraints once the clock trees can be timed
+# The SDC sets its port budgets from the mean clock arrival, which it measures only where
+# clock_tree_built is set. It also picks its mode from SIGNOFF_MODE first, so that is cleared.
+if {$clocks eq "propagated"} {
+  set clock_tree_built 1
+} else {
+  puts "flat_timing: clocks left ideal"
+}
+unset -nocomplain ::env(SIGNOFF_MODE)
+puts "flat_timing: constraints $sdc in mode $mode"
+read_sdc -mode $mode $sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Find the worst slack and the failing endpoints of one check
+# Each search frees the paths of the one before, so every figure is read right after its search.
+proc check_slack {label scene delay args} {
+  global report_dir
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max 0 {*}$args] {
+    set total [expr {$total + [get_property $path slack]}]
+    incr failing
+  }
+  set slack none
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 {*}$args] {
+    set path_slack [get_property $path slack]
+    if {$slack eq "none" || $path_slack < $slack} {
+      set slack $path_slack
+    }
+  }
+  if {$slack eq "none"} {
+    puts [format "flat_timing: %-22s no paths" $label]
+    return {none 0}
+  }
+  puts [format "flat_timing: %-22s worst %9.1f ps, total %11.1f ps, %6d failing endpoints" \
+    $label $slack $total $failing]
+  report_checks -path_delay $delay -scenes $scene -group_path_count 10 -sort_by_slack \
+    -format full_clock_expanded -digits 1 {*}$args > $report_dir/[string map {" " _} $label].txt
+  return [list $slack $failing]
+}
+
+# Report setup at SS and hold at SS and FF
+set results {}
+lappend results "$mode ss setup" [check_slack "$mode ss setup" ss_$mode max]
+foreach corner {ss ff} {
+  lappend results "$mode $corner hold" [check_slack "$mode $corner hold" ${corner}_$mode min]
+}
+
+# Report hold through the tile pins that face the SRAMs and the feeder
+foreach group {ram_ fd_} {
+  set pins [get_pins -quiet u_tile*/${group}*]
+  if {[llength $pins] == 0} {
+    fail "no tile pins match u_tile*/${group}*"
+  }
+  foreach corner {ss ff} {
+    lappend results "$mode $corner hold $group" \
+      [check_slack "$mode $corner hold $group" ${corner}_$mode min -through $pins]
+  }
+}
+
+# Judge every check
+set failures {}
+foreach {label result} $results {
+  lassign $result slack count
+  if {$slack eq "none"} {
+    lappend failures "$label has no paths"
+  } elseif {$slack < 0} {
+    lappend failures [format "%s %.1f ps" $label $slack]
+  }
+}
+puts "flat_timing: reports in $report_dir"
+if {$parasitics ne "spef"} {
+  lappend failures "no parasitics"
+}
+if {$clocks ne "propagated"} {
+  lappend failures "ideal clocks"
+}
+if {[llength $failures] > 0} {
+  puts "flat_timing: FAIL: $mode: [join $failures {, }]"
+  exit 1
+}
+puts "flat_timing: PASS: $mode"
