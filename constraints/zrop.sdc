@@ -51,6 +51,12 @@ if {![info exists views] || !$views} {
 }
 set_load 5 [all_outputs]
 
+# Output slew
+# Output ports carry no Liberty limit of their own, so repair would leave their drivers weak.
+# 100 ps keeps the edge that the next level's wire starts from as sharp as that of a register
+# next to its pin.
+set_max_transition 100 [all_outputs]
+
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -97,9 +103,11 @@ set_output_delay {*}$apb -max 2000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # Scan
+# The scan pins stand at the middle of the north edge. A tile's scan budgets are these 300 ps
+# plus 250 ps for up to 370 um of wire between the pins and the farthest tile.
 # The chains are timed at the functional period like any port, so the flow closes shift without
-# a mode of its own. The 300 ps leave room for the wire from a south-row tile to the north edge.
-# scan_en has a delay too, for a flow that leaves it free to time the shift paths.
+# a mode of its own. scan_en has a delay too, for a flow that leaves it free to time the shift
+# paths.
 set_input_delay {*}$core -max 300 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]

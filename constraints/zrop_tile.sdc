@@ -42,6 +42,12 @@ if {![info exists views] || !$views} {
 }
 set_load 10 [all_outputs]
 
+# Output slew
+# Output ports carry no Liberty limit of their own, so repair would leave their drivers weak.
+# 100 ps keeps the edge that the next level's wire starts from as sharp as that of a register
+# next to its pin.
+set_max_transition 100 [all_outputs]
+
 # Port budgets from the mean clock arrival
 # Every tile port is a register, and so is its partner at the top, apart from the cache SRAM.
 # A crossing path has the period (889 ps) less 27 ps of uncertainty. The top takes 500 ps of it
@@ -53,9 +59,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Feeder
-# fd_plane alone comes from the plane SRAM, through the feeder's select: 240 ps less the 50 ps
-# lead of the SRAM clock, 25 ps of select and up to 350 um of spine wire (210 ps) make 425 ps,
-# within the same 500 ps.
+# fd_plane comes from the input stage's entry registers through the feeder's select, which
+# takes 25 ps of the same 500 ps.
 set_input_delay {*}$core -max 500 [get_ports -filter "direction == input" fd_*]
 set_input_delay {*}$core -min 20 [get_ports -filter "direction == input" fd_*]
 set_output_delay {*}$core -max 500 [get_ports fd_credit]
@@ -99,15 +104,20 @@ set_output_delay {*}$core -max 500 [get_ports ctl_idle]
 set_output_delay {*}$core -min 0 [get_ports ctl_idle]
 
 # Reset
-# rst_n is the top's synchronized reset, a register like the other inputs.
+# rst_n comes from a register of the top's reset block, and the tile registers it again at
+# its port.
 set_input_delay {*}$core -max 500 [get_ports rst_n]
 set_input_delay {*}$core -min 20 [get_ports rst_n]
 
 # Scan
+# The top's scan pins stand at the middle of its north edge, up to 370 um of wire from the
+# farthest tile pin. The top takes its own 300 ps port delay and 250 ps for that wire with
+# repeaters, so the scan budgets here are 550 ps. That leaves the tile 312 ps for its scan
+# enable tree to every scan flop and clock gate.
 # The chain is timed at the functional period like any port, so the flow closes shift without
 # a mode of its own. Sign-off's shift mode then times it again at 10 ns. scan_en has a delay
 # too, for a flow that leaves it free to time the shift paths.
-set_input_delay {*}$core -max 500 [get_ports {scan_en scan_in}]
+set_input_delay {*}$core -max 550 [get_ports {scan_en scan_in}]
 set_input_delay {*}$core -min 20 [get_ports {scan_en scan_in}]
-set_output_delay {*}$core -max 500 [get_ports scan_out]
+set_output_delay {*}$core -max 550 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]

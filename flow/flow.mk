@@ -18,7 +18,7 @@ zrop_tile_EXTRA :=
 
 zrop_BUILD ?= build/zrop
 zrop_NETLIST ?= build/zrop/synth/synth.v
-zrop_SDC ?= constraints/zrop.sdc
+zrop_SDC ?= constraints/zrop.sdc constraints/zrop_flow.sdc
 
 # The top reads the tile's abstract and timing view, written from this stage
 zrop_tile_VIEW_STAGE ?= route
@@ -71,12 +71,12 @@ $(zrop_tile_VIEWS)/views.stamp: FORCE $(zrop_tile_BUILD)/$(zrop_tile_VIEW_STAGE)
 	  $(FLOW_COMMON) flow/zrop_tile/setup.tcl flow/zrop_tile/abstract.tcl \
 	  $(zrop_tile_SDC) $(zrop_tile_BUILD)/$(zrop_tile_VIEW_STAGE).odb
 
-$(zrop_tile_VIEWS)/zrop_tile.lef $(zrop_tile_VIEWS)/zrop_tile_ss.lib $(zrop_tile_VIEWS)/zrop_tile_ff.lib \
-  $(zrop_tile_VIEWS)/zrop_tile_clock.txt &: \
+$(zrop_tile_VIEWS)/zrop_tile.lef $(zrop_tile_VIEWS)/zrop_tile_ss.lib $(zrop_tile_VIEWS)/zrop_tile_tt.lib \
+  $(zrop_tile_VIEWS)/zrop_tile_ff.lib $(zrop_tile_VIEWS)/zrop_tile_clock.txt &: \
   $(zrop_tile_VIEWS)/views.stamp
 	@mkdir -p $(zrop_tile_BUILD)/logs
 	@echo "flow: zrop_tile views from $(zrop_tile_VIEW_STAGE)"
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	  BUILD_DIR=$(zrop_tile_BUILD) FLOW_SDC="$(zrop_tile_SDC)" TILE_VIEWS=$(zrop_tile_VIEWS) \
 	  VIEW_STAGE=$(zrop_tile_VIEW_STAGE) VIEW_CORNER=$$corner \
 	  $(PNR) flow/zrop_tile/abstract.tcl > $(zrop_tile_BUILD)/logs/abstract_$$corner.log 2>&1 \
@@ -91,15 +91,35 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(zrop_tile_BUILD)/final/zrop_tile.gds: $(zrop_tile_BUILD)/route.odb scripts/def_to_gds.py
+# The hand-off takes each level's last stage: the routed tile, and the top
+# after its timing ECO on the routed database
+zrop_tile_FINAL_STAGE ?= route
+zrop_FINAL_STAGE ?= eco
+
+$(zrop_tile_BUILD)/final/zrop_tile.gds: $(zrop_tile_BUILD)/$(zrop_tile_FINAL_STAGE).odb scripts/def_to_gds.py
 	@mkdir -p $(@D)
-	cp $(zrop_tile_BUILD)/route.def $(@D)/zrop_tile.def
-	cp $(zrop_tile_BUILD)/route.v $(@D)/zrop_tile.v
+	cp $(zrop_tile_BUILD)/$(zrop_tile_FINAL_STAGE).def $(@D)/zrop_tile.def
+	cp $(zrop_tile_BUILD)/$(zrop_tile_FINAL_STAGE).v $(@D)/zrop_tile.v
 	python3 scripts/def_to_gds.py zrop_tile $(@D)/zrop_tile.def $@ \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) --gds $(KIT_GDS)
 
-.PHONY: zrop_tile-final
+# Hand-off of the routed top, with the tile's own GDS in each tile and the
+# SRAMs left empty, since the kit has no layout for them
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+$(zrop_BUILD)/final/zrop.gds: $(zrop_BUILD)/$(zrop_FINAL_STAGE).odb $(zrop_tile_BUILD)/final/zrop_tile.gds \
+  $(zrop_tile_VIEWS)/zrop_tile.lef scripts/def_to_gds.py
+	@mkdir -p $(@D)
+	cp $(zrop_BUILD)/$(zrop_FINAL_STAGE).def $(@D)/zrop.def
+	cp $(zrop_BUILD)/$(zrop_FINAL_STAGE).v $(@D)/zrop.v
+	python3 scripts/def_to_gds.py zrop $(@D)/zrop.def $@ \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(SRAM_LEFS) $(zrop_tile_VIEWS)/zrop_tile.lef \
+	  --gds $(KIT_GDS) --block $(zrop_tile_BUILD)/final/zrop_tile.gds --allow-empty 'fakeram*'
+
+.PHONY: zrop_tile-final zrop-final
 zrop_tile-final: $(zrop_tile_BUILD)/final/zrop_tile.gds
+
+zrop-final: $(zrop_BUILD)/final/zrop.gds
 
 # Pictures and floorplan checks
 PICTURE_WIDTH = 1600
@@ -134,3 +154,22 @@ place-check-fails: $(zrop_tile_BUILD)/place.def
 	! CHECK_LEVEL=zrop_tile CHECK_DEF=$(zrop_tile_BUILD)/place_moved_pin.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(zrop_tile_BUILD)/place_moved_pin.log 2>&1
 	grep "^FAIL pins: 1 misplaced (ram_rdata\[0\] on top" $(zrop_tile_BUILD)/place_moved_pin.log
+
+# Sign-off of both levels
+# Builds each level from its sources to GDS, then runs sign-off on the tile,
+# on the top, which reads the tile's run for its levels check, and last the
+# project's own checks from scripts/checks.mk. Every step runs, and the target
+# fails if any failed, or if scripts/checks.mk is missing.
+SIGNOFF_TILE_OUT = build/signoff-tile
+SIGNOFF_TOP_OUT = build/signoff-top
+OWN_CHECKS_MAKE = $(if $(filter scripts/checks.mk,$(MAKEFILE_LIST)),,MAKEFILES=scripts/checks.mk) $(MAKE)
+
+.PHONY: signoff
+signoff:
+	$(MAKE) zrop_tile-final zrop_tile-views
+	$(MAKE) zrop-final
+	status=0; \
+	signoff run signoff/zrop_tile.toml --out $(SIGNOFF_TILE_OUT) || status=1; \
+	signoff run signoff/zrop.toml --out $(SIGNOFF_TOP_OUT) || status=1; \
+	$(OWN_CHECKS_MAKE) own-checks || status=1; \
+	exit $$status

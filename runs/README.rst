@@ -34,8 +34,20 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 006c   2026-12-21  169778a + tree   top clock tree      -428 ps  --         -205  --        --         --
 006d   2026-12-21  169778a + tree   top clock tree      -139 ps  -128.7 ns  +5    --        --         10,582.9
 006e   2026-12-21  169778a + tree   top routing         -120 ps  -53.2 ns   +7    0         0          10,936.7
+007a   2026-12-21  fe4416e + tree   tile routing        +19 ps   0          +10   0         0          3,576.3
+007b   2026-12-21  fe4416e + tree   top routing         -128 ps  --         --    --        0          --
+007c   2026-12-21  fe4416e + tree   top placement       -141 ps  -3.30 ns   --    --        --         --
+007d   2026-12-21  fe4416e + tree   top global route    -105 ps  -6.61 ns   --    failed    --         --
+007e   2026-12-21  fe4416e + tree   top routing         -15 ps   -0.015 ns  +10   0         0          9,946.5
+008a   2026-12-21  fe4416e + tree   tile sign-off       +27 ps   0          +8    0         0          3,560.7
+008b   2026-12-21  fe4416e + tree   tile routing        +26 ps   0          +8    0         0          3,549.7
+009a   2026-12-21  fe4416e + tree   top routing         -11 ps   -0.18 ns   +4    0         0          11,286.1
+009b   2026-12-21  fe4416e + tree   top routing         -40 ps   -0.52 ns   +5    0         0          11,366.5
+009c   2026-12-21  fe4416e + tree   top ECO, routed     -11 ps   -0.031 ns  +11   0         0          11,476.8
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
-"+ tree" marks a run on RTL that was not yet committed.
+"+ tree" marks a run on RTL or flow files that were not yet committed. Rows
+008a and 008b give sign-off's own figures (008b from ``--only``), and 007d
+stopped in global routing with its placement's figures.
 
 The lane count study (``make lanes``) writes its own table to ``lanes.rst``.

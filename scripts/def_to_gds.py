@@ -1,13 +1,15 @@
 # Layout stream-out
 
 # Usage: python3 scripts/def_to_gds.py DESIGN DEF OUT_GDS --lyt LYT --lef LEF...
-#   --gds GDS... [--allow-empty PATTERN...]
+#   --gds GDS... [--block GDS...] [--allow-empty PATTERN...]
 # Reads the routed DEF with the kit's layer map, empties every cell that the
-# LEF views made, then fills them from the cells' and blocks' GDS.
+# LEF views made, then fills them from the cells' GDS and the hardened
+# blocks' own GDS.
 import argparse
 import fnmatch
 import os
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -18,6 +20,7 @@ parser.add_argument("out_gds")
 parser.add_argument("--lyt", required=True)
 parser.add_argument("--lef", nargs="+", default=[])
 parser.add_argument("--gds", nargs="+", default=[])
+parser.add_argument("--block", nargs="+", default=[])
 parser.add_argument("--allow-empty", nargs="+", default=[])
 args = parser.parse_args()
 
@@ -44,6 +47,31 @@ for cell in layout.each_cell():
 for gds in args.gds:
     layout.read(gds)
     print(f"def_to_gds: merged {gds}")
+
+# Merge each block under its own name. Its kit cells are emptied, because the
+# kit's GDS already filled them, and its vias are renamed, because a via of
+# the same name at this level need not have the same shapes.
+for gds in args.block:
+    block = db.Layout()
+    block.read(gds)
+    block_tops = list(block.top_cells())
+    if len(block_tops) != 1 or layout.cell(block_tops[0].name) is None:
+        sys.exit(f"def_to_gds: {gds} has no single top cell that {args.design} places")
+    block_top = block_tops[0]
+    renamed = 0
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index():
+            continue
+        if cell.name.startswith("VIA"):
+            cell.name = f"{block_top.name}_{cell.name}"
+            renamed += 1
+        elif layout.cell(cell.name) is not None:
+            cell.clear()
+    with tempfile.TemporaryDirectory() as folder:
+        prepared = os.path.join(folder, "block.gds")
+        block.write(prepared)
+        layout.read(prepared)
+    print(f"def_to_gds: merged block {block_top.name} from {gds}, {renamed} vias renamed")
 
 # Drop what is not under the top cell, and check that every cell has shapes
 for cell in list(layout.top_cells()):

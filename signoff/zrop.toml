@@ -86,6 +86,7 @@ name = "zrop_tile"
 lef = "$tile_views/zrop_tile.lef"
 gds = "build/zrop_tile/final/zrop_tile.gds"
 lib = { slow = "$tile_views/zrop_tile_ss.lib", typical = "$tile_views/zrop_tile_tt.lib", fast = "$tile_views/zrop_tile_ff.lib" }
+report = "build/signoff-tile/report.json"
 
 # Supply bumps
 # The grid is fed only at bumps: 16 um pads on a 50 um grid for each rail, VSS offset by

@@ -40,6 +40,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chain is stitched after placement; scan_out is tied low in the RTL"
 
+# Reserved plane bits
+[[allow]]
+what = "unread_input"
+names = ["fd_plane[125]", "fd_plane[126]", "fd_plane[127]"]
+reason = "bits 127:125 of the plane word are reserved (Interface, Plane word), and the tile reads none of them"
+
 # SRAMs of the top's testbench, in which the tile is tested as u_tile0
 [[macro]]
 name = "fakeram7_128x64"

@@ -6,7 +6,7 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
   }
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed $build_dir/${stage}_start.spef
 }
 
 # Repair on the routed layout, moving only new and resized cells

@@ -65,6 +65,15 @@ proc report_stage {stage} {
     > $report_dir/$stage.limits
 }
 
+# Extracts the routed wires and hands them to the timer, which sees none
+# until their SPEF is read
+proc extract_routed {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Writes the stage's database, and a DEF and netlist for other tools
 proc save_stage {stage {views {}}} {
   global build_dir

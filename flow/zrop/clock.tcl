@@ -84,9 +84,10 @@ foreach entry $early_pins {
     [expr {$mean_arrival - $lead}] $x $y]
 }
 
-# Drive each buffer from the tap whose arrival, with the buffer beside the
-# tap and its wire to the pin, comes nearest the pin's target. Each round
-# corrects the aim by the arrival measured.
+# Drive each buffer from the tap whose arrival, with its wire to the buffer,
+# comes nearest the pin's target. Each round corrects the aim by the arrival
+# measured. The buffer stands at the SRAM pin, since a buffer beside the tap
+# left up to 150 um of wire on the pin and slews of up to 180 ps there.
 proc pick_tap {taps aim x y unit radius wire_delay} {
   set best ""
   set best_cost 1e9
@@ -104,8 +105,8 @@ proc pick_tap {taps aim x y unit radius wire_delay} {
   }
   return $best
 }
-proc drive_buffer {block buffer tap tap_x tap_y} {
-  $buffer setLocation $tap_x $tap_y
+proc drive_buffer {block buffer tap x y} {
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
@@ -125,7 +126,7 @@ for {set round 0} {$round < $early_rounds} {incr round} {
   foreach entry $early_buffers {
     lassign $entry buffer pin target x y
     set tap [pick_tap $taps [dict get $aims $pin] $x $y $unit $early_tap_radius $early_wire_delay]
-    drive_buffer $block $buffer {*}[lrange $tap 0 0] {*}[lrange $tap 2 3]
+    drive_buffer $block $buffer [lindex $tap 0] $x $y
     dict set chosen $pin $tap
   }
   global_connect
@@ -147,7 +148,7 @@ for {set round 0} {$round < $early_rounds} {incr round} {
 foreach entry $early_buffers {
   lassign $entry buffer pin target x y
   set tap [lindex [dict get $best $pin] 1]
-  drive_buffer $block $buffer {*}[lrange $tap 0 0] {*}[lrange $tap 2 3]
+  drive_buffer $block $buffer [lindex $tap 0] $x $y
 }
 estimate_parasitics -placement
 

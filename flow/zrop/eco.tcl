@@ -10,5 +10,5 @@ source $flow_dir/common/eco.tcl
 
 # Save before extraction, which drops the router's patches
 save_stage $stage {def verilog}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $build_dir/$stage.spef
 report_stage $stage

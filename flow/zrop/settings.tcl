@@ -74,6 +74,8 @@ set power_connects {
 
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
+# scan_ sits over the middle of the tile pins, at x = 100.8 to 411.9 um, so that scan_en
+# reaches the farthest tile within 370 um.
 set pin_groups {
   quad_       {quad_valid quad_ready quad_slot* quad_func* quad_load quad_qx* quad_qy* quad_cov*}
               left   82.0 144.5
@@ -82,8 +84,8 @@ set pin_groups {
   res_        {res_*}                       right  82.0 211.0
   mem_        {mem_*}                       bottom  4.0 464.0
   zcull_      {zcull_*}                     top    60.0 180.0
-  apb_        {apb_* pclk presetn rst_n}    top   200.0 300.0
-  scan_       {scan_*}                      top   320.0 400.0
+  apb_        {apb_* pclk presetn rst_n}    top   186.0 232.0
+  scan_       {scan_*}                      top   240.0 272.0
 }
 
 set scan_enable_port scan_en
@@ -100,6 +102,15 @@ set scan_flop_map {
 }
 
 # Place
+# Registers behind these ports are held next to their pins while timing drives
+# the placement, so that the north band keeps the zcull_ and APB registers and
+# the synchronizers. Regions would do the same, but they keep every other cell
+# out of their boxes, the inverters between a register and its pin and the
+# tree's buffers too. The mem_ registers are left to the placer: held in the
+# south band, they drew the eviction buffer's words after them and filled the
+# channel between tiles 5 and 6 beyond what it can route.
+set anchored_ports {zcull_* apb_* rst_n presetn}
+set anchor_inset 1.0
 set target_utilization 0.52
 set utilization_tolerance 3
 set place_density 0.6

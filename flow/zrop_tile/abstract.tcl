@@ -15,7 +15,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set view_dir $::env(TILE_VIEWS)
 file mkdir $view_dir
 if {$previous_stage eq "route"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed $build_dir/abstract_$view_corner.spef
 } else {
   estimate_parasitics -placement
 }

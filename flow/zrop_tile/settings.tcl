@@ -6,7 +6,7 @@ set thread_count 4
 set vt_flavours {L R SL}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL*}
 set macro_lefs {}
-set macro_libs {slow {} fast {}}
+set macro_libs {slow {} typical {} fast {}}
 # scan_en stays free of its case analysis so that the flow repairs hold on
 # the shift paths too. Sign-off's modes hold it at 0 or 1.
 set free_ports {scan_en}
@@ -59,6 +59,7 @@ set scan_flop_map {
 }
 
 # Place
+set anchored_ports {}
 set target_utilization 0.58
 set utilization_tolerance 3
 set place_density 0.66
