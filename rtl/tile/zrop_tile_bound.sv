@@ -15,24 +15,49 @@ module zrop_tile_bound (
 );
 
   logic [31:0] depth [4];
-  logic [31:0] low_01;
-  logic [31:0] high_01;
-  logic [31:0] low_23;
-  logic [31:0] high_23;
-  logic        order_01;
-  logic        order_23;
+  logic [3:0]  is_low;
+  logic [3:0]  is_high;
+  logic [31:0] low;
+  logic [31:0] high;
+  logic        less_01;
+  logic        less_02;
+  logic        less_03;
+  logic        less_12;
+  logic        less_13;
+  logic        less_23;
 
   for (genvar k = 0; k < 4; k++) begin : g_depth
     assign depth[k] = update_word[32*k +: 32];
   end
 
-  // Sort each pair, then merge the pairs
-  assign order_01 = depth[0] < depth[1];
-  assign order_23 = depth[2] < depth[3];
-  assign low_01   = order_01 ? depth[0] : depth[1];
-  assign high_01  = order_01 ? depth[1] : depth[0];
-  assign low_23   = order_23 ? depth[2] : depth[3];
-  assign high_23  = order_23 ? depth[3] : depth[2];
+  // Compare every pair at once
+  // A pairwise sort followed by a merge chains two comparators, which missed the clock, so the
+  // minimum and maximum are selected from all six comparisons in one level.
+  assign less_01 = depth[0] < depth[1];
+  assign less_02 = depth[0] < depth[2];
+  assign less_03 = depth[0] < depth[3];
+  assign less_12 = depth[1] < depth[2];
+  assign less_13 = depth[1] < depth[3];
+  assign less_23 = depth[2] < depth[3];
+
+  // Select the last lowest and the first highest depth
+  assign is_low[0]  = less_01 & less_02 & less_03;
+  assign is_low[1]  = ~less_01 & less_12 & less_13;
+  assign is_low[2]  = ~less_02 & ~less_12 & less_23;
+  assign is_low[3]  = ~less_03 & ~less_13 & ~less_23;
+  assign is_high[0] = ~less_01 & ~less_02 & ~less_03;
+  assign is_high[1] = less_01 & ~less_12 & ~less_13;
+  assign is_high[2] = less_02 & less_12 & ~less_23;
+  assign is_high[3] = less_03 & less_13 & less_23;
+
+  always_comb begin
+    low = '0;
+    high = '0;
+    for (int k = 0; k < 4; k++) begin
+      low = low | ({32{is_low[k]}} & depth[k]);
+      high = high | ({32{is_high[k]}} & depth[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -45,8 +70,8 @@ module zrop_tile_bound (
     if (update_pending) begin
       bd_bx   <= update_qx;
       bd_by   <= update_qy;
-      bd_zmin <= (low_01 < low_23) ? low_01 : low_23;
-      bd_zmax <= (high_01 < high_23) ? high_23 : high_01;
+      bd_zmin <= low;
+      bd_zmax <= high;
     end
   end
 

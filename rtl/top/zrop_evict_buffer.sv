@@ -33,8 +33,7 @@ module zrop_evict_buffer (
   logic [7:0]          grant_vector;
   logic [2:0]          owner;
   logic [18:0]         owner_tag;
-  logic [23:0]         line_number;
-  logic                address_loaded;
+  logic [1:0]          address_stage;
   logic [4:0]          word_count;
   logic [3:0]          beat;
   logic [15:0][127:0]  words;
@@ -87,20 +86,22 @@ module zrop_evict_buffer (
       mq_evict_grant <= '0;
       held <= 1'b0;
       held_known <= 1'b0;
-      address_loaded <= 1'b0;
+      address_stage <= '0;
       turn <= '0;
     end else begin
       mq_evict_grant <= grant_vector;
       if (grant) begin
         held <= 1'b1;
         held_known <= 1'b0;
-        address_loaded <= 1'b0;
+        address_stage <= '0;
         turn <= choice + 3'd1;
       end else if (held && beat == 4'd8 && !wr_full) begin
         held <= 1'b0;
       end else if (held) begin
-        address_loaded <= 1'b1;
-        held_known <= address_loaded;
+        if (!address_stage[1]) begin
+          address_stage <= address_stage + 2'd1;
+        end
+        held_known <= |address_stage;
       end
     end
   end
@@ -113,21 +114,17 @@ module zrop_evict_buffer (
   end
 
   // Work out the line number
+  // Its sum stage loads at the edge that sets held_known, and the line then holds until the next grant.
   zrop_line_address u_address (
-    .clk     (clk),
-    .load    (held & ~address_loaded),
-    .base    (base),
-    .pitch   (pitch),
-    .tile    (owner),
-    .tag     (owner_tag),
-    .line    (line_number)
+    .clk           (clk),
+    .load_product  (held & (address_stage == 2'd0)),
+    .load_sum      (held & (address_stage == 2'd1)),
+    .base          (base),
+    .pitch         (pitch),
+    .tile          (owner),
+    .tag           (owner_tag),
+    .line          (held_line)
   );
-
-  always_ff @(posedge clk) begin
-    if (held && address_loaded && !held_known) begin
-      held_line <= line_number;
-    end
-  end
 
   // Store the read words
   assign read_word = ram_rdata[owner];

@@ -37,6 +37,7 @@ module zrop_read_unit (
   logic              pick;
   logic [7:0]        pick_vector;
   logic              pick_valid;
+  logic [1:0]        pick_stage;
   logic              pick_known;
   logic [2:0]        pick_tile;
   logic [18:0]       pick_tag;
@@ -98,6 +99,8 @@ module zrop_read_unit (
   end
 
   // Pick the next miss in turn
+  assign pick_known = pick_stage[1];
+
   always_comb begin
     logic found;
     choice = turn;
@@ -115,20 +118,21 @@ module zrop_read_unit (
     pick_vector = pick ? (8'b1 << choice) : 8'b0;
   end
 
+  // Step the line address of the pick through its two stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
-      pick_known <= 1'b0;
+      pick_stage <= '0;
       turn <= '0;
     end else if (pick) begin
       pick_valid <= 1'b1;
-      pick_known <= 1'b0;
+      pick_stage <= '0;
       turn <= choice + 3'd1;
     end else if (pick_move) begin
       pick_valid <= 1'b0;
-      pick_known <= 1'b0;
-    end else if (pick_valid) begin
-      pick_known <= 1'b1;
+      pick_stage <= '0;
+    end else if (pick_valid && !pick_known) begin
+      pick_stage <= pick_stage + 2'd1;
     end
   end
 
@@ -141,13 +145,14 @@ module zrop_read_unit (
 
   // Work out the line number
   zrop_line_address u_address (
-    .clk     (clk),
-    .load    (pick_valid & ~pick_known),
-    .base    (base),
-    .pitch   (pitch),
-    .tile    (pick_tile),
-    .tag     (pick_tag),
-    .line    (pick_line)
+    .clk           (clk),
+    .load_product  (pick_valid & (pick_stage == 2'd0)),
+    .load_sum      (pick_valid & (pick_stage == 2'd1)),
+    .base          (base),
+    .pitch         (pitch),
+    .tile          (pick_tile),
+    .tag           (pick_tag),
+    .line          (pick_line)
   );
 
   always_ff @(posedge clk) begin
