@@ -31,7 +31,7 @@ TILE_NETLIST = build/zrop_tile/place.v
 TOP_NETLIST = build/zrop/synth/synth.v
 TILE_EARLY = build/zrop_tile/place.def
 TOP_EARLY = build/zrop/synth/synth.v
-CI_FLOW = zrop_tile-place zrop_tile-check
+CI_FLOW = zrop_tile-place zrop_tile-check place-check-fails
 
 # The top reads its own RTL and, once the flow names one, the tile's slow view
 build/zrop/synth/synth.v: $(RTL_TOP) $(TILE_SYNTH_VIEW)

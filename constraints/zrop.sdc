@@ -112,6 +112,11 @@ set_input_delay {*}$core -max 300 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Time chain 1 on pclk, because it holds the pclk flops and ends on one.
+set_input_delay {*}$apb -max 300 [get_ports {scan_in[1]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$apb -max 300 [get_ports {scan_out[1]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[1]}]
 
 # Core reset
 # Clock the raw reset at the pin so that its path is timed, then bound it.

@@ -89,58 +89,46 @@ lib = { slow = "$tile_views/zrop_tile_ss.lib", typical = "$tile_views/zrop_tile_
 report = "build/signoff-tile/report.json"
 
 # Supply bumps
-# The grid is fed only at bumps: 16 um pads on a 50 um grid for each rail, VSS offset by
-# 25 um in x and y. Each pad feeds the two M9 straps of its rail that run under it, 5 um
-# either side of its centre, so VDD straps lie at x = 10k um and VSS straps at x = 10k + 5 um.
+# The grid is fed only at bumps on a 43.2 um by 50 um grid for each rail, VSS offset by 21.6 um
+# in x and 25 um in y. The M9 straps stand 21.6 um apart for each rail (VDD at x = 7.68 um plus
+# multiples of 21.6, VSS 2.6 um left of each), and each bump feeds the strap under its centre.
 # The tiles take no macro_mw: each of the eight instances loads the grid with the power that
 # the tile's own sign-off run measured on the top's workload, the default for a hardened block.
 [power]
 sources.VDD = [
-    ["M9", 20.0, 25.0], ["M9", 30.0, 25.0], ["M9", 70.0, 25.0], ["M9", 80.0, 25.0],
-    ["M9", 120.0, 25.0], ["M9", 130.0, 25.0], ["M9", 170.0, 25.0], ["M9", 180.0, 25.0],
-    ["M9", 220.0, 25.0], ["M9", 230.0, 25.0], ["M9", 270.0, 25.0], ["M9", 280.0, 25.0],
-    ["M9", 320.0, 25.0], ["M9", 330.0, 25.0], ["M9", 370.0, 25.0], ["M9", 380.0, 25.0],
-    ["M9", 420.0, 25.0], ["M9", 430.0, 25.0], ["M9", 20.0, 75.0], ["M9", 30.0, 75.0],
-    ["M9", 70.0, 75.0], ["M9", 80.0, 75.0], ["M9", 120.0, 75.0], ["M9", 130.0, 75.0],
-    ["M9", 170.0, 75.0], ["M9", 180.0, 75.0], ["M9", 220.0, 75.0], ["M9", 230.0, 75.0],
-    ["M9", 270.0, 75.0], ["M9", 280.0, 75.0], ["M9", 320.0, 75.0], ["M9", 330.0, 75.0],
-    ["M9", 370.0, 75.0], ["M9", 380.0, 75.0], ["M9", 420.0, 75.0], ["M9", 430.0, 75.0],
-    ["M9", 20.0, 125.0], ["M9", 30.0, 125.0], ["M9", 70.0, 125.0], ["M9", 80.0, 125.0],
-    ["M9", 120.0, 125.0], ["M9", 130.0, 125.0], ["M9", 170.0, 125.0], ["M9", 180.0, 125.0],
-    ["M9", 220.0, 125.0], ["M9", 230.0, 125.0], ["M9", 270.0, 125.0], ["M9", 280.0, 125.0],
-    ["M9", 320.0, 125.0], ["M9", 330.0, 125.0], ["M9", 370.0, 125.0], ["M9", 380.0, 125.0],
-    ["M9", 420.0, 125.0], ["M9", 430.0, 125.0], ["M9", 20.0, 175.0], ["M9", 30.0, 175.0],
-    ["M9", 70.0, 175.0], ["M9", 80.0, 175.0], ["M9", 120.0, 175.0], ["M9", 130.0, 175.0],
-    ["M9", 170.0, 175.0], ["M9", 180.0, 175.0], ["M9", 220.0, 175.0], ["M9", 230.0, 175.0],
-    ["M9", 270.0, 175.0], ["M9", 280.0, 175.0], ["M9", 320.0, 175.0], ["M9", 330.0, 175.0],
-    ["M9", 370.0, 175.0], ["M9", 380.0, 175.0], ["M9", 420.0, 175.0], ["M9", 430.0, 175.0],
-    ["M9", 20.0, 225.0], ["M9", 30.0, 225.0], ["M9", 70.0, 225.0], ["M9", 80.0, 225.0],
-    ["M9", 120.0, 225.0], ["M9", 130.0, 225.0], ["M9", 170.0, 225.0], ["M9", 180.0, 225.0],
-    ["M9", 220.0, 225.0], ["M9", 230.0, 225.0], ["M9", 270.0, 225.0], ["M9", 280.0, 225.0],
-    ["M9", 320.0, 225.0], ["M9", 330.0, 225.0], ["M9", 370.0, 225.0], ["M9", 380.0, 225.0],
-    ["M9", 420.0, 225.0], ["M9", 430.0, 225.0],
+    ["M9", 7.68, 25.0], ["M9", 50.88, 25.0], ["M9", 94.08, 25.0], ["M9", 137.28, 25.0],
+    ["M9", 180.48, 25.0], ["M9", 223.68, 25.0], ["M9", 266.88, 25.0], ["M9", 310.08, 25.0],
+    ["M9", 353.28, 25.0], ["M9", 396.48, 25.0], ["M9", 439.68, 25.0], ["M9", 7.68, 75.0],
+    ["M9", 50.88, 75.0], ["M9", 94.08, 75.0], ["M9", 137.28, 75.0], ["M9", 180.48, 75.0],
+    ["M9", 223.68, 75.0], ["M9", 266.88, 75.0], ["M9", 310.08, 75.0], ["M9", 353.28, 75.0],
+    ["M9", 396.48, 75.0], ["M9", 439.68, 75.0], ["M9", 7.68, 125.0], ["M9", 50.88, 125.0],
+    ["M9", 94.08, 125.0], ["M9", 137.28, 125.0], ["M9", 180.48, 125.0], ["M9", 223.68, 125.0],
+    ["M9", 266.88, 125.0], ["M9", 310.08, 125.0], ["M9", 353.28, 125.0], ["M9", 396.48, 125.0],
+    ["M9", 439.68, 125.0], ["M9", 7.68, 175.0], ["M9", 50.88, 175.0], ["M9", 94.08, 175.0],
+    ["M9", 137.28, 175.0], ["M9", 180.48, 175.0], ["M9", 223.68, 175.0], ["M9", 266.88, 175.0],
+    ["M9", 310.08, 175.0], ["M9", 353.28, 175.0], ["M9", 396.48, 175.0], ["M9", 439.68, 175.0],
+    ["M9", 7.68, 225.0], ["M9", 50.88, 225.0], ["M9", 94.08, 225.0], ["M9", 137.28, 225.0],
+    ["M9", 180.48, 225.0], ["M9", 223.68, 225.0], ["M9", 266.88, 225.0], ["M9", 310.08, 225.0],
+    ["M9", 353.28, 225.0], ["M9", 396.48, 225.0], ["M9", 439.68, 225.0], ["M9", 7.68, 275.0],
+    ["M9", 50.88, 275.0], ["M9", 94.08, 275.0], ["M9", 137.28, 275.0], ["M9", 180.48, 275.0],
+    ["M9", 223.68, 275.0], ["M9", 266.88, 275.0], ["M9", 310.08, 275.0], ["M9", 353.28, 275.0],
+    ["M9", 396.48, 275.0], ["M9", 439.68, 275.0],
 ]
 sources.VSS = [
-    ["M9", 45.0, 50.0], ["M9", 55.0, 50.0], ["M9", 95.0, 50.0], ["M9", 105.0, 50.0],
-    ["M9", 145.0, 50.0], ["M9", 155.0, 50.0], ["M9", 195.0, 50.0], ["M9", 205.0, 50.0],
-    ["M9", 245.0, 50.0], ["M9", 255.0, 50.0], ["M9", 295.0, 50.0], ["M9", 305.0, 50.0],
-    ["M9", 345.0, 50.0], ["M9", 355.0, 50.0], ["M9", 395.0, 50.0], ["M9", 405.0, 50.0],
-    ["M9", 45.0, 100.0], ["M9", 55.0, 100.0], ["M9", 95.0, 100.0], ["M9", 105.0, 100.0],
-    ["M9", 145.0, 100.0], ["M9", 155.0, 100.0], ["M9", 195.0, 100.0], ["M9", 205.0, 100.0],
-    ["M9", 245.0, 100.0], ["M9", 255.0, 100.0], ["M9", 295.0, 100.0], ["M9", 305.0, 100.0],
-    ["M9", 345.0, 100.0], ["M9", 355.0, 100.0], ["M9", 395.0, 100.0], ["M9", 405.0, 100.0],
-    ["M9", 45.0, 150.0], ["M9", 55.0, 150.0], ["M9", 95.0, 150.0], ["M9", 105.0, 150.0],
-    ["M9", 145.0, 150.0], ["M9", 155.0, 150.0], ["M9", 195.0, 150.0], ["M9", 205.0, 150.0],
-    ["M9", 245.0, 150.0], ["M9", 255.0, 150.0], ["M9", 295.0, 150.0], ["M9", 305.0, 150.0],
-    ["M9", 345.0, 150.0], ["M9", 355.0, 150.0], ["M9", 395.0, 150.0], ["M9", 405.0, 150.0],
-    ["M9", 45.0, 200.0], ["M9", 55.0, 200.0], ["M9", 95.0, 200.0], ["M9", 105.0, 200.0],
-    ["M9", 145.0, 200.0], ["M9", 155.0, 200.0], ["M9", 195.0, 200.0], ["M9", 205.0, 200.0],
-    ["M9", 245.0, 200.0], ["M9", 255.0, 200.0], ["M9", 295.0, 200.0], ["M9", 305.0, 200.0],
-    ["M9", 345.0, 200.0], ["M9", 355.0, 200.0], ["M9", 395.0, 200.0], ["M9", 405.0, 200.0],
-    ["M9", 45.0, 250.0], ["M9", 55.0, 250.0], ["M9", 95.0, 250.0], ["M9", 105.0, 250.0],
-    ["M9", 145.0, 250.0], ["M9", 155.0, 250.0], ["M9", 195.0, 250.0], ["M9", 205.0, 250.0],
-    ["M9", 245.0, 250.0], ["M9", 255.0, 250.0], ["M9", 295.0, 250.0], ["M9", 305.0, 250.0],
-    ["M9", 345.0, 250.0], ["M9", 355.0, 250.0], ["M9", 395.0, 250.0], ["M9", 405.0, 250.0],
+    ["M9", 26.68, 50.0], ["M9", 69.88, 50.0], ["M9", 113.08, 50.0], ["M9", 156.28, 50.0],
+    ["M9", 199.48, 50.0], ["M9", 242.68, 50.0], ["M9", 285.88, 50.0], ["M9", 329.08, 50.0],
+    ["M9", 372.28, 50.0], ["M9", 415.48, 50.0], ["M9", 458.68, 50.0], ["M9", 26.68, 100.0],
+    ["M9", 69.88, 100.0], ["M9", 113.08, 100.0], ["M9", 156.28, 100.0], ["M9", 199.48, 100.0],
+    ["M9", 242.68, 100.0], ["M9", 285.88, 100.0], ["M9", 329.08, 100.0], ["M9", 372.28, 100.0],
+    ["M9", 415.48, 100.0], ["M9", 458.68, 100.0], ["M9", 26.68, 150.0], ["M9", 69.88, 150.0],
+    ["M9", 113.08, 150.0], ["M9", 156.28, 150.0], ["M9", 199.48, 150.0], ["M9", 242.68, 150.0],
+    ["M9", 285.88, 150.0], ["M9", 329.08, 150.0], ["M9", 372.28, 150.0], ["M9", 415.48, 150.0],
+    ["M9", 458.68, 150.0], ["M9", 26.68, 200.0], ["M9", 69.88, 200.0], ["M9", 113.08, 200.0],
+    ["M9", 156.28, 200.0], ["M9", 199.48, 200.0], ["M9", 242.68, 200.0], ["M9", 285.88, 200.0],
+    ["M9", 329.08, 200.0], ["M9", 372.28, 200.0], ["M9", 415.48, 200.0], ["M9", 458.68, 200.0],
+    ["M9", 26.68, 250.0], ["M9", 69.88, 250.0], ["M9", 113.08, 250.0], ["M9", 156.28, 250.0],
+    ["M9", 199.48, 250.0], ["M9", 242.68, 250.0], ["M9", 285.88, 250.0], ["M9", 329.08, 250.0],
+    ["M9", 372.28, 250.0], ["M9", 415.48, 250.0], ["M9", 458.68, 250.0],
 ]
 
 # Crossings
@@ -149,12 +137,6 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside pins; rst_n enters one clk synchronizer, presetn one pclk and one clk synchronizer, both edges synchronized"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs, so the raw resets reach them only through the deselected data input"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -170,3 +152,9 @@ reason = "held on pclk while the request is high; the core loads them on a start
 scheme = "qualified"
 from = ["u_registers.response_data", "u_registers.response_error"]
 reason = "held on clk until the request falls; APB loads them on the synchronized acknowledge"
+
+# Reserved register bits
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[2]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]"]
+reason = "no register takes bits 10:2: CONTROL and COMMAND use bits 1:0, BASE and PITCH bits 31:11"
