@@ -92,9 +92,11 @@ report = "build/signoff-tile/report.json"
 # The grid is fed only at bumps on a 43.2 um by 50 um grid for each rail, VSS offset by 21.6 um
 # in x and 25 um in y. The M9 straps stand 21.6 um apart for each rail (VDD at x = 7.68 um plus
 # multiples of 21.6, VSS 2.6 um left of each), and each bump feeds the strap under its centre.
-# The tiles take no macro_mw: each of the eight instances loads the grid with the power that
-# the tile's own sign-off run measured on the top's workload, the default for a hardened block.
+# Each of the eight tiles loads the grid with the power that the tile's own sign-off run
+# measured on the top's workload (run 008). The first whole run of the top gave the tile
+# instances no power of their own, so the figure is stated here.
 [power]
+macro_mw.zrop_tile = 3.98
 sources.VDD = [
     ["M9", 7.68, 25.0], ["M9", 50.88, 25.0], ["M9", 94.08, 25.0], ["M9", 137.28, 25.0],
     ["M9", 180.48, 25.0], ["M9", 223.68, 25.0], ["M9", 266.88, 25.0], ["M9", 310.08, 25.0],
