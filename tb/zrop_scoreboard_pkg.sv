@@ -9,6 +9,9 @@ package zrop_scoreboard_pkg;
   // Quads accepted this soon after their tile's last fill beat may still wait for the fill
   localparam int FILL_MARGIN = 48;
 
+  // Quads accepted this soon after a low ready may still queue behind results held by it
+  localparam int READY_MARGIN = 32;
+
   typedef struct packed {
     logic [12:0] qx;
     logic [12:0] qy;
@@ -101,8 +104,8 @@ package zrop_scoreboard_pkg;
       measure_beats = 0;
       command_active = 1'b0;
       command_end_edge = -1;
-      res_ready_low_edge = -1;
-      bound_ready_low_edge = -1;
+      res_ready_low_edge = -100;
+      bound_ready_low_edge = -100;
       for (int t = 0; t < 8; t++) reads_outstanding[t] = 0;
       clear();
     endfunction
@@ -185,8 +188,8 @@ package zrop_scoreboard_pkg;
       latency = shown_edge - longint'(entry.accept_edge);
       if (tile_activity[tile] >= longint'(entry.accept_edge)) return;
       if (reads_outstanding[tile] != 0) return;
-      if (res_ready_low_edge >= longint'(entry.accept_edge)) return;
-      if (bound_ready_low_edge >= longint'(entry.accept_edge)) return;
+      if (res_ready_low_edge + longint'(READY_MARGIN) >= longint'(entry.accept_edge)) return;
+      if (bound_ready_low_edge + longint'(READY_MARGIN) >= longint'(entry.accept_edge)) return;
       if (command_active || command_end_edge >= longint'(entry.accept_edge)) return;
 
       latency_checked++;

@@ -318,6 +318,8 @@ module zrop_tb;
 
   // Monitors
 
+  // A line enters the reference at its first use since a reset or an invalidate.
+  // The design holds no copy of it then, so memory holds the current depths.
   function automatic void take_beat(input beat_t beat);
     logic [12:0] qx;
     logic [12:0] qy;
@@ -464,6 +466,9 @@ module zrop_tb;
     bit reset_quiet;
     bit in_reset;
     logic [31:0] noise;
+    logic [31:0] noise_x;
+    logic [31:0] noise_y;
+    logic [127:0] noise_plane;
 
     edge_number++;
 
@@ -516,9 +521,12 @@ module zrop_tb;
           quad_func <= noise[9:7];
           quad_load <= noise[10];
           quad_cov <= noise[31:16];
-          quad_qx <= {random.next(), noise[19:0]};
-          quad_qy <= {random.next(), noise[31:12]};
-          quad_plane <= {random.next(), random.next(), random.next(), random.next()};
+          noise_x = random.next();
+          noise_y = random.next();
+          quad_qx <= {noise_x, noise[19:0]};
+          quad_qy <= {noise_y, noise[31:12]};
+          for (int i = 0; i < 4; i++) noise_plane[32*i +: 32] = random.next();
+          quad_plane <= noise_plane;
         end
       end
     end
@@ -835,6 +843,18 @@ module zrop_tb;
     qy = int'(y);
   endfunction
 
+  // Random quad of one tile in the lines of a block of regions
+  function automatic void random_quad_at(input int tile, input int region_x, input int region_y, input int spread_x,
+                                         input int spread_y, output int qx, output int qy);
+    int x;
+    int y;
+    int word;
+    x = region_x + int'(random.below(spread_x));
+    y = region_y + int'(random.below(spread_y));
+    word = int'(random.below(16));
+    quad_at(tile, x, y, word, qx, qy);
+  endfunction
+
   function automatic beat_t single_beat(input int qx, input int qy, input logic [3:0] coverage,
                                         input logic [2:0] func, input logic [127:0] plane);
     beat_t beat;
@@ -875,6 +895,7 @@ module zrop_tb;
     int fy;
     logic [31:0] depth;
     logic [31:0] other;
+    logic [3:0] coverage;
 
     invalidate(phase);
     progress($sformatf("%s: %0d rounds in tile %0d", phase, rounds, tile));
@@ -903,7 +924,8 @@ module zrop_tb;
       if (!fill_case) traffic.push(single_beat(fx, fy, 4'hF, 3'd0, traffic.flat_plane(other, 1'b0)));
       traffic.push(single_beat(mx, my, 4'hF, 3'd0, traffic.flat_plane(other, 1'b0)));
       if (fill_case) begin
-        traffic.push(single_beat(mx, my, 4'(random.range(1, 15)), 3'd7, traffic.flat_plane(other, 1'b1)));
+        coverage = 4'(random.range(1, 15));
+        traffic.push(single_beat(mx, my, coverage, 3'(random.range(1, 6)), traffic.flat_plane(other, 1'b1)));
         traffic.push(single_beat(qx, qy, 4'hF, 3'd2, traffic.flat_plane(depth, 1'b0)));
       end
       wait_results(phase);
@@ -1077,13 +1099,15 @@ module zrop_tb;
       pick = (step == 0 || step == distance) ? 0 : step;
       quad_at(tile, AREA_X / 16 + regions[pick] % 4, AREA_Y / 8 + regions[pick] / 4, words[pick], qx, qy);
       if (random.chance(30)) plane = traffic.make_plane(2 * qx, 2 * qy, random.chance(90));
-      else plane = traffic.flat_plane(depths[random.below(4)], random.chance(90));
+      else begin
+        pick = int'(random.below(4));
+        plane = traffic.flat_plane(depths[pick], random.chance(90));
+      end
       beat = single_beat(qx, qy, 4'(random.range(1, 15)), func, plane);
 
       // Quads of the other tiles fill the beat
       for (int i = 1; i < 4; i++) begin
-        quad_at((tile + i) % 8, AREA_X / 16 + int'(random.below(4)), AREA_Y / 8 + int'(random.below(4)),
-                int'(random.below(16)), fx, fy);
+        random_quad_at((tile + i) % 8, AREA_X / 16, AREA_Y / 8, 4, 4, fx, fy);
         traffic.set_quad(beat, i, fx, fy, 4'(random.below(16)));
       end
       traffic.push(beat);
@@ -1091,8 +1115,7 @@ module zrop_tb;
       if (spacing == 2) begin
         beat = traffic.custom_beat(traffic.take_slot(), func, 1'b1, traffic.flat_plane(traffic.unit_depth(), 1'b1));
         for (int i = 0; i < 4; i++) begin
-          quad_at((tile + 4 + i) % 8, AREA_X / 16 + int'(random.below(4)), AREA_Y / 8 + int'(random.below(4)),
-                  int'(random.below(16)), fx, fy);
+          random_quad_at((tile + 4 + i) % 8, AREA_X / 16, AREA_Y / 8, 4, 4, fx, fy);
           traffic.set_quad(beat, i, fx, fy, 4'(random.below(16)));
         end
         traffic.push(beat);
@@ -1129,6 +1152,8 @@ module zrop_tb;
   task automatic test_planes();
     beat_t beat;
     logic [6:0] slot;
+    int x;
+    int y;
     configure(32'h4000_0000, 32'h0010_0000);
     traffic.func_policy = FUNC_UNIFORM;
     traffic.partial_percent = 20;
@@ -1153,8 +1178,9 @@ module zrop_tb;
       for (int j = random.range(1, 3); j > 0; j--) begin
         beat = traffic.custom_beat(slot, 3'(random.below(8)), 1'b0, '0);
         for (int q = 0; q < 4; q++) begin
-          traffic.set_quad(beat, q, AREA_X + int'(random.below(AREA_WIDTH)), AREA_Y + int'(random.below(AREA_HEIGHT)),
-                           traffic.pick_coverage());
+          x = AREA_X + int'(random.below(AREA_WIDTH));
+          y = AREA_Y + int'(random.below(AREA_HEIGHT));
+          traffic.set_quad(beat, q, x, y, traffic.pick_coverage());
         end
         traffic.push(beat);
       end
@@ -1178,8 +1204,9 @@ module zrop_tb;
     for (int s = 127; s >= 0; s--) begin
       beat = traffic.custom_beat(7'(s), 3'(random.below(8)), 1'b0, '0);
       for (int q = 0; q < 4; q++) begin
-        traffic.set_quad(beat, q, AREA_X + int'(random.below(AREA_WIDTH)), AREA_Y + int'(random.below(AREA_HEIGHT)),
-                         traffic.pick_coverage());
+        x = AREA_X + int'(random.below(AREA_WIDTH));
+        y = AREA_Y + int'(random.below(AREA_HEIGHT));
+        traffic.set_quad(beat, q, x, y, traffic.pick_coverage());
       end
       traffic.push(beat);
     end
@@ -1337,7 +1364,7 @@ module zrop_tb;
     u_memory.latency_max = 60;
 
     // One row of regions, so that the pitch a reset clears does not matter
-    start_background(0, 0, 640, 8);
+    start_background(0, 0, 320, 8);
 
     progress("core_reset: resets at random phases in mid-traffic");
     for (int i = 0; i < 4; i++) begin
@@ -1515,8 +1542,7 @@ module zrop_tb;
         tile = item % 7;
         if (tile >= miss_tile) tile++;
         item++;
-        quad_at(tile, AREA_X / 16 + int'(random.below(4)), AREA_Y / 8 + int'(random.below(4)),
-                int'(random.below(16)), qx, qy);
+        random_quad_at(tile, AREA_X / 16, AREA_Y / 8, 4, 4, qx, qy);
         traffic.set_quad(beat, q, qx, qy, 4'hF);
       end
       traffic.push(beat);
@@ -1531,6 +1557,8 @@ module zrop_tb;
 
   task automatic test_random();
     logic [31:0] base;
+    int shape;
+    logic [2:0] func;
     int choice;
     int x0;
     int y0;
@@ -1566,7 +1594,8 @@ module zrop_tb;
       case (choice)
         0, 1, 2: begin
           progress($sformatf("random: walk at (%0d,%0d)", x0, y0));
-          void'(traffic.walk(int'(random.below(3)), x0, y0, width, height, random.coin()));
+          shape = int'(random.below(3));
+          void'(traffic.walk(shape, x0, y0, width, height, random.coin()));
         end
         3, 4: begin
           progress($sformatf("random: stamps at (%0d,%0d)", x0, y0));
@@ -1576,10 +1605,10 @@ module zrop_tb;
           progress("random: groups on one tile");
           for (int i = 0; i < 60; i++) begin
             tile = int'(random.below(8));
-            beat = traffic.custom_beat(traffic.take_slot(), 3'(random.below(8)), 1'b1,
-                                       traffic.make_plane(2 * x0, 2 * y0, random.chance(80)));
+            func = 3'(random.below(8));
+            beat = traffic.custom_beat(traffic.take_slot(), func, 1'b1, traffic.make_plane(2 * x0, 2 * y0, random.chance(80)));
             for (int q = 0; q < 4; q++) begin
-              quad_at(tile, x0 / 16 + int'(random.below(2)), y0 / 8, int'(random.below(16)), qx, qy);
+              random_quad_at(tile, x0 / 16, y0 / 8, 2, 1, qx, qy);
               traffic.set_quad(beat, q, qx, qy, traffic.pick_coverage());
             end
             traffic.push(beat);
@@ -1646,8 +1675,7 @@ module zrop_tb;
       end else begin
         tile = int'(random.below(8));
         for (int q = random.range(1, 3); q >= 0; q--) begin
-          quad_at(tile, AREA_X / 16 + int'(random.below(4)), AREA_Y / 8 + int'(random.below(4)),
-                  int'(random.below(16)), qx, qy);
+          random_quad_at(tile, AREA_X / 16, AREA_Y / 8, 4, 4, qx, qy);
           traffic.set_quad(beat, q, qx, qy, 4'hF);
         end
       end

@@ -58,30 +58,45 @@ package zrop_traffic_pkg;
 
     // Depth values and planes
 
+    // One draw per statement keeps the sequence the same in every simulator
     function logic [31:0] unit_depth();
-      case (random.below(8))
-        0: return {1'b0, 8'd124, random.mantissa()};
-        1: return {1'b0, 8'd125, random.mantissa()};
-        default: return {1'b0, 7'h3F, random.coin(), random.mantissa()};
+      logic [22:0] mantissa;
+      logic half;
+      int choice;
+      choice = int'(random.below(8));
+      half = random.coin();
+      mantissa = random.mantissa();
+      case (choice)
+        0: return {1'b0, 8'd124, mantissa};
+        1: return {1'b0, 8'd125, mantissa};
+        default: return {1'b0, 7'h3F, half, mantissa};
       endcase
     endfunction
 
     function logic [31:0] slope(input int low_exponent, input int high_exponent);
-      return {random.coin(), 8'(random.range(low_exponent, high_exponent)), random.mantissa()};
+      logic sign;
+      logic [7:0] exponent;
+      sign = random.coin();
+      exponent = 8'(random.range(low_exponent, high_exponent));
+      return {sign, exponent, random.mantissa()};
     endfunction
 
     function logic [31:0] special_value();
+      logic sign;
+      logic [7:0] exponent;
+      sign = random.coin();
+      exponent = 8'(random.range(130, 200));
       case (random.below(10))
         0: return 32'h7F80_0000;
         1: return 32'hFF80_0000;
         2: return 32'h7FC0_0000;
         3: return 32'hFF80_0001;
-        4: return {random.coin(), 8'd0, random.mantissa()};
+        4: return {sign, 8'd0, random.mantissa()};
         5: return 32'h8000_0000;
         6: return 32'h0000_0000;
         7: return 32'h7F7F_FFFF;
         8: return 32'h3F80_0000;
-        default: return {random.coin(), 8'(random.range(130, 200)), random.mantissa()};
+        default: return {sign, exponent, random.mantissa()};
       endcase
     endfunction
 
@@ -256,6 +271,8 @@ package zrop_traffic_pkg;
     function beat_t custom_beat(input logic [6:0] slot, input logic [2:0] func, input bit load,
                                 input logic [127:0] plane);
       beat_t beat;
+      int x;
+      int y;
       beat = '0;
       beat.slot = slot;
       beat.func = func;
@@ -264,7 +281,9 @@ package zrop_traffic_pkg;
       beat.gap = 8'(gap);
       beat.measure = measure;
       for (int i = 0; i < 4; i++) begin
-        set_quad(beat, i, int'(random.below(8192)), int'(random.below(8192)), 4'd0);
+        x = int'(random.below(8192));
+        y = int'(random.below(8192));
+        set_quad(beat, i, x, y, 4'd0);
       end
       return beat;
     endfunction
