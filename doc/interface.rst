@@ -390,13 +390,14 @@ returns. While the core is in reset every access ends at once with
      - ``CONTROL``
      - RW
      - 0x1
-     - bit 0 ``bound_enable``: when 0, updates are dropped and no bounds
-       are reported.
+     - bit 0 ``bound_enable``: when 0, bound updates are dropped and no
+       bounds are reported. Depth writes go on.
    * - 0x04
      - ``STATUS``
      - RO
      - 0x1
-     - bit 0 ``idle`` (no quad, miss, eviction, fill or command in flight),
+     - bit 0 ``idle`` (no quad, miss, eviction, fill or command in flight; a
+       merged bound not yet reported does not count),
        bit 1 ``flush_busy``, bit 2 ``invalidate_busy``.
    * - 0x08
      - ``BASE``
@@ -419,17 +420,17 @@ returns. While the core is in reset every access ends at once with
      - ``QUADS``
      - RO
      - 0
-     - quads taken, modulo 2^32.
+     - quads with coverage taken, modulo 2^32.
    * - 0x18
      - ``HITS``
      - RO
      - 0
-     - quads that hit.
+     - ``QUADS`` minus ``MISSES``.
    * - 0x1C
      - ``MISSES``
      - RO
      - 0
-     - misses.
+     - lines read for misses.
    * - 0x20
      - ``EVICTIONS``
      - RO
@@ -457,7 +458,10 @@ and APB accesses end with an error. The configuration registers return to their
 reset values. The link partners are not reset with it: read beats of requests
 made before the reset are taken and dropped after the reset ends, and no new
 read is issued until every such beat has arrived. A write cut off by the reset
-is abandoned after the beats already taken.
+is abandoned after the beats already taken. Bounds merged and not yet
+reported are lost, and every plane slot must be loaded again before it is used,
+because a core reset does not define what the plane buffer holds. An APB access
+during a core reset ends with the error within two ``pclk`` cycles.
 
 An APB reset alone (``presetn`` low) resets the APB interface only. The core
 keeps running on the configuration it holds, and an access in progress is

@@ -91,6 +91,39 @@ in the block. Each read request carries the id ``{epoch, tile}``, and each write
 beat carries its own address. What the memory controller must do in return is
 given in the integration notes.
 
+Protocol rules
+~~~~~~~~~~~~~~
+
+The cache protocol was model-checked before its RTL (``make model``), and each
+counterexample settled one of these rules:
+
+1. A quad's compare takes its word from the newest update to the same
+   ``{slot, word}`` that was loaded after the quad's read, and from the read
+   data only when there is none. An update stays a source of forwarding after
+   the macro has taken it, until every quad that read before it has compared.
+   A tile that issues on any edge has up to three such updates. This tile
+   issues only on read-phase edges, which leaves two, and it forwards from both.
+2. A miss, a flush or an invalidate starts only after every older quad has
+   compared and its update has been taken by the macro.
+3. A tile with a dirty victim sends ``mq_miss`` at the edge that loads its last
+   eviction read. The filled line is valid from the fill write of word 15, and
+   the quad that missed is looked up again after it.
+4. The eviction buffer is granted to one tile at a time, and again only after
+   the controller has taken the last beat of the previous line. No read of a
+   line is issued while the buffer holds a beat of it.
+5. The count of owed read beats rises by 8 when the controller takes a request
+   and falls by one for each beat taken. After a core reset every beat is
+   dropped and no read is issued until the count is zero, so the epoch bit is
+   only a second guard.
+6. A core reset can withdraw a read request that was offered and not taken.
+7. Fill words are numbered from the beats delivered, from zero after a reset,
+   and a line whose write a reset cut off holds new data in the beats taken and
+   old data in the others.
+
+The models leave out link timing, the evaluator, results and bounds, and keep
+data for one watched line or word. Their README in ``model/murphi`` gives the
+sizes, the state counts and what each leaves out.
+
 Screen mapping
 --------------
 
