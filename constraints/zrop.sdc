@@ -108,10 +108,18 @@ set_output_delay {*}$apb -min 0 $apb_out
 # The chains are timed at the functional period like any port, so the flow closes shift without
 # a mode of its own. scan_en has a delay too, for a flow that leaves it free to time the shift
 # paths.
-set_input_delay {*}$core -max 300 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 300 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set core_scan_in_names {scan_en}
+set core_scan_out_names {}
+foreach chain {0 2 3 4 5 6 7 8 9} {
+  lappend core_scan_in_names "scan_in\[$chain\]"
+  lappend core_scan_out_names "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in_names]
+set core_scan_out [get_ports $core_scan_out_names]
+set_input_delay {*}$core -max 300 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 300 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 # Time chain 1 on pclk, because it holds the pclk flops and ends on one.
 set_input_delay {*}$apb -max 300 [get_ports {scan_in[1]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[1]}]

@@ -44,10 +44,11 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 009a   2026-12-21  fe4416e + tree   top routing         -11 ps   -0.18 ns   +4    0         0          11,286.1
 009b   2026-12-21  fe4416e + tree   top routing         -40 ps   -0.52 ns   +5    0         0          11,366.5
 009c   2026-12-21  fe4416e + tree   top ECO, routed     -11 ps   -0.031 ns  +11   0         0          11,476.8
+010    2026-12-21  d70f65e          top sign-off        +0.6 ps  0          +10   0         0          11,476.8
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
-008a and 008b give sign-off's own figures (008b from ``--only``), and 007d
+008a, 008b and 010 give sign-off's own figures (008b from ``--only``), and 007d
 stopped in global routing with its placement's figures.
 
 The lane count study (``make lanes``) writes its own table to ``lanes.rst``.

@@ -93,8 +93,9 @@ report = "build/signoff-tile/report.json"
 # in x and 25 um in y. The M9 straps stand 21.6 um apart for each rail (VDD at x = 7.68 um plus
 # multiples of 21.6, VSS 2.6 um left of each), and each bump feeds the strap under its centre.
 # Each of the eight tiles loads the grid with the power that the tile's own sign-off run
-# measured on the top's workload (run 008). The first whole run of the top gave the tile
-# instances no power of their own, so the figure is stated here.
+# measured on the top's workload (run 008). That is the default for a hardened block, and
+# the first whole run of the top took it (59.3 mW of macro power: 27 mW of SRAMs and eight
+# tiles). It is stated here so that the figure stays in view.
 [power]
 macro_mw.zrop_tile = 3.98
 sources.VDD = [

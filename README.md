@@ -12,49 +12,57 @@ and update stage.
 
 ![Routed top level: eight tiles in two rows, the cache SRAMs in the spine](doc/images/zrop_routed.png)
 
-The picture is the routed top of run 009 (`make build/zrop/final/zrop.png`,
+The picture is the routed top of runs 009 and 010 (`make build/zrop/final/zrop.png`,
 drawn by `scripts/layout_picture.tcl` and scaled down).
 
-**Status: not signed off.** No level has given SIGNOFF PASS yet. The open items
-and their figures are listed below and in `signoff/pending`.
+**Status: not signed off.** Both levels have had a whole `signoff run` (runs 008
+and 010). Each ended SIGNOFF FAIL, with every layout, timing, deck and
+equivalence check passing on its own items and the misses listed in
+`signoff/pending`. The figures below come from commit f152e96 and the runs
+named beside them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput on hits | 16 samples per cycle | 16.000 | testbench `+test=workload`, RTL of commit e80497a |
-| Hit latency | at most 16 cycles | 14 (workload), 15 (latency run) | same |
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps | tile +26.9 ps (sign-off), top -11.1 ps (flow, after ECO) | runs 008, 009 |
-| Hold at SS and FF, 8 ps uncertainty | met | tile +8.1 ps (sign-off), top +10.5 ps (flow) | runs 008, 009 |
-| Tile outline at 58% of placed area | 58% | 95.04 x 64.8 um, 61.5% routed | run 008 |
-| Top outline about 1.6:1 at 52% | 52% | 468.288 x 292.68 um (1.6:1), 54.0% routed | run 009 |
+| Throughput on hits | 16 samples per cycle | 16.0 | sign-off of the top, run 010 (testbench `+test=workload`) |
+| Hit latency | at most 16 cycles | 15 in the passing runs; 17 to 20 in three runs (missed) | run 010, testbench of commit 9dfd1ce |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | met | tile +26.9 ps, top +0.6 ps | sign-off, runs 008 and 010 |
+| Hold at SS and FF, 8 ps uncertainty | met | tile +8.1 ps, top +10.2 ps | sign-off, runs 008 and 010 |
+| Tile outline at 58% | 58% | 95.04 x 64.8 um, 61.7% of placed cells with tree and repair | run 008 |
+| Top outline about 1.6:1 at 52% | 52% | 468.288 x 292.68 um (1.60:1), 54.0% | run 010 |
 | Channels between tiles | at most 10 um | 8.64 um | run 004 |
-| SLVT share | at most 28% | 13.5% over both levels | own check, placed netlists |
-| Flops behind clock gates | at least 90% | 97.0% | own check, placed netlists |
-| Idle power | at most 15% of full load | 14.8% (estimate, no parasitics) | own check on placed netlists |
-| Quarter-rate power | at most 40% of full load | 43.4% (estimate, missed) | own check on placed netlists |
-| Static IR drop | 1% tile, 2% top, 3% in all | tile 0.34%; top not run yet | run 008 |
-| Cells | about 209,000 | tile 25,564 placed; top 73,004 own placed cells; about 277,500 in all | runs 008, 009 |
+| Layers | tile M1 to M6, top signals to M7, power M8 and M9 | as specified | runs 008, 010 |
+| SLVT share | at most 28% | 13.5% over both levels | own check on placed netlists |
+| Flops behind clock gates | at least 90% | 97.0% | own check on placed netlists |
+| Idle power | at most 15% of full load | 14.8% (estimate, placed netlists without parasitics) | own check |
+| Quarter-rate power | at most 40% of full load | 43.4% (estimate, missed) | own check |
+| Static IR drop | tile 1%, top 2%, 3% in all | tile 0.34%; top not computed yet | run 008 |
+| Cells | about 209,000 | tile 25,564 placed, top 73,004 of its own, 277,516 in all | runs 008, 010 |
 
-Figures that rest on the SRAMs' typical-only views are estimates.
+Figures that rest on the SRAMs' typical-only views are estimates. The top is
+timed by the tile's slow view; flat timing across both levels has not run on the
+final layouts.
 
 ## Open items
 
-- The testbench fails three of its twelve runs (`functions`, `backpressure`,
-  `random`) on its hit latency check; coverage and mutants are not measured
-  until it passes.
-- Gate-level simulation from random start states stops before reset has acted.
-- The top misses setup by 11.1 ps after its ECO, and has no whole sign-off run
-  on record.
+- Three testbench runs (`functions`, `planes`, `backpressure`) miss the
+  16-cycle hit latency check, while every mask, memory image and bound matches
+  the model. Coverage and mutants are not measured until they pass.
+- Gate-level simulation fails from every start state, on a tile assertion that
+  fires before reset reaches the tile and on a write beat taken before reset.
+- The top's IR drop, and the fixes of its structure and crossing misses, wait
+  for its next whole run.
 - Quarter-rate power is 43.4% of full load against 40%.
-- The top's own logic is 36,900 cells at synthesis against the plan's 17,000.
+- The top's own logic is 36,873 cells at synthesis against the plan's 17,000,
+  mostly result, bound and eviction storage.
 - The RTL is not frozen.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: testbench at both levels, synthesis, tile placement and floorplan check, early sign-off of both levels and the tile's equivalence proof |
+| `make ci` | The test command, run by `.ci/run` (about 25 minutes): testbench at both levels, synthesis, the tile through routing and views, the floorplan check and its failing case, early sign-off of both levels and the tile's equivalence proof |
 | `make signoff` | Rebuilds both levels to GDS and runs `signoff run` at both levels, then the project's own checks |
 | `make model` | The Murphi models of the cache protocol (outside CI) |
 | `make own-checks` | Vt mix and gating, power ratios, four-state reset check, scan shift and flat timing |
