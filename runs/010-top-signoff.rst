@@ -58,9 +58,12 @@ levels                            the tile has no passing run on its current GDS
 record                            no row in ``runs/signoff.csv``
 ================================  ==============================================
 
-Fixes that followed, in commit 21d9e5f: ``scan_in[1]`` and ``scan_out[1]`` are
-timed on pclk, the reserved APB bits are listed with their reason, the shift
-entry is gone, and the supply points follow the straps (VDD at 7.68 um plus
-multiples of 21.6 um). A run of ``--only structure,crossings`` on the same
-database followed; the drop has not been computed again, since power takes half
-an hour of the run.
+Fixes that followed, in commits 21d9e5f and 52f1ea1: ``scan_in[1]`` and
+``scan_out[1]`` are timed on pclk alone, the reserved APB bits are listed with
+their reason, the shift entry is gone, and the supply points follow the straps
+(VDD at 7.68 um plus multiples of 21.6 um). On the same database,
+``--only structure`` and ``--only crossings`` then passed every item (9
+listed unread inputs; 6 of 7 crossing items, the seventh being the pending row
+that nothing failed under any more, now removed), and the early run passed with
+the new constraints (sdc 21/21, constrained 19/19, exceptions 3/3). The drop has
+not been computed again, because power takes half an hour of a whole run.

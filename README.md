@@ -18,7 +18,7 @@ drawn by `scripts/layout_picture.tcl` and scaled down).
 **Status: not signed off.** Both levels have had a whole `signoff run` (runs 008
 and 010). Each ended SIGNOFF FAIL, with every layout, timing, deck and
 equivalence check passing on its own items and the misses listed in
-`signoff/pending`. The figures below come from commit f152e96 and the runs
+`signoff/pending`. The figures below come from commit 52f1ea1 and the runs
 named beside them.
 
 ## Targets and results
@@ -51,8 +51,11 @@ final layouts.
   the model. Coverage and mutants are not measured until they pass.
 - Gate-level simulation fails from every start state, on a tile assertion that
   fires before reset reaches the tile and on a write beat taken before reset.
-- The top's IR drop, and the fixes of its structure and crossing misses, wait
-  for its next whole run.
+- The top's IR drop waits for its next whole run: the first run's supply
+  points lay off the M9 straps. Its structure and crossing misses were fixed
+  and pass with `--only` on the same database.
+- Flat timing across both levels has not run on the final layouts, and
+  `runs/signoff.csv` has no recorded rows yet.
 - Quarter-rate power is 43.4% of full load against 40%.
 - The top's own logic is 36,873 cells at synthesis against the plan's 17,000,
   mostly result, bound and eviction storage.
