@@ -26,7 +26,7 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Floorplan
 # The die is sized from the placed area of the first run at 52 %, 1.6:1
 # (see the run records); the extra over the plan goes to the spine.
-set die_area {0 0 468.288 292.68}
+set die_area {0 0 468.288 299.16}
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -39,17 +39,17 @@ set macro_halo 2.16
 # Tile rows: tile k of the north row stands above tile k+4 of the south row.
 # x and y are the lower left corners of the placed outlines.
 set tile_width 95.04
-set tile_height 64.8
+set tile_height 68.04
 set tile_x0 31.104
 set tile_pitch 103.68
 set south_row_y 14.04
-set north_row_y 213.84
+set north_row_y 217.08
 set tile_cache_column 47.52
 
 # Spine: cache k below tile k's pin edge, two caches back to back in each
 # column. The north-row cache is flipped so its read pins face its tile.
-set spine_y0 78.84
-set spine_y1 213.84
+set spine_y0 82.08
+set spine_y1 217.08
 set cache_height 84.0
 set cache_width 16.72
 set north_cache_orientation MX
@@ -78,10 +78,10 @@ set pin_layers_vertical {M5}
 # reaches the farthest tile within 370 um.
 set pin_groups {
   quad_       {quad_valid quad_ready quad_slot* quad_func* quad_load quad_qx* quad_qy* quad_cov*}
-              left   82.0 144.5
-  clk         {clk}  left  145.3 147.3
-  quad_plane  {quad_plane*}                 left  148.0 211.0
-  res_        {res_*}                       right  82.0 211.0
+              left   85.24 147.74
+  clk         {clk}  left  148.54 150.54
+  quad_plane  {quad_plane*}                 left  151.24 214.24
+  res_        {res_*}                       right  85.24 214.24
   mem_        {mem_*}                       bottom  4.0 464.0
   zcull_      {zcull_*}                     top    60.0 180.0
   apb_        {apb_* pclk presetn rst_n}    top   186.0 232.0

@@ -15,7 +15,7 @@ set clock_wire_layer M5
 # Floorplan
 # The long side faces the spine. Height comes from the placed area of the
 # last run at 58 % (see the run records), not from the synthesized area.
-set die_area {0 0 95.04 64.8}
+set die_area {0 0 95.04 68.04}
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
