@@ -45,6 +45,7 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 009b   2026-12-21  fe4416e + tree   top routing         -40 ps   -0.52 ns   +5    0         0          11,366.5
 009c   2026-12-21  fe4416e + tree   top ECO, routed     -11 ps   -0.031 ns  +11   0         0          11,476.8
 010    2026-12-21  d70f65e          top sign-off        +0.6 ps  0          +10   0         0          11,476.8
+011    2026-12-21  5a1926f          tile placement      +34 ps   0          --    --        --         3,531.6
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows

@@ -18,8 +18,8 @@ drawn by `scripts/layout_picture.tcl` and scaled down).
 **Status: not signed off.** Both levels have had a whole `signoff run` (runs 008
 and 010). Each ended SIGNOFF FAIL, with every layout, timing, deck and
 equivalence check passing on its own items and the misses listed in
-`signoff/pending`. The figures below come from commit 52f1ea1 and the runs
-named beside them.
+`signoff/pending`. The figures below come from commits 52f1ea1 and 5a1926f and
+the runs named beside them.
 
 ## Targets and results
 
@@ -29,8 +29,8 @@ named beside them.
 | Hit latency | at most 16 cycles | 15 in the passing runs; 17 to 20 in three runs (missed) | run 010, testbench of commit 9dfd1ce |
 | Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | met | tile +26.9 ps, top +0.6 ps | sign-off, runs 008 and 010 |
 | Hold at SS and FF, 8 ps uncertainty | met | tile +8.1 ps, top +10.2 ps | sign-off, runs 008 and 010 |
-| Tile outline at 58% | 58% | 95.04 x 64.8 um, 61.7% of placed cells with tree and repair | run 008 |
-| Top outline about 1.6:1 at 52% | 52% | 468.288 x 292.68 um (1.60:1), 54.0% | run 010 |
+| Tile outline at 58% | 58% | 95.04 x 64.8 um reached 61.7% with tree and repair (run 008); the outline is now 95.04 x 68.04 um, 58.2% placed | runs 008, 011 |
+| Top outline about 1.6:1 at 52% | 52% | 468.288 x 292.68 um (1.60:1), 54.0% (run 010); now 468.288 x 299.16 um (1.57:1) for the taller tile, not yet placed | run 010 |
 | Channels between tiles | at most 10 um | 8.64 um | run 004 |
 | Layers | tile M1 to M6, top signals to M7, power M8 and M9 | as specified | runs 008, 010 |
 | SLVT share | at most 28% | 13.5% over both levels | own check on placed netlists |
