@@ -149,7 +149,7 @@ zrop-check: $(zrop_BUILD)/place.def $(zrop_tile_VIEWS)/zrop_tile.lef
 # The check must fail on a tile whose ram_rdata[0] pin is moved to the north edge
 .PHONY: place-check-fails
 place-check-fails: $(zrop_tile_BUILD)/place.def
-	awk '/^    - ram_rdata\[0\] /{moved=1} moved && /PLACED/{sub(/\( [0-9]+ [0-9]+ \) N/, "( 40000 64758 ) S"); moved=0} {print}' \
+	awk '/^DIEAREA/{top = $$8 - 42} /^    - ram_rdata\[0\] /{moved=1} moved && /PLACED/{sub(/\( [0-9]+ [0-9]+ \) N/, "( 40000 " top " ) S"); moved=0} {print}' \
 	  $< > $(zrop_tile_BUILD)/place_moved_pin.def
 	! CHECK_LEVEL=zrop_tile CHECK_DEF=$(zrop_tile_BUILD)/place_moved_pin.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(zrop_tile_BUILD)/place_moved_pin.log 2>&1
