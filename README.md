@@ -65,7 +65,7 @@ final layouts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run` (about 25 minutes): testbench at both levels, synthesis, the tile through routing and views, the floorplan check and its failing case, early sign-off of both levels and the tile's equivalence proof |
+| `make ci` | The test command, run by `.ci/run` (about 20 minutes): testbench at both levels, synthesis, the tile through routing and views, the floorplan check and its failing case, early sign-off of both levels and the tile's equivalence proof |
 | `make signoff` | Rebuilds both levels to GDS and runs `signoff run` at both levels, then the project's own checks |
 | `make model` | The Murphi models of the cache protocol (outside CI) |
 | `make own-checks` | Vt mix and gating, power ratios, four-state reset check, scan shift and flat timing |
