@@ -127,9 +127,10 @@ testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
      - A miss in one tile holds the whole beat in the feeder, so hits for
        other tiles already taken wait far beyond 16 cycles.
      - serious
-     - A two-beat input stage, each quad sent to its tile as soon as that
+     - A three-beat input stage, each quad sent to its tile as soon as that
        tile has credit, and ``quad_ready`` only while a beat slot is free.
-     - ``+test=backpressure`` (a miss in one tile, later hits in others)
+     - ``+test=backpressure`` (a miss in one tile, then walks of stamps
+       whose hits in the seven other tiles are held to 16 cycles)
    * - S4
      - A feeder repeater makes the credit loop five cycles, and two credits
        then give a tile two quads in five cycles, so throughput falls to

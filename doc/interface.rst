@@ -265,12 +265,19 @@ cache hit it is at most 16 when all of the following hold:
   (every walk of aligned 2x2, 4x1 and 1x4 stamps does this),
 - no miss, flush or invalidate is ahead of the quad in its own tile,
 - ``res_ready`` and ``zcull_ready`` have been high since the beat was taken,
-- the quads of each beat that update the depth buffer lie in one 8x8-pixel
-  block (every aligned 2x2, 4x1 and 1x4 stamp does this).
+- the bound port has no reports waiting when the beat is taken, as counted
+  below (traffic whose updating quads lie in one 8x8-pixel block for each beat
+  never builds a wait, and every aligned 2x2, 4x1 and 1x4 stamp does this).
 
-The last condition keeps the bound port at one report a cycle at most. Traffic
-whose updates reach more blocks than that waits for bound credits, because
-every update is reported and the port carries one report a cycle.
+The bound port carries one report a cycle, and every update is reported. For
+the last condition, count the port as a queue served at one report a cycle: a
+beat taken at edge E adds one report for each 8x8-pixel block that its
+updating quads reach, and the wait at E is the number of reports that earlier
+beats added and that the port could not yet have sent by E. Traffic that builds
+a wait fills the bound buffers, and the tiles then hold their quads for bound
+credits. Such quads are beyond the bound, and so is every quad taken until the
+wait has fallen back to zero, which needs cycles in which beats bring fewer
+blocks than the port sends.
 
 Traffic that gives one tile more is served at that tile's rate, one quad every
 two cycles: each quad ahead of it in its tile beyond the bound adds two cycles.

@@ -22,7 +22,7 @@ FINAL_TOP_DEF ?= build/zrop/final/zrop.def
 TILE_LEF ?= build/zrop_tile/views/zrop_tile.lef
 FINAL_SPEF_DIR = build/own-checks/spef
 
-.PHONY: own-checks check-vt-gating check-power check-xcheck check-scan check-flat-timing
+.PHONY: own-checks check-vt-gating check-power check-xcheck check-scan check-flat-timing bench-assertions
 
 # Run every check, and fail if any fails
 own-checks:
@@ -78,5 +78,30 @@ check-flat-timing:
 	      FLAT_TILE_SPEF=$(FINAL_SPEF_DIR)/zrop_tile.spef FLAT_TOP_SPEF=$(FINAL_SPEF_DIR)/zrop.spef \
 	      $(STA_RUN) scripts/flat_timing.tcl > $(CHECK_LOGS)/flat_timing_$$mode.log 2>&1 || status=1; \
 	    grep -E '^flat_timing' $(CHECK_LOGS)/flat_timing_$$mode.log || tail -5 $(CHECK_LOGS)/flat_timing_$$mode.log; \
+	done; \
+	exit $$status
+
+# Testbench with the tile's assertions bound in
+# The assertions stay out of the RTL because gate-level simulation starts the tile from random states,
+# in which they would fire before the synchronized reset arrives.
+BENCH_ASSERTIONS_DIR ?= build/bench-assertions
+BENCH_ASSERTIONS_TESTS ?= workload quarter idle misses functions planes apb core_reset apb_reset backpressure random latency
+
+bench-assertions:
+	@mkdir -p $(BENCH_ASSERTIONS_DIR)
+	@echo "bench-assertions: building with Verilator"
+	verilator --binary --timing -j 4 --threads 1 --top-module zrop_tb -f tb/zrop_tb.f tests/assertions/zrop_tile_checks.sv \
+	  --Mdir $(BENCH_ASSERTIONS_DIR)/verilator -o zrop_tb > $(BENCH_ASSERTIONS_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_ASSERTIONS_DIR)/build.log; exit 1; }
+	@status=0; \
+	for test in $(BENCH_ASSERTIONS_TESTS); do \
+	    case $$test in random) args="+test=random +seed=1" ;; *) args="+test=$$test" ;; esac; \
+	    log=$(BENCH_ASSERTIONS_DIR)/$$test.log; \
+	    timeout 600 $(BENCH_ASSERTIONS_DIR)/verilator/zrop_tb $$args +period_ns=0.889 > $$log 2>&1 || true; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
+	    [ -n "$$verdict" ] || verdict="BENCH FAIL (no verdict)"; \
+	    failed=$$(grep -c 'Assertion failed in .*\.u_checks\.' $$log || true); \
+	    if [ "$$(grep -v '^- ' $$log | tail -1 || true)" != "BENCH PASS" ] || [ "$$failed" != 0 ]; then status=1; fi; \
+	    printf "bench-assertions: %-13s %-26s %s tile assertion failures\n" "$$test" "$$verdict" "$$failed"; \
 	done; \
 	exit $$status

@@ -2,6 +2,7 @@
 
 module zrop_apb_master (
   input  logic        pclk,
+  input  logic        presetn,
   output logic [7:0]  apb_addr,
   output logic        apb_sel,
   output logic        apb_enable,
@@ -17,10 +18,14 @@ module zrop_apb_master (
 
   bit busy;
   bit abandon;
+  int reset_low_edges;
+  bit reset_seen;
 
   initial begin
     busy = 1'b0;
     abandon = 1'b0;
+    reset_low_edges = 0;
+    reset_seen = 1'b0;
     apb_addr = '0;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
@@ -28,11 +33,21 @@ module zrop_apb_master (
     apb_wdata = '0;
   end
 
+  // Follow presetn, so that no access starts before the APB side has been through a whole reset
+  always @(posedge pclk) begin
+    if (presetn === 1'b0) begin
+      reset_low_edges++;
+    end else begin
+      if (reset_low_edges >= APB_RESET_EDGES) reset_seen = 1'b1;
+      reset_low_edges = 0;
+    end
+  end
+
   // One transfer from the next pclk edge; cycles counts the access phase
   task automatic transfer(input bit write, input logic [7:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit slverr, output int cycles,
                           output bit abandoned);
-    wait (!busy);
+    wait (reset_seen && !busy);
     busy = 1'b1;
     abandoned = 1'b0;
     cycles = 0;

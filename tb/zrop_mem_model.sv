@@ -2,6 +2,7 @@
 
 module zrop_mem_model (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         mem_rq_valid,
   output logic         mem_rq_ready,
   input  logic [31:0]  mem_rq_addr,
@@ -44,6 +45,10 @@ module zrop_mem_model (
 
   // Beats of each line written since its write began
   logic [7:0] write_progress [logic [23:0]];
+
+  // The controller is never reset, and follows rst_n only to know when the block's outputs hold meaning
+  int reset_low_edges;
+  bit reset_seen;
 
   // Counts for the testbench
   longint requests;
@@ -101,6 +106,8 @@ module zrop_mem_model (
     beat_index = 0;
     cycle = 0;
     generation = 0;
+    reset_low_edges = 0;
+    reset_seen = 1'b0;
     requests = 0;
     write_beats = 0;
     lines_written = 0;
@@ -117,10 +124,24 @@ module zrop_mem_model (
     logic [23:0] line_index;
     logic [2:0] beat;
     bit offer;
+    bit request_ready_next;
+    bit write_ready_next;
+    request = '0;
+    line_index = '0;
+    beat = '0;
+    offer = 1'b0;
     cycle++;
 
+    // Follow the block's reset
+    if (rst_n === 1'b0) begin
+      reset_low_edges++;
+    end else begin
+      if (reset_low_edges >= CORE_RESET_EDGES) reset_seen = 1'b1;
+      reset_low_edges = 0;
+    end
+
     // Take a write beat
-    if (mem_wr_valid === 1'b1 && mem_wr_ready) begin
+    if (reset_seen && mem_wr_valid === 1'b1 && mem_wr_ready) begin
       write_beats++;
       if (mem_wr_addr[4:0] != 5'd0) bench_error($sformatf("write address %h is not 32-byte aligned", mem_wr_addr));
       image[mem_wr_addr[31:5]] = mem_wr_data;
@@ -137,7 +158,7 @@ module zrop_mem_model (
     end
 
     // Hand over read data
-    if (mem_rd_valid && mem_rd_ready === 1'b1) begin
+    if (reset_seen && mem_rd_valid && mem_rd_ready === 1'b1) begin
       read_beats++;
       beat_index++;
       if (beat_index == 8) begin
@@ -147,7 +168,7 @@ module zrop_mem_model (
     end
 
     // Take a read request after the writes of this edge
-    if (mem_rq_valid === 1'b1 && mem_rq_ready) begin
+    if (reset_seen && mem_rq_valid === 1'b1 && mem_rq_ready) begin
       requests++;
       if (mem_rq_addr[7:0] != 8'd0) bench_error($sformatf("read address %h is not 256-byte aligned", mem_rq_addr));
       if (mem_rq_id[2:0] != mem_rq_addr[10:8])
@@ -170,7 +191,7 @@ module zrop_mem_model (
     end
 
     // Offer the next beat; a beat once offered is held until taken
-    if (!(mem_rd_valid && mem_rd_ready !== 1'b1)) begin
+    if (reset_seen && !(mem_rd_valid && mem_rd_ready !== 1'b1)) begin
       offer = reads.size() > 0 && longint'(reads[0].due) <= cycle && data_valid.next();
       mem_rd_valid <= offer;
       if (offer) begin
@@ -179,8 +200,11 @@ module zrop_mem_model (
       end
     end
 
-    mem_rq_ready <= request_ready.next();
-    mem_wr_ready <= write_ready.next();
+    // Hold both ready outputs low until the reset has been seen, so that no beat passes before it
+    request_ready_next = request_ready.next();
+    write_ready_next = write_ready.next();
+    mem_rq_ready <= reset_seen && request_ready_next;
+    mem_wr_ready <= reset_seen && write_ready_next;
   end
 
 endmodule

@@ -19,6 +19,7 @@ package zrop_scoreboard_pkg;
     logic [3:0]  mask;
     logic [31:0] accept_edge;
     logic [15:0] excess;
+    logic [15:0] bound_wait;
     logic        measured;
   } expected_t;
 
@@ -63,10 +64,17 @@ package zrop_scoreboard_pkg;
     zrop_bound_block blocks[logic [21:0]];
     bit bound_enable;
 
+    // Set by the testbench once the core reset has been asserted long enough and released
+    bit reset_seen;
+
     // Tile history for the latency rule
     longint tile_virtual[8];
     longint tile_activity[8];
     int reads_outstanding[8];
+
+    // Edge from which the bound port is free again, served at one report a cycle
+    longint bound_virtual;
+
     longint res_ready_low_edge;
     longint bound_ready_low_edge;
     bit command_active;
@@ -80,6 +88,7 @@ package zrop_scoreboard_pkg;
     longint reports_seen;
     int latency_checked;
     int latency_within_bound;
+    int latency_bound_wait;
     int max_latency_within_bound;
     int max_latency_checked;
     int max_latency_measured;
@@ -91,10 +100,12 @@ package zrop_scoreboard_pkg;
     function new();
       model = new();
       bound_enable = 1'b1;
+      reset_seen = 1'b0;
       results_seen = 0;
       reports_seen = 0;
       latency_checked = 0;
       latency_within_bound = 0;
+      latency_bound_wait = 0;
       max_latency_within_bound = 0;
       max_latency_checked = 0;
       max_latency_measured = 0;
@@ -117,6 +128,7 @@ package zrop_scoreboard_pkg;
         tile_virtual[t] = -100;
         tile_activity[t] = -1;
       end
+      bound_virtual = -100;
       blocks.delete();
       model.clear_lines();
       quads_taken = 0;
@@ -140,13 +152,19 @@ package zrop_scoreboard_pkg;
       expected_t entry;
       longint start;
       longint waiting;
+      longint bound_wait;
+      bit reached[logic [21:0]];
 
+      if (!reset_seen) return;
       if (beat.load) model.load_plane(beat.slot, beat.plane);
       if (beat.measure) begin
         if (measure_first_edge < 0) measure_first_edge = at_edge;
         measure_last_edge = at_edge;
         measure_beats++;
       end
+
+      // Count the reports of earlier beats that the bound port cannot have sent yet
+      bound_wait = (bound_virtual > at_edge) ? bound_virtual - at_edge : 0;
 
       for (int i = 0; i < 4; i++) begin
         coverage = beat.cov[4*i +: 4];
@@ -168,6 +186,7 @@ package zrop_scoreboard_pkg;
         entry.mask = outcome.mask;
         entry.accept_edge = 32'(at_edge);
         entry.excess = (waiting <= 2) ? 16'd0 : 16'((waiting - 1) / 2);
+        entry.bound_wait = (bound_wait > 65535) ? 16'hFFFF : 16'(bound_wait);
         entry.measured = beat.measure;
         expected[tile].push_back(entry);
         quads_taken++;
@@ -177,8 +196,12 @@ package zrop_scoreboard_pkg;
           block = block_key_of(qx, qy);
           if (!blocks.exists(block)) blocks[block] = new();
           blocks[block].add(outcome.zmin, outcome.zmax);
+          reached[block] = 1'b1;
         end
       end
+
+      // Queue one report for each block that the beat's updates reach
+      bound_virtual = ((bound_virtual > at_edge) ? bound_virtual : at_edge) + longint'(reached.size());
     endfunction
 
     // Latency of one result against the rule for hits
@@ -194,6 +217,13 @@ package zrop_scoreboard_pkg;
 
       latency_checked++;
       if (int'(latency) > max_latency_checked) max_latency_checked = int'(latency);
+
+      // Set aside quads taken while bound reports waited, because the tiles may hold them for bound credits
+      if (entry.bound_wait != 0) begin
+        latency_bound_wait++;
+        return;
+      end
+
       limit = HIT_LATENCY_LIMIT + 2 * int'(entry.excess);
       if (entry.excess == 0) begin
         latency_within_bound++;
@@ -219,6 +249,7 @@ package zrop_scoreboard_pkg;
       bit used[8][4];
       expected_t entry;
 
+      if (!reset_seen) return;
       for (int t = 0; t < 8; t++) begin
         count[t] = 0;
         for (int j = 0; j < 4; j++) used[t][j] = 1'b0;
@@ -272,6 +303,7 @@ package zrop_scoreboard_pkg;
       int min_witness;
       int max_witness;
 
+      if (!reset_seen) return;
       reports_seen++;
       key = {bx, by};
       if (!blocks.exists(key)) begin

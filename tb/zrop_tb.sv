@@ -6,7 +6,6 @@ module zrop_tb;
   import zrop_traffic_pkg::*;
   import zrop_scoreboard_pkg::*;
 
-  localparam int RESET_SETTLE_EDGES = 5;
   localparam int QUIET_LIMIT = 60000;
   localparam int BOUND_QUIET_EDGES = 64;
 
@@ -129,6 +128,7 @@ module zrop_tb;
 
   zrop_mem_model u_memory (
     .clk          (clk),
+    .rst_n        (rst_n),
     .mem_rq_valid (mem_rq_valid),
     .mem_rq_ready (mem_rq_ready),
     .mem_rq_addr  (mem_rq_addr),
@@ -145,6 +145,7 @@ module zrop_tb;
 
   zrop_apb_master u_apb (
     .pclk       (pclk),
+    .presetn    (presetn),
     .apb_addr   (apb_addr),
     .apb_sel    (apb_sel),
     .apb_enable (apb_enable),
@@ -173,6 +174,7 @@ module zrop_tb;
   longint edge_number;
   int core_low_edges;
   int apb_low_edges;
+  bit core_reset_seen;
   bit monitors_on;
   bit link_noise;
   bit offering;
@@ -275,6 +277,7 @@ module zrop_tb;
     edge_number = 0;
     core_low_edges = 0;
     apb_low_edges = 0;
+    core_reset_seen = 1'b0;
     monitors_on = 1'b0;
     link_noise = 1'b0;
     offering = 1'b0;
@@ -476,12 +479,18 @@ module zrop_tb;
     previous_low = core_low_edges;
     if (rst_n === 1'b0) core_low_edges++;
     else core_low_edges = 0;
-    reset_quiet = core_low_edges >= RESET_SETTLE_EDGES ||
-                  (core_low_edges == 0 && previous_low >= RESET_SETTLE_EDGES);
+    reset_quiet = core_low_edges >= CORE_RESET_EDGES ||
+                  (core_low_edges == 0 && previous_low >= CORE_RESET_EDGES);
     in_reset = core_low_edges > 0 || previous_low > 0;
     if (reset_quiet) check_reset_quiet();
 
-    if (monitors_on) begin
+    // Judge the core's links only after a whole reset, because the start state means nothing
+    if (core_low_edges == 0 && previous_low >= CORE_RESET_EDGES) begin
+      core_reset_seen = 1'b1;
+      sb.reset_seen = 1'b1;
+    end
+
+    if (monitors_on && core_reset_seen) begin
       if ($isunknown({quad_ready, res_valid, mem_rq_valid, mem_rd_ready, mem_wr_valid, zcull_valid}))
         bench_error("a valid or ready output is unknown");
 
@@ -538,7 +547,7 @@ module zrop_tb;
   always @(posedge pclk) begin
     if (presetn === 1'b0) apb_low_edges++;
     else apb_low_edges = 0;
-    if (apb_low_edges >= RESET_SETTLE_EDGES && apb_sel && apb_enable && apb_ready === 1'b1)
+    if (apb_low_edges > APB_RESET_EDGES && apb_sel && apb_enable && apb_ready === 1'b1)
       bench_error("an APB transfer ended while presetn was low");
   end
 
@@ -816,9 +825,9 @@ module zrop_tb;
     flush_and_compare("final");
     sb.check_bounds_covered();
     check_counters();
-    progress($sformatf("%0d beats, %0d results, %0d bound reports, %0d hit latencies checked (%0d within the bound, %0d beyond)",
+    progress($sformatf("%0d beats, %0d results, %0d bound reports, %0d hit latencies checked (%0d within the bound, %0d beyond, %0d of them set aside for a bound-port wait)",
              beats_taken, sb.results_seen, sb.reports_seen, sb.latency_checked, sb.latency_within_bound,
-             sb.latency_checked - sb.latency_within_bound));
+             sb.latency_checked - sb.latency_within_bound, sb.latency_bound_wait));
     progress($sformatf("quad link stalled %0d cycles, %0d result beats carried %0d results",
              quad_stalls, result_beats, result_lanes));
     if (sb.latency_within_bound > 0) $display("FIGURE hit_latency_cycles %0d", sb.max_latency_within_bound);
@@ -1469,9 +1478,15 @@ module zrop_tb;
   task automatic test_backpressure();
     int qx;
     int qy;
-    int tile;
+    int x0;
+    int y0;
+    int width;
+    int height;
+    int columns;
+    int column;
+    int x;
+    int y;
     int miss_tile;
-    int item;
     int hits_before;
     beat_t beat;
     configure(32'h4000_0000, 32'h0010_0000);
@@ -1524,7 +1539,7 @@ module zrop_tb;
     traffic.gap = 0;
     wait_quiet("single reports");
 
-    // A miss in one tile while the next beats hit in the other seven
+    // A miss in one tile while walks of aligned stamps hit in the other seven
     progress("backpressure: hits in other tiles pass a miss");
     all_ready();
     warm_area(AREA_X, AREA_Y);
@@ -1535,18 +1550,53 @@ module zrop_tb;
     miss_tile = 3;
     quad_at(miss_tile, 400, 700, 0, qx, qy);
     traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(traffic.unit_depth(), 1'b1)));
-    item = 0;
-    for (int b = 0; b < 200; b++) begin
-      beat = traffic.custom_beat(traffic.take_slot(), 3'd6, 1'b1, traffic.make_plane(2 * AREA_X, 2 * AREA_Y, 1'b1));
-      for (int q = 0; q < 3; q++) begin
-        tile = item % 7;
-        if (tile >= miss_tile) tile++;
-        item++;
-        random_quad_at(tile, AREA_X / 16, AREA_Y / 8, 4, 4, qx, qy);
-        traffic.set_quad(beat, q, qx, qy, 4'hF);
+
+    // Walk each stamp shape over its own part of the warm area, leaving out the quads of the miss tile
+    for (int shape = SHAPE_2X2; shape <= SHAPE_1X4; shape++) begin
+      case (shape)
+        SHAPE_2X2: begin
+          x0 = AREA_X;
+          y0 = AREA_Y;
+          width = AREA_WIDTH / 2;
+          height = AREA_HEIGHT / 2;
+        end
+        SHAPE_4X1: begin
+          x0 = AREA_X + AREA_WIDTH / 2;
+          y0 = AREA_Y;
+          width = AREA_WIDTH / 2;
+          height = AREA_HEIGHT / 4;
+        end
+        default: begin
+          x0 = AREA_X + AREA_WIDTH / 2;
+          y0 = AREA_Y + AREA_HEIGHT / 2;
+          width = AREA_WIDTH / 4;
+          height = AREA_HEIGHT / 2;
+        end
+      endcase
+      columns = width / traffic.shape_width(shape);
+      for (int row = 0; row < height / traffic.shape_height(shape); row++) begin
+        for (int c = 0; c < columns; c++) begin
+          column = (row % 2 == 0) ? c : columns - 1 - c;
+          x = x0 + column * traffic.shape_width(shape);
+          y = y0 + row * traffic.shape_height(shape);
+          beat = traffic.custom_beat(traffic.take_slot(), 3'd6, 1'b1, traffic.make_plane(2 * x, 2 * y, 1'b1));
+
+          // Start each walk after two idle cycles, because the last stamp of the walk before may share tiles with the first
+          if (row == 0 && c == 0) beat.gap = 8'd2;
+          for (int q = 0; q < 4; q++) begin
+            qx = x + ((shape == SHAPE_2X2) ? q % 2 : (shape == SHAPE_4X1) ? q : 0);
+            qy = y + ((shape == SHAPE_2X2) ? q / 2 : (shape == SHAPE_1X4) ? q : 0);
+            traffic.set_quad(beat, q, qx, qy, (int'(tile_of(13'(qx), 13'(qy))) == miss_tile) ? 4'h0 : 4'hF);
+          end
+          traffic.push(beat);
+        end
       end
-      traffic.push(beat);
     end
+
+    // Check that the last hit was taken while the miss still waited for its fill
+    while (traffic.beats.size() != 0 || offering) @(negedge clk);
+    if (sb.reads_outstanding[miss_tile] == 0)
+      bench_error($sformatf("the read for the miss in tile %0d ended before the hits behind it were all taken", miss_tile));
     wait_results("miss and hits");
     progress($sformatf("backpressure: %0d hits checked behind the miss", sb.latency_within_bound - hits_before));
     if (sb.latency_within_bound - hits_before < 500)
@@ -1686,7 +1736,7 @@ module zrop_tb;
     wait_results("diagonals");
     require_latency_checks(2000, "latency");
     progress($sformatf("latency: %0d quads beyond the bound checked with their extra cycles",
-             sb.latency_checked - sb.latency_within_bound));
+             sb.latency_checked - sb.latency_within_bound - sb.latency_bound_wait));
   endtask
 
   // Watchdog
@@ -1714,6 +1764,10 @@ module zrop_tb;
     result_ready = new(seed * 7 + 4);
     bound_ready = new(seed * 7 + 5);
     background_stop = 1'b1;
+    background_x0 = 0;
+    background_y0 = 0;
+    background_width = 0;
+    background_height = 0;
     progress($sformatf("test %s, seed %0d", test_name, seed));
 
     power_on_reset();

@@ -14,6 +14,14 @@ package zrop_tb_pkg;
   localparam logic [7:0] REG_MISSES = 8'h1C;
   localparam logic [7:0] REG_EVICTIONS = 8'h20;
 
+  // Edges a reset must be low at its port before every flop of its domain has loaded its reset value
+  // rst_n passes the two flops of u_core_sync, then tile_rst_n and the tile's own input register, so the
+  // tile's flops load at the fifth clk edge (the top's, behind core_rst_n, at the fourth). presetn passes
+  // the two flops of u_apb_sync, so the APB flops load at the third pclk edge. The testbench judges no
+  // output of a domain until its reset has been low this long and has then been released.
+  localparam int CORE_RESET_EDGES = 5;
+  localparam int APB_RESET_EDGES = 3;
+
   // One beat of the quad link, with the idle cycles the driver leaves ahead of it
   typedef struct packed {
     logic         measure;

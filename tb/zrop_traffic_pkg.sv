@@ -53,6 +53,9 @@ package zrop_traffic_pkg;
       fixed_slot_enable = 1'b0;
       fixed_slot = 7'd0;
       primitive_left = 0;
+      primitive_slot = 7'd0;
+      primitive_func = 3'd0;
+      primitive_plane = '0;
       next_slot = 7'd0;
     endfunction
 

@@ -176,9 +176,4 @@ module zrop_tile_compare #(
     end
   end
 
-  results_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    compare |-> lane_valid == '1 && result_step == 2'(STEPS - 1));
-  single_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    compare |-> $onehot({select_forward, select_read}));
-
 endmodule

@@ -76,7 +76,4 @@ module zrop_tile_context #(
   assign last_may_update = stage[STAGES-1].may_update;
   assign last_line       = stage[STAGES-1].line;
 
-  issue_on_read_edge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    issue |-> read_edge);
-
 endmodule

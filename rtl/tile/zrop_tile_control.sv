@@ -244,9 +244,4 @@ module zrop_tile_control (
       mq_tag <= head_tag;
   end
 
-  fill_only_when_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    fill_port |-> state == FILL);
-  grant_only_when_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    grant_port |-> state == EVICT_WAIT);
-
 endmodule

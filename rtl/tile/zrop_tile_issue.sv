@@ -85,9 +85,4 @@ module zrop_tile_issue #(
     end
   end
 
-  result_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    result_credits <= RESULT_BITS'(RESULT_CREDITS));
-  bound_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    bound_credits <= BOUND_BITS'(BOUND_CREDITS));
-
 endmodule

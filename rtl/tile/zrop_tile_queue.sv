@@ -95,8 +95,4 @@ module zrop_tile_queue (
 
   assign empty = ~|entry_valid;
 
-  // The feeder sends only against credits, so a write never finds its entry taken
-  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    fd_valid |-> !entry_valid[write_pointer]);
-
 endmodule

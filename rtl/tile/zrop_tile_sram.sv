@@ -83,9 +83,4 @@ module zrop_tile_sram (
       read_data <= ram_rdata;
   end
 
-  write_on_write_edge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    write_request |-> !read_edge);
-  one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0({quad_read, quad_write, evict_request, fill_request}));
-
 endmodule

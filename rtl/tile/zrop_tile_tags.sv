@@ -102,7 +102,4 @@ module zrop_tile_tags (
   assign victim_tag   = line_tag[victim_line];
   assign victim_dirty = line_valid[victim_line] && line_dirty[victim_line];
 
-  tag_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(line_match));
-
 endmodule
