@@ -72,7 +72,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Gate clocks from register enables
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# The bound port's output stage loads on zcull_ready, which arrives 578 ps into the cycle. A gate
+# there is clocked ahead of its registers by its place in the tree and has a long setup, so those
+# registers keep their enable as a multiplexer.
+if {$top eq "zrop"} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -except {u_bounds.zcull_* u_bounds.skid_* u_bounds.out_full}
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L
+}
 
 # Read the functional constraints
 set mode func
