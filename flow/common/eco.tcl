@@ -12,7 +12,11 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
 # Repair on the routed layout, moving only new and resized cells
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $repair_setup_margin -skip_vt_swap
+set eco_setup_options [list -setup -setup_margin $eco_setup_margin]
+if {!$eco_vt_swap} {
+  lappend eco_setup_options -skip_vt_swap
+}
+repair_timing {*}$eco_setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

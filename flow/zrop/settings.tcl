@@ -136,3 +136,10 @@ set early_wire_delay 0.25
 # Route
 set routing_adjustment 0.25
 set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# Eco
+# The repair aims 20 ps past zero, because sign-off's timing of the routed top
+# differed from the flow's by up to 11 ps on single paths. It may swap
+# thresholds, since SLVT stays near 14% against the cap of 28%.
+set eco_setup_margin 20
+set eco_vt_swap 1

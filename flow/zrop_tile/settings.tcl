@@ -75,3 +75,7 @@ set hold_margin 10
 # Route
 set routing_adjustment 0.25
 set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# Eco
+set eco_setup_margin 0
+set eco_vt_swap 0
