@@ -60,9 +60,6 @@ module zrop_bound_merger (
   logic [3:0][31:0]  pair_stage_max;
   logic [21:0]       pair_stage_block;
 
-  logic [1:0]        quad_valid;
-  logic [1:0][31:0]  quad_min;
-  logic [1:0][31:0]  quad_max;
   logic [31:0]       group_min;
   logic [31:0]       group_max;
   logic              group_stage_valid;
@@ -157,18 +154,36 @@ module zrop_bound_merger (
   end
 
   // Merge the four pairs
+  // The six comparisons run side by side, so the group costs one compare and a select. Of equal
+  // values the lower pair is taken.
   always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      logic a;
-      logic b;
-      a = pair_stage_valid[2*q];
-      b = pair_stage_valid[2*q + 1];
-      quad_valid[q] = a | b;
-      quad_min[q] = (a && (!b || pair_stage_min[2*q] < pair_stage_min[2*q + 1])) ? pair_stage_min[2*q] : pair_stage_min[2*q + 1];
-      quad_max[q] = (a && (!b || pair_stage_max[2*q] > pair_stage_max[2*q + 1])) ? pair_stage_max[2*q] : pair_stage_max[2*q + 1];
+    logic [3:0][3:0] below;
+    logic [3:0][3:0] above;
+    logic [3:0]      min_pick;
+    logic [3:0]      max_pick;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        below[i][j] = pair_stage_min[i] < pair_stage_min[j];
+        above[i][j] = pair_stage_max[i] > pair_stage_max[j];
+      end
     end
-    group_min = (quad_valid[0] && (!quad_valid[1] || quad_min[0] < quad_min[1])) ? quad_min[0] : quad_min[1];
-    group_max = (quad_valid[0] && (!quad_valid[1] || quad_max[0] > quad_max[1])) ? quad_max[0] : quad_max[1];
+    group_min = '0;
+    group_max = '0;
+    for (int i = 0; i < 4; i++) begin
+      min_pick[i] = pair_stage_valid[i];
+      max_pick[i] = pair_stage_valid[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j < i) begin
+          min_pick[i] = min_pick[i] & (~pair_stage_valid[j] | below[i][j]);
+          max_pick[i] = max_pick[i] & (~pair_stage_valid[j] | above[i][j]);
+        end else if (j > i) begin
+          min_pick[i] = min_pick[i] & (~pair_stage_valid[j] | ~below[j][i]);
+          max_pick[i] = max_pick[i] & (~pair_stage_valid[j] | ~above[j][i]);
+        end
+      end
+      group_min = group_min | ({32{min_pick[i]}} & pair_stage_min[i]);
+      group_max = group_max | ({32{max_pick[i]}} & pair_stage_max[i]);
+    end
   end
 
   always_ff @(posedge clk) begin
