@@ -54,12 +54,21 @@ early: $(TILE_EARLY) $(TOP_EARLY)
 	signoff run signoff/zrop.toml --early $(TOP_EARLY) || status=1; \
 	exit $$status
 
-# Run the testbench at both levels
-BENCH_CHECKS = lock,design,bench
+# Run the testbench, its coverage and its mutants at both levels
+# Both levels run side by side, each on its own cores, and their logs follow
+# one another once both have ended.
+BENCH_CHECKS = lock,design,bench,coverage,mutants
+BENCH_CORES = 6
 bench:
+	@mkdir -p build
 	status=0; \
-	signoff run signoff/zrop_tile.toml --only $(BENCH_CHECKS) --out build/signoff-tile-bench || status=1; \
-	signoff run signoff/zrop.toml --only $(BENCH_CHECKS) --out build/signoff-top-bench || status=1; \
+	signoff run signoff/zrop_tile.toml -j $(BENCH_CORES) --only $(BENCH_CHECKS) --out build/signoff-tile-bench \
+	  > build/signoff-tile-bench.log 2>&1 & tile=$$!; \
+	signoff run signoff/zrop.toml -j $(BENCH_CORES) --only $(BENCH_CHECKS) --out build/signoff-top-bench \
+	  > build/signoff-top-bench.log 2>&1 & top=$$!; \
+	wait $$tile || status=1; \
+	wait $$top || status=1; \
+	cat build/signoff-tile-bench.log build/signoff-top-bench.log; \
 	exit $$status
 
 # Count cells at the first synthesis for one and two lanes
@@ -90,7 +99,12 @@ lanes: build/lanes/zrop_tile-1/summary.txt build/lanes/zrop_tile-2/summary.txt b
 	cat runs/lanes.rst
 
 # What CI runs on every landing
-ci: bench synth-tile synth-top $(CI_FLOW)
+# The testbench runs beside synthesis and the tile's flow.
+.PHONY: ci-flow
+ci-flow: synth-tile synth-top $(CI_FLOW)
+
+ci:
+	$(MAKE) -j 2 bench ci-flow
 	$(MAKE) early
 	$(MAKE) equiv-tile
 
