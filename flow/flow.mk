@@ -173,3 +173,8 @@ signoff:
 	signoff run signoff/zrop.toml --out $(SIGNOFF_TOP_OUT) || status=1; \
 	$(OWN_CHECKS_MAKE) own-checks || status=1; \
 	exit $$status
+
+# README picture of the routed top, scaled down from the full picture
+.PHONY: readme-picture
+readme-picture: $(zrop_BUILD)/final/zrop.png
+	convert $< -resize 800x -colors 256 doc/images/zrop_routed.png
