@@ -482,7 +482,7 @@ Run                          Content
                              in the first cycle after
 ``+test=backpressure``       random stalls, one-cycle pulses and long highs on
                              every ready input, and a miss in one tile with
-                             later hits for other tiles
+                             later stamps that hit in the seven others
 ``+test=random +seed=1``     random traffic
 ``+test=latency``            serpentine walks, repeated stamps and diagonal
                              groups against the latency formula of the
@@ -491,8 +491,9 @@ Run                          Content
 
 ``FIGURE samples_per_cycle`` is taken over the all-hit stretch of the workload
 and must be 16. ``FIGURE hit_latency_cycles`` is the longest hit latency, waits
-included, in traffic within the stated bound, with no miss ahead in the tile
-and no backpressure on the result port, and it must be at most 16.
+included, in traffic within the stated bound, with no miss ahead in the tile,
+no backpressure on the result port and no bound reports waiting, and it must
+be at most 16.
 
 Sign-off runs on both levels. Scripts of the project add a scan shift
 simulation through every chain, a four-state simulation in which no control
@@ -501,3 +502,10 @@ output is unknown after reset, flat timing across both levels at SS and FF
 ``scripts/check_floorplan.tcl`` (cache orientation, pin sides, utilization),
 the IR-drop analysis of the top with the tile loads above, and the power
 ratios.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6f3b251. Every later change to ``rtl/`` needs a
+reason from a sign-off report, a review finding or a failing test, and the
+commit that makes it names that reason.

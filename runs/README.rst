@@ -46,6 +46,11 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 009c   2026-12-21  fe4416e + tree   top ECO, routed     -11 ps   -0.031 ns  +11   0         0          11,476.8
 010    2026-12-21  d70f65e          top sign-off        +0.6 ps  0          +10   0         0          11,476.8
 011    2026-12-21  5a1926f          tile placement      +34 ps   0          --    --        --         3,531.6
+012a   2026-12-21  3f08356          tile routing        +22 ps   0          +10   0         0          3,565.3
+012b   2026-12-21  3f08356          top ECO, routed     -24 ps   -0.48 ns   +10   0         0          11,410.5
+012c   2026-12-21  0e63298          top ECO, routed     -15 ps   -0.34 ns   +10   0         0          11,383.7
+012d   2026-12-21  6f3b251          top ECO, routed     +3 ps    0          +11   0         0          11,277.6
+013    2026-12-21  d4cb015          testbench           --       --         --    --        --         --
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows

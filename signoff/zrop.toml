@@ -93,11 +93,10 @@ report = "build/signoff-tile/report.json"
 # in x and 25 um in y. The M9 straps stand 21.6 um apart for each rail (VDD at x = 7.68 um plus
 # multiples of 21.6, VSS 2.6 um left of each), and each bump feeds the strap under its centre.
 # Each of the eight tiles loads the grid with the power that the tile's own sign-off run
-# measured on the top's workload (run 008). That is the default for a hardened block, and
-# the first whole run of the top took it (59.3 mW of macro power: 27 mW of SRAMs and eight
-# tiles). It is stated here so that the figure stays in view.
+# measured on the top's workload (4.06 mW in run 014). That is the default for a hardened
+# block. It is stated here so that the figure stays in view.
 [power]
-macro_mw.zrop_tile = 3.98
+macro_mw.zrop_tile = 4.06
 sources.VDD = [
     ["M9", 7.68, 25.0], ["M9", 50.88, 25.0], ["M9", 94.08, 25.0], ["M9", 137.28, 25.0],
     ["M9", 180.48, 25.0], ["M9", 223.68, 25.0], ["M9", 266.88, 25.0], ["M9", 310.08, 25.0],
