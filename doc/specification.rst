@@ -77,7 +77,10 @@ cycle. The read data is taken by the tile register exactly one cycle after the
 edge at which the macro takes the read.
 
 A miss blocks its tile. Before the victim is chosen, every older quad of the
-tile must have written its update to the SRAM. The tile then evicts a dirty
+tile must have written its update to the SRAM. The victim is the lowest
+invalid line, else the line that a round-robin pointer names. The pointer
+steps to the next line each time it names the victim, and only a reset clears
+it, so flush and invalidate leave the order where it was. The tile then evicts a dirty
 victim with 16 back-to-back reads into the eviction buffer at the top, asks for
 the line, and writes each of the 16 returned words as a fill write. Fill
 data goes from the memory unit to the SRAM wrapper directly, and eviction data

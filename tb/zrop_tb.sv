@@ -204,6 +204,9 @@ module zrop_tb;
   bit held_write;
   logic [287:0] held_write_data;
 
+  // Line of the last write beat of each tile
+  logic [23:0] written_line[8];
+
   // Counter bases and read id epoch since the last core reset
   longint requests_base;
   longint lines_base;
@@ -302,6 +305,7 @@ module zrop_tb;
     held_request_data = '0;
     held_write = 1'b0;
     held_write_data = '0;
+    for (int t = 0; t < 8; t++) written_line[t] = '1;
     requests_base = 0;
     lines_base = 0;
     last_epoch = -1;
@@ -461,6 +465,7 @@ module zrop_tb;
     if (mem_wr_valid === 1'b1 && mem_wr_ready) begin
       if ($isunknown({mem_wr_addr, mem_wr_data})) bench_error("write beat with unknown bits");
       note_activity(mem_wr_addr[10:8], edge_number);
+      written_line[mem_wr_addr[10:8]] = mem_wr_addr[31:8];
     end
   endfunction
 
@@ -959,6 +964,112 @@ module zrop_tb;
     end
   endtask
 
+  // Victims of a full tile are taken round robin, and an invalidate leaves the order where it was.
+  // Dirty lines make each victim show as the line written back.
+  task automatic victim_order(input int tile, input int region_x, input int region_y, input string phase);
+    int victim[2];
+    int qx;
+    int qy;
+    logic [31:0] address;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      invalidate(phase);
+      written_line[tile] = '1;
+
+      // Fill all sixteen lines, then miss once more
+      for (int j = 0; j < 17; j++) begin
+        quad_at(tile, region_x + 17 * pass + j, region_y, 0, qx, qy);
+        traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(traffic.unit_depth(), 1'b1)));
+      end
+      wait_quiet(phase);
+
+      // Name the victim by its place in the fill order
+      victim[pass] = -1;
+      for (int j = 0; j < 16; j++) begin
+        address = line_address(cfg_base, cfg_pitch, {3'(tile), 9'(region_x + 17 * pass + j), 10'(region_y)});
+        if (address[31:8] == written_line[tile]) victim[pass] = j;
+      end
+    end
+
+    progress($sformatf("%s: tile %0d evicted fill %0d, then fill %0d after the invalidate", phase, tile, victim[0],
+                       victim[1]));
+    if (victim[0] < 0 || victim[1] != (victim[0] + 1) % 16)
+      bench_error($sformatf("%s: tile %0d evicted fill %0d after an invalidate, the one after fill %0d was due", phase,
+                            tile, victim[1], victim[0]));
+  endtask
+
+  // Next free word of a row of lines, sample 0 delta_x and delta_y pixels past the plane origin
+  function automatic void corner_beat(input int tile, input int region_x, input int region_y, inout int index,
+                                      input int delta_x, input int delta_y, input logic [31:0] a,
+                                      input logic [31:0] b, input logic [31:0] c);
+    int qx;
+    int qy;
+    quad_at(tile, region_x + index / 16, region_y, index % 16, qx, qy);
+    traffic.push(single_beat(qx, qy, 4'hF, 3'd7,
+                             {3'b000, 1'b1, 14'(2 * qy - delta_y), 14'(2 * qx - delta_x), c, b, a}));
+    index++;
+  endfunction
+
+  // Evaluator corners in both lanes of one tile. Lane 0 takes the even pixels of a row and lane 1
+  // the odd ones. Every plane writes a word of its own, so the final image holds each depth.
+  task automatic corner_planes(input int tile, input int region_x, input int region_y, input string phase);
+    logic [31:0] nans[5] = '{32'h7FC0_0000, 32'h7F80_0001, 32'h7FFF_FFFF, 32'hFFC0_0000, 32'h7FA0_0000};
+    logic [31:0] infinity;
+    logic [31:0] b;
+    int index;
+    int exponent;
+    index = 0;
+    progress($sformatf("%s: evaluator corners in tile %0d", phase, tile));
+
+    // NaN in each coefficient
+    foreach (nans[i]) begin
+      corner_beat(tile, region_x, region_y, index, 0, 0, traffic.slope(100, 114), traffic.slope(100, 114), nans[i]);
+      corner_beat(tile, region_x, region_y, index, 0, 0, nans[i], traffic.slope(100, 114), traffic.unit_depth());
+      corner_beat(tile, region_x, region_y, index, 0, 0, traffic.slope(100, 114), nans[i], traffic.unit_depth());
+    end
+
+    // Infinities with offsets of both signs in both lanes, alone and against each other
+    for (int s = 0; s < 2; s++) begin
+      infinity = {1'(s), 31'h7F80_0000};
+      for (int d = -2; d <= 1; d++) begin
+        corner_beat(tile, region_x, region_y, index, d, 0, infinity, traffic.slope(100, 114), traffic.unit_depth());
+        corner_beat(tile, region_x, region_y, index, 0, d, traffic.slope(100, 114), infinity, traffic.unit_depth());
+        corner_beat(tile, region_x, region_y, index, d, d, infinity, infinity ^ 32'h8000_0000, traffic.unit_depth());
+      end
+      corner_beat(tile, region_x, region_y, index, 0, 0, traffic.slope(100, 114), traffic.slope(100, 114), infinity);
+      corner_beat(tile, region_x, region_y, index, 1, 0, infinity, 32'd0, infinity ^ 32'h8000_0000);
+    end
+
+    // Flat depths in every binade and subnormal length, so the sum's leading one takes every place
+    for (int e = 1; e < 127; e++)
+      corner_beat(tile, region_x, region_y, index, 0, 0, 32'd0, 32'd0, {1'b0, 8'(e), traffic.random.mantissa()});
+    for (int k = 0; k < 23; k++)
+      corner_beat(tile, region_x, region_y, index, 0, 0, 32'd0, 32'd0, {9'd0, 23'd1 << k});
+
+    // a at 1.5 pixels cancels c exactly and leaves b, with the window anchored at every height:
+    // a = -1.5 * 2^e and c = 1.125 * 2^(e+1) give an excess of e - 1
+    for (int e = 1; e < 127; e++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        b = {1'b0, 8'd125, traffic.random.mantissa()};
+        corner_beat(tile, region_x, region_y, index, 1 - lane, 0, {1'b1, 8'(e + 127), 23'h40_0000}, b,
+                    {1'b0, 8'(e + 128), 23'h10_0000});
+      end
+    end
+
+    // The same at half a pixel with b below the window, so b alone is the result
+    for (int e = 20; e < 127; e += 4) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        exponent = e - 2 - int'(traffic.random.below(40));
+        if (exponent < 5) exponent = 5;
+        b = {1'b0, 8'(exponent), traffic.random.mantissa()};
+        corner_beat(tile, region_x, region_y, index, -lane, 0, {1'b1, 8'(e + 127), 23'd0}, b, {1'b0, 8'(e + 126), 23'd0});
+      end
+    end
+
+    wait_results(phase);
+    progress($sformatf("%s: %0d corner planes in tile %0d", phase, index, tile));
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -1054,6 +1165,8 @@ module zrop_tb;
     // A hit to a clean slot two cycles ahead of a miss that may replace it
     victim_rounds(5, 256, 200, 32, 1'b0, "hit before miss");
     flush_and_compare("hit before miss");
+
+    victim_order(0, 500, 230, "victim order");
 
     progress("misses: fill, lower, read back");
     for (int t = 0; t < 8; t++) begin
@@ -1220,6 +1333,8 @@ module zrop_tb;
       traffic.push(beat);
     end
     wait_results("all slots");
+
+    corner_planes(0, 200, 100, "corners");
   endtask
 
   task automatic test_apb();
