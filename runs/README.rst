@@ -51,10 +51,12 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 012c   2026-12-21  0e63298          top ECO, routed     -15 ps   -0.34 ns   +10   0         0          11,383.7
 012d   2026-12-21  6f3b251          top ECO, routed     +3 ps    0          +11   0         0          11,277.6
 013    2026-12-21  d4cb015          testbench           --       --         --    --        --         --
+014    2026-12-21  6f3b251          tile sign-off       +29 ps   0          +9    0         0          3,565.3
+015    2026-12-21  6f3b251          top sign-off        +9 ps    0          +10   0         0          11,277.6
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
-008a, 008b and 010 give sign-off's own figures (008b from ``--only``), and 007d
+008a, 008b, 010, 014 and 015 give sign-off's own figures (008b from ``--only``), and 007d
 stopped in global routing with its placement's figures.
 
 The lane count study (``make lanes``) writes its own table to ``lanes.rst``.
