@@ -1146,6 +1146,9 @@ module zrop_tb;
   task automatic test_misses();
     int qx;
     int qy;
+    int mx;
+    int my;
+    logic [31:0] large_pitch[3] = '{32'hFFFF_F800, 32'h0200_0000, 32'h0BAD_C800};
     logic [31:0] low;
     configure(32'h4000_0000, 32'h0010_0000);
     u_memory.latency_min = 10;
@@ -1189,6 +1192,48 @@ module zrop_tb;
     end
     wait_results("same line");
     u_memory.write_ready.set(READY_ALWAYS);
+    flush_and_compare("same line");
+
+    // Lines whose tags differ in one bit, each read back after the other was written
+    progress("misses: tags one bit apart in every tile");
+    for (int t = 0; t < 8; t++) begin
+      for (int b = 0; b < 19; b++) begin
+        int other_x;
+        int other_y;
+        int word;
+        logic [31:0] first;
+        logic [31:0] second;
+        other_x = (b >= 10) ? 300 ^ (1 << (b - 10)) : 300;
+        other_y = (b < 10) ? 300 ^ (1 << b) : 300;
+        word = int'(random.below(16));
+        first = traffic.unit_depth();
+        second = traffic.unit_depth();
+        quad_at(t, 300, 300, word, qx, qy);
+        quad_at(t, other_x, other_y, word, mx, my);
+        traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(first, 1'b1)));
+        traffic.push(single_beat(mx, my, 4'hF, 3'd7, traffic.flat_plane(second, 1'b1)));
+        traffic.push(single_beat(qx, qy, 4'hF, 3'd2, traffic.flat_plane(first, 1'b0)));
+        traffic.push(single_beat(mx, my, 4'hF, 3'd2, traffic.flat_plane(second, 1'b0)));
+      end
+    end
+    wait_results("tags one bit apart");
+    flush_and_compare("tags one bit apart");
+
+    // Large pitches, so that the row product reaches the top bits of the line number
+    foreach (large_pitch[p]) begin
+      invalidate("large pitch");
+      configure(random.next() & 32'hFFFF_F800, large_pitch[p]);
+      for (int t = 0; t < 8; t++) begin
+        for (int j = 0; j < 20; j++) begin
+          quad_at(t, 100 + 7 * j, 32 * p + j + 1, int'(random.below(16)), qx, qy);
+          traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(traffic.unit_depth(), 1'b1)));
+        end
+      end
+      wait_results("large pitch");
+      flush_and_compare("large pitch");
+    end
+    invalidate("large pitch");
+    configure(32'h4000_0000, 32'h0010_0000);
   endtask
 
   // Same-word sequences W,W / W,V,W / W,V,U,W in one tile for one function
@@ -1603,6 +1648,8 @@ module zrop_tb;
     int y;
     int miss_tile;
     int hits_before;
+    int held;
+    longint taken;
     beat_t beat;
     configure(32'h4000_0000, 32'h0010_0000);
     traffic.func_policy = FUNC_UNIFORM;
@@ -1718,6 +1765,40 @@ module zrop_tb;
       bench_error($sformatf("only %0d hits in other tiles were checked against the bound", sb.latency_within_bound - hits_before));
     u_memory.latency_min = 8;
     u_memory.latency_max = 40;
+
+    // Never-pass quads with the write bit may not wait for bound credits. With the bound port held,
+    // each updater in tile 1 is followed by such a quad on its line, so the tile must stop at an updater.
+    progress("backpressure: never-pass writes in tile 1 while the bound port is held");
+    bound_ready.set(READY_NEVER);
+    for (int j = 0; j < 32; j++) begin
+      quad_at(1, 600 + j, 500, 0, qx, qy);
+      traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(traffic.unit_depth(), 1'b1)));
+      quad_at(1, 600 + j, 500, 9, qx, qy);
+      traffic.push(single_beat(qx, qy, 4'hF, 3'd0, traffic.flat_plane(traffic.unit_depth(), 1'b1)));
+    end
+
+    // Wait until tile 1 has given no result for 400 cycles
+    held = -1;
+    taken = beats_taken;
+    for (int quiet = 0; quiet < 400; quiet++) begin
+      @(negedge clk);
+      if (sb.expected[1].size() != held || beats_taken != taken) begin
+        held = sb.expected[1].size();
+        taken = beats_taken;
+        quiet = 0;
+      end
+    end
+    if (sb.expected[1].size() == 0) begin
+      bench_error("tile 1 held no quad for bound credits while the bound port was held");
+    end else begin
+      progress($sformatf("backpressure: tile 1 holds %0d quads, oldest (%0d,%0d)", sb.expected[1].size(),
+                         sb.expected[1][0].qx, sb.expected[1][0].qy));
+      if (sb.expected[1][0].qx[3:2] == 2'd2)
+        bench_error($sformatf("tile 1 holds never-pass quad (%0d,%0d) for a bound credit", sb.expected[1][0].qx,
+                              sb.expected[1][0].qy));
+    end
+    bound_ready.set(READY_ALWAYS);
+    wait_quiet("bound port held");
   endtask
 
   task automatic test_random();
