@@ -56,15 +56,17 @@ early: $(TILE_EARLY) $(TOP_EARLY)
 
 # Run the testbench, its coverage and its mutants at both levels
 # Both levels run side by side, each on its own cores, and their logs follow
-# one another once both have ended.
+# one another once both have ended. The top draws its mutants over both levels'
+# RTL and takes longer, so it gets more cores.
 BENCH_CHECKS = lock,design,bench,coverage,mutants
-BENCH_CORES = 6
+TILE_BENCH_CORES = 5
+TOP_BENCH_CORES = 9
 bench:
 	@mkdir -p build
 	status=0; \
-	signoff run signoff/zrop_tile.toml -j $(BENCH_CORES) --only $(BENCH_CHECKS) --out build/signoff-tile-bench \
+	signoff run signoff/zrop_tile.toml -j $(TILE_BENCH_CORES) --only $(BENCH_CHECKS) --out build/signoff-tile-bench \
 	  > build/signoff-tile-bench.log 2>&1 & tile=$$!; \
-	signoff run signoff/zrop.toml -j $(BENCH_CORES) --only $(BENCH_CHECKS) --out build/signoff-top-bench \
+	signoff run signoff/zrop.toml -j $(TOP_BENCH_CORES) --only $(BENCH_CHECKS) --out build/signoff-top-bench \
 	  > build/signoff-top-bench.log 2>&1 & top=$$!; \
 	wait $$tile || status=1; \
 	wait $$top || status=1; \
