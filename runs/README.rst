@@ -53,10 +53,12 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 013    2026-12-21  d4cb015          testbench           --       --         --    --        --         --
 014    2026-12-21  6f3b251          tile sign-off       +29 ps   0          +9    0         0          3,565.3
 015    2026-12-21  6f3b251          top sign-off        +9 ps    0          +10   0         0          11,277.6
+016    2026-12-21  6f3b251          power ratios        --       --         --    --        --         --
+017    2026-12-21  bf1cb2e          tile sign-off       +29 ps   0          +9    0         0          3,565.3
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
-008a, 008b, 010, 014 and 015 give sign-off's own figures (008b from ``--only``), and 007d
+008a, 008b, 010, 014, 015 and 017 give sign-off's own figures (008b from ``--only``), and 007d
 stopped in global routing with its placement's figures.
 
 The lane count study (``make lanes``) writes its own table to ``lanes.rst``.
