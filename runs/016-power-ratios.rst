@@ -28,3 +28,24 @@ ran the same activity. It read 9.54 mW at idle, 25.84 mW at quarter rate and
 registers leave less of the tree running. Both levels would have to be laid
 out and signed off again with that setting, with the timing of the gate
 enables checked, which did not fit this session.
+
+Causes and next step
+--------------------
+
+Power by part on the final netlists puts 11.8 mW of every load in the clock
+tree and the 4,171 small clock gates that synthesis made (one gate for every
+six or seven flops: 428 in each tile for 58 enables, 2,057 at the top for 388).
+Their clock pins are 85 to 87% of the tree's load. The lane clock gate also
+stays open 87% of cycles at quarter rate, since its enable holds through the
+lane's drain. Builds taken to the clock tree stage, without parasitics, gave:
+
+=====================================================  =====  =======  ================
+Variant                                                idle   quarter  tile slack (CTS)
+=====================================================  =====  =======  ================
+as built                                               20.9%  45.8%    +22.6 ps
+``-max_bits 64`` at both levels                        15.8%  39.7%    +21.3 ps
+the same, with ICGx3 and larger barred in the layout   12.8%  36.8%    +4.1 ps
+=====================================================  =====  =======  ================
+
+The last variant meets both ratios, and its timing in the tile has to be
+confirmed through routing. Both levels then need a new layout and sign-off.
