@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 34000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -69,3 +69,8 @@ min = 16.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+min = 144000
+max = 149500

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 48000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+min = 6300
+max = 6650
