@@ -57,9 +57,9 @@ set figures [design_figures]
 set utilization [dict get $figures utilization]
 set target [expr {100.0 * $target_utilization}]
 if {abs($utilization - $target) <= $utilization_tolerance} {
-  pass utilization [format "%.2f %% (target %.0f +- %.0f)" $utilization $target $utilization_tolerance]
+  pass utilization [format "%.2f %% (target %.0f +- %.1f)" $utilization $target $utilization_tolerance]
 } else {
-  fail utilization [format "%.2f %% (target %.0f +- %.0f)" $utilization $target $utilization_tolerance]
+  fail utilization [format "%.2f %% (target %.0f +- %.1f)" $utilization $target $utilization_tolerance]
 }
 
 # Every instance placed, and standard cells inside the core and clear of macro halos

@@ -32,7 +32,6 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Place the plane buffer at the west end of the spine
-set spine_middle [expr {($spine_y0 + $spine_y1) / 2.0}]
 lassign $plane_rams low_ram high_ram
 place_macro -macro_name $low_ram -orientation $plane_ram_orientation \
   -location [list $core_x0 [expr {$spine_middle - $plane_ram_height - $macro_halo / 2.0}]]

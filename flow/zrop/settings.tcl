@@ -24,10 +24,18 @@ set free_ports {scan_en}
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
-# The die is sized from the placed area of the first run at 52 %, 1.6:1
-# (see the run records); the extra over the plan goes to the spine.
-set die_area {0 0 468.288 299.16}
+# The core holds the area that run 015 placed (cells, taps, SRAMs and tiles)
+# at 52 % and 1.6:1. The die then snaps outwards to four sites across and two
+# rows up.
+set placed_area 75391
+set target_utilization 0.52
+set aspect_ratio 1.6
 set core_margin 1.08
+set core_width [expr {sqrt($placed_area / $target_utilization * $aspect_ratio)}]
+set core_height [expr {$placed_area / $target_utilization / $core_width}]
+set die_width [format %.3f [expr {ceil(($core_width + 2 * $core_margin) / 0.216) * 0.216}]]
+set die_height [format %.3f [expr {ceil(($core_height + 2 * $core_margin) / 0.54) * 0.54}]]
+set die_area [list 0 0 $die_width $die_height]
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 20
@@ -36,20 +44,22 @@ set max_routing_layer M7
 set min_clock_layer M4
 set macro_halo 2.16
 
-# Tile rows: tile k of the north row stands above tile k+4 of the south row.
-# x and y are the lower left corners of the placed outlines.
+# Tile rows: tile k of the north row stands above tile k+4 of the south row,
+# both rows centred across the die. x and y are the lower left corners of the
+# placed outlines.
 set tile_width 95.04
 set tile_height 68.04
-set tile_x0 31.104
 set tile_pitch 103.68
+set tile_x0 [format %.3f [expr {round(($die_width - 3 * $tile_pitch - $tile_width) / 0.432) * 0.216}]]
 set south_row_y 14.04
-set north_row_y 217.08
+set north_row_y [format %.3f [expr {$die_height - $south_row_y - $tile_height}]]
 set tile_cache_column 47.52
 
 # Spine: cache k below tile k's pin edge, two caches back to back in each
 # column. The north-row cache is flipped so its read pins face its tile.
-set spine_y0 82.08
-set spine_y1 217.08
+set spine_y0 [expr {$south_row_y + $tile_height}]
+set spine_y1 $north_row_y
+set spine_middle [expr {($spine_y0 + $spine_y1) / 2.0}]
 set cache_height 84.0
 set cache_width 16.72
 set north_cache_orientation MX
@@ -74,19 +84,20 @@ set power_connects {
 
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
-# scan_ sits over the middle of the tile pins, at x = 100.8 to 411.9 um, so that scan_en
-# reaches the farthest tile within 370 um.
-set pin_groups {
-  quad_       {quad_valid quad_ready quad_slot* quad_func* quad_load quad_qx* quad_qy* quad_cov*}
-              left   85.24 147.74
-  clk         {clk}  left  148.54 150.54
-  quad_plane  {quad_plane*}                 left  151.24 214.24
-  res_        {res_*}                       right  85.24 214.24
-  mem_        {mem_*}                       bottom  4.0 464.0
-  zcull_      {zcull_*}                     top    60.0 180.0
-  apb_        {apb_* pclk presetn rst_n}    top   186.0 232.0
-  scan_       {scan_*}                      top   240.0 272.0
-}
+# The clock enters the left edge level with the middle of the spine, the
+# quad ports either side of it. scan_ sits over the middle of the tile pins,
+# so that scan_en reaches the farthest tile within 370 um.
+set die_middle [expr {$die_width / 2.0}]
+set pin_groups [list \
+  quad_      {quad_valid quad_ready quad_slot* quad_func* quad_load quad_qx* quad_qy* quad_cov*} \
+             left [expr {$spine_y0 + 3.16}] [expr {$spine_middle - 1.84}] \
+  clk        {clk} left [expr {$spine_middle - 1.04}] [expr {$spine_middle + 0.96}] \
+  quad_plane {quad_plane*} left [expr {$spine_middle + 1.66}] [expr {$spine_y1 - 2.84}] \
+  res_       {res_*} right [expr {$spine_y0 + 3.16}] [expr {$spine_y1 - 2.84}] \
+  mem_       {mem_*} bottom 4.0 [expr {$die_width - 4.288}] \
+  zcull_     {zcull_*} top [expr {$die_middle - 174.144}] [expr {$die_middle - 54.144}] \
+  apb_       {apb_* pclk presetn rst_n} top [expr {$die_middle - 48.144}] [expr {$die_middle - 2.144}] \
+  scan_      {scan_*} top [expr {$die_middle + 5.856}] [expr {$die_middle + 37.856}]]
 
 set scan_enable_port scan_en
 set scan_chains {
@@ -111,8 +122,7 @@ set scan_flop_map {
 # channel between tiles 5 and 6 beyond what it can route.
 set anchored_ports {zcull_* apb_* rst_n presetn}
 set anchor_inset 1.0
-set target_utilization 0.52
-set utilization_tolerance 3
+set utilization_tolerance 1.5
 set place_density 0.6
 set stitch_band_height 5.4
 set repair_setup_margin 0

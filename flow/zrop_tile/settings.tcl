@@ -13,10 +13,16 @@ set free_ports {scan_en}
 set clock_wire_layer M5
 
 # Floorplan
-# The long side faces the spine. Height comes from the placed area of the
-# last run at 58 % (see the run records), not from the synthesized area.
-set die_area {0 0 95.04 68.04}
+# The long side faces the spine, and its width sets the pitch of the tile
+# columns at the top. The height holds the area that run 011 placed (cells and
+# taps) at 58 %, rounded to the nearest two rows.
+set placed_area 3560
+set target_utilization 0.58
 set core_margin 1.08
+set die_width 95.04
+set core_height [expr {$placed_area / $target_utilization / ($die_width - 2 * $core_margin)}]
+set die_height [format %.3f [expr {round(($core_height + 2 * $core_margin) / 0.54) * 0.54}]]
+set die_area [list 0 0 $die_width $die_height]
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 20
@@ -60,8 +66,7 @@ set scan_flop_map {
 
 # Place
 set anchored_ports {}
-set target_utilization 0.58
-set utilization_tolerance 3
+set utilization_tolerance 1.5
 set place_density 0.66
 set stitch_band_height 5.4
 set repair_setup_margin 0
