@@ -85,12 +85,24 @@ foreach {layers cut_pitch} $power_connects {
   }
 }
 
-# Join the tiles' M6 pins from M7, and the SRAMs' M4 pins from M5
+# Join the tiles' M6 pins from M7, and the caches' M4 pins from M5
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells zrop_tile
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+set ram_halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name cache_ram -voltage_domains CORE -macro -cells $cache_ram_cell \
+  -halo $ram_halo
+add_pdn_connect -grid cache_ram -layers {M4 M5}
+
+# Cross the plane buffer's M4 pins with its own M5 straps
+define_pdn_grid -name plane_ram -voltage_domains CORE -macro -cells $plane_ram_cell \
+  -halo $ram_halo
+dict for {layer strap} $plane_ram_straps {
+  add_pdn_stripe -grid plane_ram -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
+    -offset [dict get $strap offset]
+}
+add_pdn_connect -grid plane_ram -layers {M4 M5}
+add_pdn_connect -grid plane_ram -layers {M5 M6}
 pdngen
 
 # Place pins by interface and edge

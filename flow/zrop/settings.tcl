@@ -69,17 +69,29 @@ set plane_ram_height 21.6
 set plane_ram_orientation MY
 
 set power_pin_layer M9
+# M8 and M9 carry no signals, so their straps stand a sixth of the bump pitch
+# apart. Every bump then lands on an M9 strap of its rail, with the VSS strap's
+# right edge and the VDD strap's left edge 0.8 um from the bump centres. M8 is
+# offset so that a strap of the same rail runs within 1.1 um of every bump row
+# up to y = 300 um, and stays under the kit's maximum width of 2 um.
 set power_straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
   M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
-  M8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
-  M9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+  M8 {width 1.8 spacing 1.8 pitch 7.2 offset 4.82}
+  M9 {width 2.0 spacing 1.0 pitch 7.2 offset 3.8}
 }
 # The cut pitches keep the stacked vias of M6-M7 and M8-M9 at the spacing
 # that the rule deck wants, which pdngen's default arrays break.
 set power_connects {
   {M1 M2} {} {M2 M5} {} {M5 M6} {} {M6 M7} 0.078 {M7 M8} {} {M8 M9} 0.114
+}
+# The plane buffer SRAMs draw three times the current per area of the caches,
+# so they get M5 straps of their own over their M4 pins, joined to the core's M6.
+set plane_ram_cell fakeram7_128x64
+set cache_ram_cell fakeram_256x128
+set plane_ram_straps {
+  M5 {width 0.216 spacing 0.096 pitch 2.16 offset 0.6}
 }
 
 set pin_layers_horizontal {M4 M6}
