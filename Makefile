@@ -10,7 +10,7 @@ RTL_TOP = $(sort $(wildcard rtl/top/*.sv))
 
 include tools/tools.mk
 
-.PHONY: synth-tile synth-top equiv-tile equiv-top early bench lanes ci model
+.PHONY: synth-tile synth-top equiv-tile equiv-top early early-tile early-top bench bench-tile bench-top lanes ci model
 
 # Synthesis
 synth-tile: build/zrop_tile/synth/synth.v
@@ -20,13 +20,15 @@ synth-top: build/zrop/synth/synth.v
 # ---------------------------------------------------------------------------
 # Physical flow
 # Place-and-route targets go in this section. They move the hand-off variables
-# below on as their stages land: the tile's slow view for the top's synthesis
-# (empty: guessed), the netlists that equivalence checking proves, the inputs of the early
-# sign-off runs, and the flow targets that ci runs.
+# below on as their stages land: the tile's views for the top's synthesis and
+# early sign-off (an empty slow view: guessed), the netlists that equivalence
+# checking proves, the inputs of the early sign-off runs, and the flow targets
+# that ci runs.
 include flow/flow.mk
 include scripts/checks.mk
 
-TILE_SYNTH_VIEW = build/zrop_tile/views/zrop_tile_ss.lib
+TOP_TILE_VIEWS = $(zrop_tile_VIEWS)
+TILE_SYNTH_VIEW = $(TOP_TILE_VIEWS)/zrop_tile_ss.lib
 TILE_NETLIST = build/zrop_tile/place.v
 TOP_NETLIST = build/zrop/synth/synth.v
 TILE_EARLY = build/zrop_tile/place.def
@@ -34,8 +36,14 @@ TOP_EARLY = build/zrop/synth/synth.v
 CI_FLOW = zrop_tile-place zrop_tile-check place-check-fails
 
 # The top reads its own RTL and, once the flow names one, the tile's slow view
-build/zrop/synth/synth.v: $(RTL_TOP) $(TILE_SYNTH_VIEW)
+# The view's path is kept beside the netlist, so that a switch between the
+# placed and the routed tile's views synthesizes the top again.
+build/zrop/synth/synth.v: $(RTL_TOP) $(TILE_SYNTH_VIEW) build/zrop/synth/tile_view.txt
 build/zrop/synth/synth.v: SYNTH_SETTINGS = $(if $(TILE_SYNTH_VIEW),TILE_LIB=$(TILE_SYNTH_VIEW))
+
+build/zrop/synth/tile_view.txt: FORCE
+	@mkdir -p $(@D)
+	@[ "$$(cat $@ 2>/dev/null)" = "$(TILE_SYNTH_VIEW)" ] || echo "$(TILE_SYNTH_VIEW)" > $@
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -48,29 +56,44 @@ equiv-top: $(TOP_NETLIST) build/zrop/synth/synth.v
 	$(call equivalence,zrop,$(TOP_NETLIST),$(RTL_COMMON) $(RTL_TILE) $(RTL_TOP),zrop_tile,clk pclk)
 
 # Hold each level's constraints to its limits before routing
-early: $(TILE_EARLY) $(TOP_EARLY)
-	status=0; \
-	signoff run signoff/zrop_tile.toml --early $(TILE_EARLY) || status=1; \
-	signoff run signoff/zrop.toml --early $(TOP_EARLY) || status=1; \
-	exit $$status
+# The top's run reads the tile's views that its synthesis read.
+EARLY_CORES = 2
+
+early:
+	$(MAKE) --keep-going early-tile early-top
+
+early-tile: $(TILE_EARLY)
+	signoff run signoff/zrop_tile.toml -j $(EARLY_CORES) --early $(TILE_EARLY)
+
+early-top: $(TOP_EARLY) $(TOP_TILE_VIEWS)/zrop_tile.lef
+	signoff run signoff/zrop.toml -j $(EARLY_CORES) --early $(TOP_EARLY) -D tile_views=$(TOP_TILE_VIEWS)
 
 # Run the testbench, its coverage and its mutants at both levels
-# Both levels run side by side, each on its own cores, and their logs follow
-# one another once both have ended. The top draws its mutants over both levels'
-# RTL and takes longer, so it gets more cores.
+# Each run builds the bench three times (bench, coverage and mutants) and books
+# four cores for each build, so it needs 9 cores to build all three at once.
+# The top's mutant runs come after the tile has ended, so the top takes every
+# core.
 BENCH_CHECKS = lock,design,bench,coverage,mutants
-TILE_BENCH_CORES = 5
-TOP_BENCH_CORES = 9
+TILE_BENCH_CORES = 9
+TOP_BENCH_CORES = 15
+
 bench:
+	$(MAKE) --keep-going -j 2 --output-sync=target --no-print-directory bench-tile bench-top
+
+bench-tile:
 	@mkdir -p build
 	status=0; \
 	signoff run signoff/zrop_tile.toml -j $(TILE_BENCH_CORES) --only $(BENCH_CHECKS) --out build/signoff-tile-bench \
-	  > build/signoff-tile-bench.log 2>&1 & tile=$$!; \
+	  > build/signoff-tile-bench.log 2>&1 || status=1; \
+	cat build/signoff-tile-bench.log; \
+	exit $$status
+
+bench-top:
+	@mkdir -p build
+	status=0; \
 	signoff run signoff/zrop.toml -j $(TOP_BENCH_CORES) --only $(BENCH_CHECKS) --out build/signoff-top-bench \
-	  > build/signoff-top-bench.log 2>&1 & top=$$!; \
-	wait $$tile || status=1; \
-	wait $$top || status=1; \
-	cat build/signoff-tile-bench.log build/signoff-top-bench.log; \
+	  > build/signoff-top-bench.log 2>&1 || status=1; \
+	cat build/signoff-top-bench.log; \
 	exit $$status
 
 # Count cells at the first synthesis for one and two lanes
@@ -101,14 +124,18 @@ lanes: build/lanes/zrop_tile-1/summary.txt build/lanes/zrop_tile-2/summary.txt b
 	cat runs/lanes.rst
 
 # What CI runs on every landing
-# The testbench runs beside synthesis and the tile's flow.
+# Every step starts once its inputs exist, and its output is printed in one
+# piece when it ends. make keeps going past a failed step and fails at the end.
+# CI routes no tile, so the top's synthesis and early sign-off read the placed
+# tile's views.
 .PHONY: ci-flow
 ci-flow: synth-tile synth-top $(CI_FLOW)
 
+CI_JOBS = 5
+
 ci:
-	$(MAKE) -j 2 bench ci-flow
-	$(MAKE) early
-	$(MAKE) equiv-tile
+	$(MAKE) --keep-going -j $(CI_JOBS) --output-sync=target --no-print-directory \
+	  TOP_TILE_VIEWS=$(zrop_tile_PLACE_VIEWS) bench-tile bench-top ci-flow early-tile early-top equiv-tile
 
 # Model-check the cache protocol, outside CI
 model:

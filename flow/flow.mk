@@ -48,7 +48,7 @@ $$($(1)_BUILD)/$(2).odb: $$($(1)_BUILD)/$(2).stamp
 	  || { tail -20 $$($(1)_BUILD)/logs/$(2).log; rm -f $$@; exit 1; }
 	@grep -E "^(utilization|cells|worst_setup_slack_ps) " $$($(1)_BUILD)/reports/$(2).figures || true
 
-$$($(1)_BUILD)/$(2).def: $$($(1)_BUILD)/$(2).odb ;
+$$($(1)_BUILD)/$(2).def $$($(1)_BUILD)/$(2).v: $$($(1)_BUILD)/$(2).odb ;
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $$($(1)_BUILD)/$(2).odb
@@ -66,25 +66,36 @@ $(eval $(call flow_stage,zrop,route,clock))
 $(eval $(call flow_stage,zrop,eco,route))
 
 # Tile views for the top
-$(zrop_tile_VIEWS)/views.stamp: FORCE $(zrop_tile_BUILD)/$(zrop_tile_VIEW_STAGE).odb
-	@tclsh flow/common/stamp.tcl $@ flow/zrop_tile/settings.tcl abstract "$(PNR)" \
-	  $(FLOW_COMMON) flow/zrop_tile/setup.tcl flow/zrop_tile/abstract.tcl \
-	  $(zrop_tile_SDC) $(zrop_tile_BUILD)/$(zrop_tile_VIEW_STAGE).odb
+# The top's flow and sign-off read views of the routed tile. CI places the
+# tile only, so its top synthesis and early sign-off read views of the placed
+# tile, which have estimated wires and ideal clocks and no clock arrival file.
+zrop_tile_PLACE_VIEWS = $(zrop_tile_BUILD)/views_place
 
-$(zrop_tile_VIEWS)/zrop_tile.lef $(zrop_tile_VIEWS)/zrop_tile_ss.lib $(zrop_tile_VIEWS)/zrop_tile_tt.lib \
-  $(zrop_tile_VIEWS)/zrop_tile_ff.lib $(zrop_tile_VIEWS)/zrop_tile_clock.txt &: \
-  $(zrop_tile_VIEWS)/views.stamp
-	@mkdir -p $(zrop_tile_BUILD)/logs
-	@echo "flow: zrop_tile views from $(zrop_tile_VIEW_STAGE)"
+# tile_views STAGE FOLDER LOG_PREFIX EXTRA_FILES
+define tile_views
+$(2)/views.stamp: FORCE $$(zrop_tile_BUILD)/$(1).odb
+	@tclsh flow/common/stamp.tcl $$@ flow/zrop_tile/settings.tcl abstract "$$(PNR)" \
+	  $$(FLOW_COMMON) flow/zrop_tile/setup.tcl flow/zrop_tile/abstract.tcl \
+	  $$(zrop_tile_SDC) $$(zrop_tile_BUILD)/$(1).odb
+
+$(addprefix $(2)/,zrop_tile.lef zrop_tile_ss.lib zrop_tile_tt.lib zrop_tile_ff.lib $(4)) &: $(2)/views.stamp
+	@mkdir -p $$(zrop_tile_BUILD)/logs
+	@echo "flow: zrop_tile views from $(1) in $(2)"
 	@for corner in slow typical fast; do \
-	  BUILD_DIR=$(zrop_tile_BUILD) FLOW_SDC="$(zrop_tile_SDC)" TILE_VIEWS=$(zrop_tile_VIEWS) \
-	  VIEW_STAGE=$(zrop_tile_VIEW_STAGE) VIEW_CORNER=$$corner \
-	  $(PNR) flow/zrop_tile/abstract.tcl > $(zrop_tile_BUILD)/logs/abstract_$$corner.log 2>&1 \
-	  || { tail -20 $(zrop_tile_BUILD)/logs/abstract_$$corner.log; rm -f $@; exit 1; }; \
+	  BUILD_DIR=$$(zrop_tile_BUILD) FLOW_SDC="$$(zrop_tile_SDC)" TILE_VIEWS=$(2) \
+	  VIEW_STAGE=$(1) VIEW_CORNER=$$$$corner \
+	  $$(PNR) flow/zrop_tile/abstract.tcl > $$(zrop_tile_BUILD)/logs/$(3)_$$$$corner.log 2>&1 \
+	  || { tail -20 $$(zrop_tile_BUILD)/logs/$(3)_$$$$corner.log; rm -f $$@; exit 1; }; \
 	done
+endef
 
-.PHONY: zrop_tile-views
+$(eval $(call tile_views,$(zrop_tile_VIEW_STAGE),$(zrop_tile_VIEWS),abstract,zrop_tile_clock.txt))
+$(eval $(call tile_views,place,$(zrop_tile_PLACE_VIEWS),abstract_place,))
+
+.PHONY: zrop_tile-views zrop_tile-place-views
 zrop_tile-views: $(zrop_tile_VIEWS)/zrop_tile.lef
+
+zrop_tile-place-views: $(zrop_tile_PLACE_VIEWS)/zrop_tile.lef
 
 # Hand-off of the routed tile: DEF, netlist and GDS
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -156,22 +167,46 @@ place-check-fails: $(zrop_tile_BUILD)/place.def
 	grep "^FAIL pins: 1 misplaced (ram_rdata\[0\] on top" $(zrop_tile_BUILD)/place_moved_pin.log
 
 # Sign-off of both levels
-# Builds each level from its sources to GDS, then runs sign-off on the tile,
-# on the top, which reads the tile's run for its levels check, and last the
-# project's own checks from scripts/checks.mk. Every step runs, and the target
-# fails if any failed, or if scripts/checks.mk is missing.
+# Builds the tile to GDS with its views, then runs the tile's sign-off beside
+# the top's flow to GDS. The top's sign-off reads the tile's run for its levels
+# check, so it starts once that run has ended. The project's own checks from
+# scripts/checks.mk start once the top is built and run beside the sign-off
+# runs, since their few GB fit beside the top's peak of about 30 GB. Every step
+# runs, and the target prints each step's log at the end and fails if any step
+# failed, or if scripts/checks.mk is missing.
 SIGNOFF_TILE_OUT = build/signoff-tile
 SIGNOFF_TOP_OUT = build/signoff-top
 OWN_CHECKS_MAKE = $(if $(filter scripts/checks.mk,$(MAKEFILE_LIST)),,MAKEFILES=scripts/checks.mk) $(MAKE)
 
+# A sign-off run leaves THREADS cores to the top's flow or the own checks
+# beside it, and takes every core once it runs alone.
+SIGNOFF_CORES = 15
+SIGNOFF_SHARED_CORES = $(shell expr $(SIGNOFF_CORES) - $(THREADS))
+
 .PHONY: signoff
 signoff:
 	$(MAKE) zrop_tile-final zrop_tile-views
-	$(MAKE) zrop-final
-	status=0; \
-	signoff run signoff/zrop_tile.toml --out $(SIGNOFF_TILE_OUT) || status=1; \
-	signoff run signoff/zrop.toml --out $(SIGNOFF_TOP_OUT) || status=1; \
-	$(OWN_CHECKS_MAKE) own-checks || status=1; \
+	@mkdir -p $(zrop_BUILD)
+	status=0; built=1; \
+	signoff run signoff/zrop_tile.toml -j $(SIGNOFF_SHARED_CORES) --out $(SIGNOFF_TILE_OUT) \
+	  > $(SIGNOFF_TILE_OUT).log 2>&1 & tile=$$!; \
+	$(MAKE) zrop-final > $(zrop_BUILD)/flow.log 2>&1 || { built=0; status=1; }; \
+	if [ $$built = 1 ]; then \
+	  $(OWN_CHECKS_MAKE) own-checks > build/own-checks.log 2>&1 & own=$$!; \
+	else \
+	  echo "own-checks: not run, since the top's flow failed" > build/own-checks.log; \
+	fi; \
+	wait $$tile || status=1; \
+	if [ $$built = 1 ]; then \
+	  cores=$(SIGNOFF_CORES); kill -0 $$own 2>/dev/null && cores=$(SIGNOFF_SHARED_CORES); \
+	  signoff run signoff/zrop.toml -j $$cores --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1 || status=1; \
+	  wait $$own || status=1; \
+	else \
+	  echo "signoff: zrop not run, since the top's flow failed" > $(SIGNOFF_TOP_OUT).log; \
+	fi; \
+	for log in $(zrop_BUILD)/flow.log $(SIGNOFF_TILE_OUT).log $(SIGNOFF_TOP_OUT).log build/own-checks.log; do \
+	  echo "signoff: $$log"; cat $$log; \
+	done; \
 	exit $$status
 
 # README picture of the routed top, scaled down from the full picture

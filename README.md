@@ -65,15 +65,19 @@ own check.
   rather than 52%: a die of about 479.2 x 306.1 um would give 52% (run 012).
 - `make ci` took 36 minutes in a clean clone of commit 8d862a6 and 43 minutes
   for commit ef94f0c, each beside other work on the machine, against the aim
-  of 20 minutes. The testbench checks of the top, mutants above all, take most
-  of it.
+  of 20 minutes. Most of it went to building the testbench, which each level's
+  bench, coverage and mutants checks compile once each (7 to 18 minutes a
+  build, depending on the load), and the tile's third build did not start
+  until another had ended. CI now runs its steps side by side and routes no tile, and is
+  expected to take 17 to 21 minutes on an idle machine. That is not measured
+  yet.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels beside synthesis, the tile through routing and views, the floorplan check and its failing case, then early sign-off of both levels and the tile's equivalence proof |
-| `make signoff` | Rebuilds both levels to GDS and runs `signoff run` at both levels, then the project's own checks |
+| `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels, synthesis of both levels, the tile's placement, the floorplan check and its failing case, early sign-off of both levels and the tile's equivalence proof, each step starting once its inputs exist. The top is synthesized and judged early against views of the placed tile |
+| `make signoff` | Rebuilds both levels to GDS and runs `signoff run` at both levels and the project's own checks, the tile's sign-off beside the top's flow and the own checks beside the top's sign-off |
 | `make model` | The Murphi models of the cache protocol (outside CI) |
 | `make own-checks` | Vt mix and gating, power ratios, four-state reset check, scan shift and flat timing |
 | `make bench-assertions` | The testbench with the tile's assertions bound in |
