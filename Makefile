@@ -25,6 +25,7 @@ synth-top: build/zrop/synth/synth.v
 # checking proves, the inputs of the early sign-off runs, and the flow targets
 # that ci runs.
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 TOP_TILE_VIEWS = $(zrop_tile_VIEWS)

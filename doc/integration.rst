@@ -105,6 +105,27 @@ and only the netlists of the hand-off carry the chains. No chain ends on the
 first flop of a synchronizer. Chain lengths are taken from the stitched
 netlist.
 
+Supplies and feed points
+------------------------
+
+The block has one supply, VDD and VSS at 0.7 V, with its pins on M9 straps of
+2.0 um at a 7.2 um pitch across the whole die. The chip's grid must feed it
+from bumps on those straps at the pitch below, measured from the block's
+lower left corner. Every bump that falls inside the core is a feed point of
+the sign-off's drop analysis, 66 for each rail on the 483.84 x 303.48 um die.
+
+=====  ==========================  ======================
+Rail   x of the columns (um)       y of the rows (um)
+=====  ==========================  ======================
+VDD    7.68 + 43.2 i               25 + 50 j
+VSS    26.68 + 43.2 i              50 + 50 j
+=====  ==========================  ======================
+
+The static IR drop is shared as 0.5% of the supply to the tile and 2.5% to the
+top, 3% in all. The top's share is judged at these feed points, with every
+tile loaded by the full-load power of its own sign-off run. ``scripts/bump_sources.py`` prints the feed points for another
+outline in the form that the sign-off configuration takes.
+
 Hardened tile
 -------------
 
