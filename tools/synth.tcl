@@ -72,13 +72,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Gate clocks from register enables
+# Each gate takes up to 64 register bits of one enable. Gates of six or seven flops loaded the
+# always-running part of the tree with their clock pins, which set the power at idle.
 # The bound port's output stage loads on zcull_ready, which arrives 578 ps into the cycle. A gate
 # there is clocked ahead of its registers by its place in the tree and has a long setup, so those
 # registers keep their enable as a multiplexer.
 if {$top eq "zrop"} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_L -except {u_bounds.zcull_* u_bounds.skid_* u_bounds.out_full}
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 64 -except {u_bounds.zcull_* u_bounds.skid_* u_bounds.out_full}
 } else {
-    set_clock_gating -cells ICGx1_ASAP7_75t_L
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 64
 }
 
 # Read the functional constraints

@@ -4,7 +4,9 @@
 set design zrop_tile
 set thread_count 4
 set vt_flavours {L R SL}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL*}
+# Clock gates stay at ICGx1 and ICGx2, so that the tree is buffered behind a gate
+# rather than loading the trunk with a large gate's clock pin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 set macro_lefs {}
 set macro_libs {slow {} typical {} fast {}}
 # scan_en stays free of its case analysis so that the flow repairs hold on

@@ -11,7 +11,8 @@ module zrop_eval_lane (
   input  logic [18:0] in_dx,
   input  logic [18:0] in_dy,
   output logic        out_valid,
-  output logic [31:0] out_depth
+  output logic [31:0] out_depth,
+  output logic        busy
 );
 
   logic gated_clk;
@@ -51,6 +52,8 @@ module zrop_eval_lane (
       lane_busy <= in_valid | operand_valid | stage1_valid | stage2_valid | stage3_valid;
     end
   end
+
+  assign busy = lane_busy;
 
   // Operand registers, held while the lane is idle
 

@@ -1,7 +1,8 @@
 // Depth test tile
 
 module zrop_tile #(
-  parameter int LANES = 2
+  parameter int LANES     = 2,
+  parameter bit ROOT_GATE = 1
 ) (
   input  logic         fd_valid,
   input  logic [12:0]  fd_qx,
@@ -57,6 +58,14 @@ module zrop_tile #(
   localparam int STAGES    = 2 + STEPS / 2;
 
   logic                   rst_n_port;
+  logic                   phase;
+  logic                   port_event;
+  logic                   tile_busy;
+  logic                   root_enable;
+  logic                   tile_clk;
+  logic                   credit_return;
+  logic [LANES-1:0]       lane_busy;
+  logic                   control_busy;
 
   logic                   head_valid;
   logic [12:0]            head_qx;
@@ -123,9 +132,41 @@ module zrop_tile #(
     rst_n_port <= rst_n;
   end
 
+  // Toggle the slot phase from reset
+  // The phase stays on the free clock, so that every tile keeps the same read edges while its
+  // own clock is stopped.
+  always_ff @(posedge clk) begin
+    if (!rst_n_port)
+      phase <= 1'b0;
+    else
+      phase <= !phase;
+  end
+
+  assign read_edge = !phase;
+
+  // Gate the tile clock
+  // The gate sits at the root of the tree and sees the clock early, so its enable takes one
+  // port, fd_valid, and otherwise registers. The other inputs are registered on the free clock
+  // and open the gate a cycle later. Each busy term stays high until the registers it covers
+  // have settled, so no register behind the gate has to change while the gate is closed.
+  assign port_event = fd_valid || !rst_n_port;
+
+  assign tile_busy = !queue_empty || fd_credit || issue_busy || credit_return || (|stage_valid)
+                  || (|lane_busy) || update_pending || bound_refund || rs_valid || bd_valid
+                  || ram_ce || control_busy;
+
+  assign root_enable = !ROOT_GATE || port_event || tile_busy;
+
+  zrop_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (root_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk)
+  );
+
   // Queue
   zrop_tile_queue u_queue (
-    .clk        (clk),
+    .clk        (tile_clk),
     .rst_n      (rst_n_port),
     .fd_valid   (fd_valid),
     .fd_qx      (fd_qx),
@@ -151,7 +192,7 @@ module zrop_tile #(
 
   // Tags
   zrop_tile_tags u_tags (
-    .clk          (clk),
+    .clk          (tile_clk),
     .rst_n        (rst_n_port),
     .lookup_tag   (head_tag),
     .hit          (head_hit),
@@ -175,7 +216,8 @@ module zrop_tile #(
   zrop_tile_issue #(
     .LANES (LANES)
   ) u_issue (
-    .clk             (clk),
+    .clk             (tile_clk),
+    .free_clk        (clk),
     .rst_n           (rst_n_port),
     .rs_credit       (rs_credit),
     .bd_credit       (bd_credit),
@@ -189,7 +231,8 @@ module zrop_tile #(
     .lane_valid      (lane_in_valid),
     .step_now        (step),
     .pop             (pop),
-    .busy            (issue_busy)
+    .busy            (issue_busy),
+    .credit_return   (credit_return)
   );
 
   // Lane operands
@@ -207,7 +250,7 @@ module zrop_tile #(
 
   // Evaluator lanes
   zrop_eval_lane u_lane0 (
-    .clk       (clk),
+    .clk       (tile_clk),
     .rst_n     (rst_n_port),
     .scan_en   (scan_en),
     .in_valid  (lane_in_valid),
@@ -217,12 +260,13 @@ module zrop_tile #(
     .in_dx     (lane_dx[0]),
     .in_dy     (lane_dy[0]),
     .out_valid (lane_out_valid[0]),
-    .out_depth (lane_out_depth[0])
+    .out_depth (lane_out_depth[0]),
+    .busy      (lane_busy[0])
   );
 
   if (LANES == 2) begin : g_lane1
     zrop_eval_lane u_lane1 (
-      .clk       (clk),
+      .clk       (tile_clk),
       .rst_n     (rst_n_port),
       .scan_en   (scan_en),
       .in_valid  (lane_in_valid),
@@ -232,7 +276,8 @@ module zrop_tile #(
       .in_dx     (lane_dx[1]),
       .in_dy     (lane_dy[1]),
       .out_valid (lane_out_valid[1]),
-      .out_depth (lane_out_depth[1])
+      .out_depth (lane_out_depth[1]),
+      .busy      (lane_busy[1])
     );
   end
 
@@ -240,7 +285,7 @@ module zrop_tile #(
   zrop_tile_context #(
     .STAGES (STAGES)
   ) u_context (
-    .clk              (clk),
+    .clk              (tile_clk),
     .rst_n            (rst_n_port),
     .read_edge        (read_edge),
     .issue            (issue),
@@ -264,7 +309,7 @@ module zrop_tile #(
 
   // SRAM port
   zrop_tile_sram u_sram (
-    .clk           (clk),
+    .clk           (tile_clk),
     .rst_n         (rst_n_port),
     .read_edge     (read_edge),
     .read_request  (stage_valid[0]),
@@ -291,7 +336,7 @@ module zrop_tile #(
   zrop_tile_compare #(
     .LANES (LANES)
   ) u_compare (
-    .clk              (clk),
+    .clk              (tile_clk),
     .rst_n            (rst_n_port),
     .lane_valid       (lane_out_valid),
     .lane_depth       (lane_out_depth),
@@ -319,7 +364,7 @@ module zrop_tile #(
 
   // Bound output
   zrop_tile_bound u_bound (
-    .clk            (clk),
+    .clk            (tile_clk),
     .rst_n          (rst_n_port),
     .update_pending (update_pending),
     .update_word    (update_word),
@@ -336,7 +381,8 @@ module zrop_tile #(
 
   // Miss, eviction, fill and commands
   zrop_tile_control u_control (
-    .clk            (clk),
+    .clk            (tile_clk),
+    .free_clk       (clk),
     .rst_n          (rst_n_port),
     .ctl_flush      (ctl_flush),
     .ctl_invalidate (ctl_invalidate),
@@ -369,7 +415,8 @@ module zrop_tile #(
     .mq_evict_tag   (mq_evict_tag),
     .mq_miss        (mq_miss),
     .mq_tag         (mq_tag),
-    .ctl_idle       (ctl_idle)
+    .ctl_idle       (ctl_idle),
+    .busy           (control_busy)
   );
 
   // Leave scan to the chains stitched after placement

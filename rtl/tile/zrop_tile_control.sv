@@ -2,6 +2,7 @@
 
 module zrop_tile_control (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   input  logic        ctl_flush,
   input  logic        ctl_invalidate,
@@ -34,7 +35,8 @@ module zrop_tile_control (
   output logic [18:0] mq_evict_tag,
   output logic        mq_miss,
   output logic [18:0] mq_tag,
-  output logic        ctl_idle
+  output logic        ctl_idle,
+  output logic        busy
 );
 
   typedef enum logic [2:0] {
@@ -63,8 +65,10 @@ module zrop_tile_control (
   logic       victim_flush;
   logic [3:0] evict_word;
 
-  // Register the inputs
-  always_ff @(posedge clk) begin
+  // Register the inputs on the free clock
+  // The tile clock may be stopped when a command or fill arrives. These registers open its gate
+  // in the next cycle, which keeps the ports out of the gate's enable path.
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       flush_port      <= 1'b0;
       invalidate_port <= 1'b0;
@@ -78,7 +82,7 @@ module zrop_tile_control (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (mq_fill)
       fill_word_port <= mq_fill_word;
   end
@@ -236,6 +240,10 @@ module zrop_tile_control (
                && pipeline_empty;
     end
   end
+
+  // Keep the tile clock running until every port register and output has settled
+  assign busy = hold || flush_port || invalidate_port || grant_port || fill_port
+             || mq_evict || mq_miss || !ctl_idle;
 
   always_ff @(posedge clk) begin
     if (state == VICTIM)

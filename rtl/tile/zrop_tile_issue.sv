@@ -7,6 +7,7 @@ module zrop_tile_issue #(
   parameter int BOUND_CREDITS  = 8
 ) (
   input  logic                 clk,
+  input  logic                 free_clk,
   input  logic                 rst_n,
   input  logic                 rs_credit,
   input  logic                 bd_credit,
@@ -20,7 +21,8 @@ module zrop_tile_issue #(
   output logic                 lane_valid,
   output logic [STEP_BITS-1:0] step_now,
   output logic                 pop,
-  output logic                 busy
+  output logic                 busy,
+  output logic                 credit_return
 );
 
   localparam int STEPS       = 4 / LANES;
@@ -36,8 +38,8 @@ module zrop_tile_issue #(
   logic [STEP_BITS-1:0]   step;
   logic                   take_bound;
 
-  // Register the credit inputs
-  always_ff @(posedge clk) begin
+  // Register the credit inputs on the free clock, so that a credit opens the tile clock
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       rs_credit_port <= 1'b0;
       bd_credit_port <= 1'b0;
@@ -65,6 +67,9 @@ module zrop_tile_issue #(
   assign lane_valid = issue || busy;
   assign step_now   = step;
   assign pop        = lane_valid && step_now == STEP_BITS'(STEPS - 1);
+
+  // Hold the tile clock for a returned credit until it is counted
+  assign credit_return = rs_credit_port || bd_credit_port;
 
   // Count the issue steps of the quad
   always_ff @(posedge clk) begin

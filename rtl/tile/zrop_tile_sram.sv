@@ -3,7 +3,7 @@
 module zrop_tile_sram (
   input  logic         clk,
   input  logic         rst_n,
-  output logic         read_edge,
+  input  logic         read_edge,
   input  logic         read_request,
   input  logic [7:0]   read_address,
   input  logic         write_request,
@@ -24,22 +24,12 @@ module zrop_tile_sram (
   output logic         mq_evict_rd
 );
 
-  logic       phase;
   logic       quad_read;
   logic       quad_write;
   logic       access;
   logic [7:0] access_address;
 
-  // Toggle the slot phase from reset, so every tile shares it
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      phase <= 1'b0;
-    else
-      phase <= !phase;
-  end
-
-  // Reads load the port on read edges and writes on the edges between
-  assign read_edge  = !phase;
+  // Load reads on read edges and writes on the edges between
   assign quad_read  = read_request && read_edge;
   assign quad_write = write_request && !read_edge;
   assign access     = quad_read || quad_write || evict_request || fill_request;
