@@ -155,7 +155,12 @@ module zrop_tile #(
                   || (|lane_busy) || update_pending || bound_refund || rs_valid || bd_valid
                   || ram_ce || control_busy;
 
+  // The testbench defines ZROP_ROOT_GATE_OPEN to run the same traffic with the gate held open
+`ifdef ZROP_ROOT_GATE_OPEN
+  assign root_enable = 1'b1;
+`else
   assign root_enable = !ROOT_GATE || port_event || tile_busy;
+`endif
 
   zrop_clock_gate u_root_gate (
     .clk         (clk),
