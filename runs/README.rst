@@ -55,6 +55,7 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 015    2026-12-21  6f3b251          top sign-off        +9 ps    0          +10   0         0          11,277.6
 016    2026-12-21  6f3b251          power ratios        --       --         --    --        --         --
 017    2026-12-21  bf1cb2e          tile sign-off       +29 ps   0          +9    0         0          3,565.3
+018    2026-12-21  eab1e2a          tile clock tree     +10 ps   0          +17   --        --         --
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
