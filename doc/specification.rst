@@ -262,11 +262,26 @@ with an error during a core reset and the core can clear the count of owed
 beats.
 
 Every pipeline register is loaded under its stage's valid, so that synthesis
-infers the clock gates, and each evaluator lane has its own explicit gate
-(``zrop_clock_gate``). At least 90% of flops must be behind clock gates. The
-lane input registers hold while their lane is idle, which isolates the
-evaluator operands. Each gate and isolation enable is registered one stage
-ahead, because it lands on the evaluator's critical paths.
+infers the clock gates, one gate for up to 64 register bits of one enable.
+Each evaluator lane has its own explicit gate (``zrop_clock_gate``), whose
+enable is registered one stage ahead because it lands on the evaluator's
+critical paths. The lane input registers hold while their lane is idle, which
+isolates the evaluator operands. At least 90% of flops must be behind clock
+gates.
+
+Each tile's whole tree hangs from a root gate (``u_root_gate``). It is open
+in a cycle with ``fd_valid`` asserted, while the registered core reset is low,
+and while any register of the tile shows work in flight or owed: the queue,
+the issue step, the context stages, the lanes, a pending update or refund, a
+result or bound report, an SRAM access, a returned credit, or the control
+outside its run state, with a command pending or ``ctl_idle`` low. The gate is
+clocked ahead of every register behind it, so no other port reaches its
+enable directly. The credit, command, grant and fill inputs are registered on
+the free clock and open the gate one cycle later, when the first register
+behind it needs an edge. The slot phase and ``rst_n_port`` also stay on the
+free clock, so all tiles keep the same read edges. No register behind the
+gate changes while it is closed, so the ports behave cycle for cycle as
+without it. ``scan_en`` opens the root gate and every other gate.
 
 Scan chains are stitched after placement. Chain 0 holds the flops of the top on
 ``clk``, chain 1 those on ``pclk``, and chain 2+k the flops of tile k. No chain
@@ -509,6 +524,8 @@ ratios.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6f3b251. Every later change to ``rtl/`` needs a
+The RTL was frozen at commit 6f3b251. Every later change to ``rtl/`` needs a
 reason from a sign-off report, a review finding or a failing test, and the
-commit that makes it names that reason.
+commit that makes it names that reason. The tile's root clock gate (commit
+eab1e2a) is such a change, made for the power ratios that run 016 found
+failing.
