@@ -136,7 +136,6 @@ set scan_flop_map {
 # channel between tiles 5 and 6 beyond what it can route.
 set anchored_ports {zcull_* apb_* rst_n presetn}
 set anchor_inset 1.0
-set utilization_tolerance 1.5
 set place_density 0.6
 set stitch_band_height 5.4
 set repair_setup_margin 0
@@ -167,3 +166,6 @@ set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 # thresholds, since SLVT stays near 14% against the cap of 28%.
 set eco_setup_margin 20
 set eco_vt_swap 1
+
+# Checks
+set utilization_tolerance 1.5

@@ -16,13 +16,14 @@ set clock_wire_layer M5
 
 # Floorplan
 # The long side faces the spine, and its width sets the pitch of the tile
-# columns at the top. The height holds the area that run 011 placed (cells and
-# taps) at 58 %, rounded to the nearest two rows.
-set placed_area 3560
+# columns at the top. The height holds the routed area of the tile built from
+# commit eab1e2a (cells, taps, tree and repairs) at 58 %, rounded to the
+# nearest two rows.
+set routed_area 3546
 set target_utilization 0.58
 set core_margin 1.08
 set die_width 95.04
-set core_height [expr {$placed_area / $target_utilization / ($die_width - 2 * $core_margin)}]
+set core_height [expr {$routed_area / $target_utilization / ($die_width - 2 * $core_margin)}]
 set die_height [format %.3f [expr {round(($core_height + 2 * $core_margin) / 0.54) * 0.54}]]
 set die_area [list 0 0 $die_width $die_height]
 set site asap7sc7p5t
@@ -68,7 +69,6 @@ set scan_flop_map {
 
 # Place
 set anchored_ports {}
-set utilization_tolerance 1.5
 set place_density 0.66
 set stitch_band_height 5.4
 set repair_setup_margin 0
@@ -86,3 +86,9 @@ set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 # Eco
 set eco_setup_margin 0
 set eco_vt_swap 0
+
+# Checks
+# The floorplan check reads the placed layout, which lies about two points
+# below the routed utilization that the 58 % is set for, since the tree and
+# the repairs come later.
+set utilization_tolerance 2.5
