@@ -84,7 +84,7 @@
       "+test=planes",
       "+test=apb",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset +then=wake",
       "+test=backpressure",
       "+test=random +seed=1",
       "+test=latency"

@@ -447,6 +447,11 @@ returns. While the core is in reset every access ends at once with
 An access to any other offset ends with ``apb_slverr`` = 1. Writes to RO
 registers are ignored without an error.
 
+A master that breaks the protocol by starting a second set-up phase before the
+first has reached its access phase gets the answer of the first transfer, which
+is carried out with the address, direction and write data of its own set-up
+phase, and the second transfer is not carried out.
+
 A flush writes every dirty line back and keeps it valid and clean. An invalidate
 drops every line, dirty ones included, without a write. Each tile starts the
 command once its pipeline is empty and takes no quad until it is done. To include

@@ -105,3 +105,46 @@ bench-assertions:
 	    printf "bench-assertions: %-13s %-26s %s tile assertion failures\n" "$$test" "$$verdict" "$$failed"; \
 	done; \
 	exit $$status
+
+# Testbench builds with and without the data-flow root clock gates, in lockstep
+# ZROP_ROOT_GATE_OPEN holds every such gate open. Both builds run the same tests, and the trace of
+# every output port, cycle by cycle, must be the same in both. Either build can be taken from
+# another folder, which the build step then only brings up to date.
+LOCKSTEP_DIR ?= build/bench-lockstep
+LOCKSTEP_TESTS ?= workload idle quarter misses core_reset backpressure wake random
+LOCKSTEP_DEFINES ?= +define+ZROP_ROOT_GATE_OPEN
+LOCKSTEP_AS_IS ?= $(LOCKSTEP_DIR)/as_is
+LOCKSTEP_GATES_OPEN ?= $(LOCKSTEP_DIR)/gates_open
+LOCKSTEP_JOBS ?= 2
+LOCKSTEP_OPEN_JOBS ?= $(LOCKSTEP_JOBS)
+
+.PHONY: bench-lockstep
+
+bench-lockstep:
+	@mkdir -p $(LOCKSTEP_DIR)
+	@for variant in as_is gates_open; do \
+	    case $$variant in \
+	        as_is) defines=""; jobs=$(LOCKSTEP_JOBS); dir=$(LOCKSTEP_AS_IS) ;; \
+	        *) defines="$(LOCKSTEP_DEFINES)"; jobs=$(LOCKSTEP_OPEN_JOBS); dir=$(LOCKSTEP_GATES_OPEN) ;; \
+	    esac; \
+	    echo "bench-lockstep: building $$variant in $$dir $$defines"; \
+	    verilator --binary --timing -j $$jobs --threads 1 --top-module zrop_tb -f tb/zrop_tb.f tb/zrop_port_trace.sv $$defines \
+	      --Mdir $$dir -o zrop_tb > $(LOCKSTEP_DIR)/$$variant.build.log 2>&1 \
+	      || { tail -40 $(LOCKSTEP_DIR)/$$variant.build.log; exit 1; }; \
+	done
+	@status=0; \
+	for test in $(LOCKSTEP_TESTS); do \
+	    case $$test in random) args="+test=random +seed=1" ;; *) args="+test=$$test" ;; esac; \
+	    for variant in as_is gates_open; do \
+	        case $$variant in as_is) dir=$(LOCKSTEP_AS_IS) ;; *) dir=$(LOCKSTEP_GATES_OPEN) ;; esac; \
+	        log=$(LOCKSTEP_DIR)/$$test.$$variant.log; \
+	        timeout 600 $$dir/zrop_tb $$args +period_ns=0.889 +trace=$(LOCKSTEP_DIR)/$$test.$$variant.trace > $$log 2>&1 || true; \
+	        if [ "$$(grep -v '^- ' $$log | tail -1 || true)" != "BENCH PASS" ]; then \
+	            echo "bench-lockstep: $$test failed in the $$variant build, see $$log"; status=1; \
+	        fi; \
+	    done; \
+	    result=$$(python3 tests/lockstep/compare_traces.py $(LOCKSTEP_DIR)/$$test.as_is.trace \
+	      $(LOCKSTEP_DIR)/$$test.gates_open.trace 2>&1) || status=1; \
+	    printf "bench-lockstep: %-13s %s\n" "$$test" "$${result#compare_traces: }"; \
+	done; \
+	exit $$status

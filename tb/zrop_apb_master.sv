@@ -92,4 +92,55 @@ module zrop_apb_master (
     busy = 1'b0;
   endtask
 
+  // A second set-up phase with other fields in place of the first access phase, which the protocol
+  // forbids. The access phase that follows keeps the second transfer's fields until ready.
+  task automatic repeated_setup(input bit first_write, input logic [7:0] first_address, input logic [31:0] first_wdata,
+                                input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit slverr, output int cycles);
+    wait (reset_seen && !busy);
+    busy = 1'b1;
+    cycles = 0;
+    rdata = '0;
+    slverr = 1'b0;
+
+    // First set-up phase
+    @(posedge pclk);
+    #100ps;
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_addr = first_address;
+    apb_write = first_write;
+    apb_wdata = first_write ? first_wdata : 32'hDEAD_BEEF;
+
+    // Second set-up phase
+    @(posedge pclk);
+    #100ps;
+    apb_addr = address;
+    apb_write = write;
+    apb_wdata = write ? wdata : 32'hDEAD_BEEF;
+
+    // Access phase until ready
+    @(posedge pclk);
+    #100ps;
+    apb_enable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      cycles++;
+      if (apb_ready === 1'b1) begin
+        rdata = apb_rdata;
+        slverr = apb_slverr;
+        break;
+      end
+      if (cycles >= TIMEOUT_CYCLES) begin
+        bench_error($sformatf("APB access to %h after a repeated set-up did not end in %0d cycles", address,
+                              TIMEOUT_CYCLES));
+        break;
+      end
+    end
+    #100ps;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    busy = 1'b0;
+  endtask
+
 endmodule

@@ -92,6 +92,8 @@ package zrop_scoreboard_pkg;
     int max_latency_within_bound;
     int max_latency_checked;
     int max_latency_measured;
+    int tile_hits_within_bound[8];
+    int tile_last_latency[8];
     longint measure_first_edge;
     longint measure_last_edge;
     longint measure_samples;
@@ -117,7 +119,11 @@ package zrop_scoreboard_pkg;
       command_end_edge = -1;
       res_ready_low_edge = -100;
       bound_ready_low_edge = -100;
-      for (int t = 0; t < 8; t++) reads_outstanding[t] = 0;
+      for (int t = 0; t < 8; t++) begin
+        reads_outstanding[t] = 0;
+        tile_hits_within_bound[t] = 0;
+        tile_last_latency[t] = -1;
+      end
       clear();
     endfunction
 
@@ -227,6 +233,8 @@ package zrop_scoreboard_pkg;
       limit = HIT_LATENCY_LIMIT + 2 * int'(entry.excess);
       if (entry.excess == 0) begin
         latency_within_bound++;
+        tile_hits_within_bound[tile]++;
+        tile_last_latency[tile] = int'(latency);
         if (int'(latency) > max_latency_within_bound) max_latency_within_bound = int'(latency);
         if (entry.measured && int'(latency) > max_latency_measured) max_latency_measured = int'(latency);
       end

@@ -1384,6 +1384,9 @@ module zrop_tb;
 
   task automatic test_apb();
     logic [31:0] status;
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
     logic [7:0] unmapped[10] = '{8'h24, 8'h28, 8'h3C, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h06, 8'h13};
 
     progress("apb: reset values");
@@ -1424,6 +1427,28 @@ module zrop_tb;
     register_expect(REG_HITS, 32'h0);
     register_expect(REG_MISSES, 32'h0);
     register_expect(REG_EVICTIONS, 32'h0);
+
+    // The transfer set up first is carried out and answered, the one set up over it is not
+    progress("apb: a second set-up phase before the access phase");
+    register_write(REG_BASE, 32'h0);
+    register_write(REG_PITCH, 32'h0);
+    u_apb.repeated_setup(1'b1, REG_BASE, 32'hABCD_E800, 1'b1, REG_PITCH, 32'h1357_9800, rdata, slverr, cycles);
+    if (slverr !== 1'b0) bench_error("a repeated set-up phase ended with slverr");
+    register_expect(REG_BASE, 32'hABCD_E800);
+    register_expect(REG_PITCH, 32'h0);
+    u_apb.repeated_setup(1'b0, REG_BASE, 32'd0, 1'b0, REG_PITCH, 32'd0, rdata, slverr, cycles);
+    if (slverr !== 1'b0 || rdata !== 32'hABCD_E800)
+      bench_error($sformatf("a read of BASE set up under a read of PITCH returned %h with slverr %b", rdata, slverr));
+    u_apb.repeated_setup(1'b1, REG_PITCH, 32'h2468_A800, 1'b0, REG_BASE, 32'd0, rdata, slverr, cycles);
+    if (slverr !== 1'b0) bench_error("a repeated set-up phase ended with slverr");
+    register_expect(REG_PITCH, 32'h2468_A800);
+    register_expect(REG_BASE, 32'hABCD_E800);
+    u_apb.repeated_setup(1'b0, REG_PITCH, 32'd0, 1'b1, REG_BASE, 32'h0BAD_F800, rdata, slverr, cycles);
+    if (slverr !== 1'b0 || rdata !== 32'h2468_A800)
+      bench_error($sformatf("a read of PITCH set up under a write of BASE returned %h with slverr %b", rdata, slverr));
+    register_expect(REG_BASE, 32'hABCD_E800);
+    register_write(REG_BASE, 32'h1234_5678);
+    register_write(REG_PITCH, 32'h8765_4321);
 
     progress("apb: unmapped offsets");
     foreach (unmapped[i]) begin
@@ -1935,6 +1960,261 @@ module zrop_tb;
              sb.latency_checked - sb.latency_within_bound - sb.latency_bound_wait));
   endtask
 
+  // Wake-up after long idle stretches
+  // Each step below is called from one place, because the simulator inlines a task at every call.
+
+  localparam int WAKE_IDLE = 200;
+
+  bit busy_stop;
+  int busy_tile;
+  int wake_next_x;
+  int wake_resident_x;
+
+  // Keep every tile but one busy with reads of a few lines each, without depth writes, so no bound report waits
+  task automatic busy_traffic();
+    beat_t beat;
+    int qx;
+    int qy;
+    int tile;
+    while (!busy_stop) begin
+      if (traffic.beats.size() < 4) begin
+        beat = traffic.custom_beat(traffic.take_slot(), 3'(random.below(8)), 1'b1,
+                                   traffic.make_plane(2 * AREA_X, 2 * AREA_Y, 1'b0));
+        for (int q = 0; q < 4; q++) begin
+          tile = (busy_tile + 1 + int'(random.below(7))) % 8;
+          random_quad_at(tile, AREA_X / 16, AREA_Y / 8, 2, 2, qx, qy);
+          traffic.set_quad(beat, q, qx, qy, 4'hF);
+        end
+        traffic.push(beat);
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // Results of the one tile that the busy traffic leaves out
+  task automatic wait_tile(input int tile, input string phase);
+    int waited;
+    waited = 0;
+    while (sb.expected[tile].size() != 0 || traffic.beats.size() > 4) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 5000) begin
+        bench_error($sformatf("%s: tile %0d still owes %0d results after %0d cycles", phase, tile,
+                              sb.expected[tile].size(), waited));
+        return;
+      end
+    end
+  endtask
+
+  // Offer one quad ahead of the busy traffic, and wait for it to be taken if asked
+  task automatic offer_quad(input int tile, input int region_x, input int region_y, input bit update, input bit wait_taken,
+                            input string phase);
+    int qx;
+    int qy;
+    int waited;
+    int pending;
+    beat_t beat;
+    quad_at(tile, region_x, region_y, int'(random.below(16)), qx, qy);
+    if (update) beat = single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(traffic.unit_depth(), 1'b1));
+    else beat = single_beat(qx, qy, 4'hF, 3'(random.below(8)), traffic.flat_plane(traffic.unit_depth(), 1'b0));
+    pending = sb.expected[tile].size();
+    traffic.beats.push_front(beat);
+    waited = 0;
+    while (wait_taken && sb.expected[tile].size() == pending) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200) begin
+        bench_error($sformatf("%s: quad for tile %0d not taken in %0d cycles", phase, tile, waited));
+        return;
+      end
+    end
+  endtask
+
+  // Lines filled with updates, so that the tile is full and its next miss has a dirty victim
+  task automatic fill_tile(input int tile, input int region_y, input int count, input string phase);
+    for (int j = 0; j < count; j++) begin
+      offer_quad(tile, wake_next_x, region_y, 1'b1, 1'b1, phase);
+      wake_resident_x = wake_next_x;
+      wake_next_x++;
+    end
+    wait_tile(tile, phase);
+  endtask
+
+  // First quad after the tile has been quiet; a hit on a resident line must meet the latency bound
+  task automatic wake_quad(input int tile, input int region_x, input int region_y, input bit hit, input string phase);
+    int judged;
+    repeat (WAKE_IDLE) @(negedge clk);
+    judged = sb.tile_hits_within_bound[tile];
+    offer_quad(tile, region_x, region_y, 1'b0, 1'b1, phase);
+    wait_tile(tile, phase);
+    if (hit) begin
+      if (sb.tile_hits_within_bound[tile] != judged + 1)
+        bench_error($sformatf("%s: the hit in tile %0d was not judged against the latency bound", phase, tile));
+      else
+        progress($sformatf("%s: hit in tile %0d after %0d idle cycles took %0d cycles", phase, tile, WAKE_IDLE,
+                           sb.tile_last_latency[tile]));
+    end
+  endtask
+
+  // Hit, miss, slow fill, held result port and held bound port, each after the tile was idle
+  task automatic wake_quads(input int tile, input int region_y, input string phase);
+    longint lines_before;
+    bit hit;
+    for (int step = 0; step < 6; step++) begin
+      hit = 1'b1;
+      case (step)
+        0: progress($sformatf("%s: hit in tile %0d", phase, tile));
+        1: begin
+          progress($sformatf("%s: miss in tile %0d", phase, tile));
+          lines_before = u_memory.lines_written;
+          wake_resident_x = wake_next_x;
+          wake_next_x++;
+          hit = 1'b0;
+        end
+        2: begin
+          progress($sformatf("%s: %0d lines written back; fill after a %0d-cycle memory delay", phase,
+                             u_memory.lines_written - lines_before, 3 * WAKE_IDLE));
+          u_memory.latency_min = 3 * WAKE_IDLE;
+          u_memory.latency_max = 3 * WAKE_IDLE;
+          wake_resident_x = wake_next_x;
+          wake_next_x++;
+          hit = 1'b0;
+        end
+        3: begin
+          // Results wait for credits while res_ready is held low
+          progress($sformatf("%s: result port held for %0d cycles", phase, WAKE_IDLE));
+          result_ready.set(READY_NEVER);
+        end
+        4: begin
+          // Updates wait for bound credits while zcull_ready is held low
+          progress($sformatf("%s: bound port held for %0d cycles", phase, WAKE_IDLE));
+          bound_ready.set(READY_NEVER);
+        end
+        default: progress($sformatf("%s: hit after the ports are free again", phase));
+      endcase
+
+      // Hold the port with more quads behind it than the tile has credits for
+      if (step == 3 || step == 4) begin
+        repeat (8) @(negedge clk);
+        for (int i = 0; i < ((step == 3) ? 10 : 24); i++)
+          offer_quad(tile, wake_resident_x - i % 4, region_y, step == 4, 1'b0, phase);
+        repeat (WAKE_IDLE) @(negedge clk);
+        progress($sformatf("%s: %0d results owed, %0d beats unsent, zcull_valid %b at the release", phase,
+                           sb.expected[tile].size(), traffic.beats.size(), zcull_valid));
+        if (sb.expected[tile].size() == 0 || (step == 4 && zcull_valid !== 1'b1))
+          bench_error($sformatf("%s: nothing waited for credits while the port was held", phase));
+        result_ready.set(READY_ALWAYS);
+        bound_ready.set(READY_ALWAYS);
+        wait_tile(tile, phase);
+      end
+
+      wake_quad(tile, wake_resident_x, region_y, hit, phase);
+      u_memory.latency_min = 8;
+      u_memory.latency_max = 40;
+    end
+  endtask
+
+  // presetn alone, while the core runs on
+  task automatic apb_reset_idle(input string phase);
+    progress($sformatf("%s: APB reset", phase));
+    @(posedge pclk);
+    apb_phase();
+    presetn = 1'b0;
+    repeat (8) @(posedge pclk);
+    apb_phase();
+    presetn = 1'b1;
+  endtask
+
+  // Flush, then invalidate, each from the registers to a block idle for a while
+  task automatic wake_commands(input int tile, input int region_y, input bit after_apb_reset, input string phase);
+    longint writes_before;
+    for (int command = 1; command <= 2; command++) begin
+      if (command == 2) offer_quad(tile, wake_resident_x, region_y, 1'b1, 1'b1, phase);
+      wait_quiet(phase);
+      repeat (WAKE_IDLE) @(negedge clk);
+
+      // The flush is the first access after the APB reset, when there is one
+      if (after_apb_reset && command == 1) apb_reset_idle(phase);
+      progress($sformatf("%s: %s after %0d idle cycles", phase, (command == 1) ? "flush" : "invalidate", WAKE_IDLE));
+      writes_before = u_memory.write_beats;
+      start_command(32'(command));
+      end_command(phase);
+      wait_quiet(phase);
+      if (command == 1) begin
+        compare_memory(phase);
+      end else begin
+        if (u_memory.write_beats != writes_before)
+          bench_error($sformatf("%s: invalidate wrote %0d beats", phase, u_memory.write_beats - writes_before));
+        sb.model.clear_lines();
+      end
+    end
+
+    // The dropped line comes back from memory
+    wake_quad(tile, wake_resident_x, region_y, 1'b0, phase);
+  endtask
+
+  // The first quad that the link takes after a core reset
+  task automatic quad_at_reset_release(input int tile, input string phase);
+    int qx;
+    int qy;
+    longint taken;
+    wait_quiet(phase);
+    repeat (WAKE_IDLE) @(negedge clk);
+    core_reset(12);
+    quad_at(tile, wake_next_x, 0, int'(random.below(16)), qx, qy);
+    traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(traffic.unit_depth(), 1'b1)));
+    taken = beats_taken;
+    while (quad_ready !== 1'b1) @(negedge clk);
+    @(negedge clk);
+    if (beats_taken != taken + 1 || offering)
+      bench_error($sformatf("%s: the quad offered at the release was not taken when quad_ready first rose", phase));
+    else
+      progress($sformatf("%s: quad taken at the first edge with quad_ready high", phase));
+    wake_resident_x = wake_next_x;
+    wake_next_x++;
+    wait_tile(tile, phase);
+  endtask
+
+  // Three rounds: tile 5 idle beside seven busy tiles, then after a core reset, then after an APB reset,
+  // where the commands come first. The core reset clears PITCH, so its rounds keep to one row of regions.
+  task automatic test_wake();
+    int tiles[3] = '{5, 2, 6};
+    string phases[3] = '{"mid-traffic", "after core reset", "after APB reset"};
+    int tile;
+    int region_y;
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 40;
+    configure(32'h4000_0000, 32'h0010_0000);
+
+    for (int round = 0; round < 3; round++) begin
+      tile = tiles[round];
+      region_y = (round == 0) ? 100 : 0;
+      wake_next_x = (round == 0) ? 200 : (round == 1) ? 0 : 100;
+      progress($sformatf("wake: %s, tile %0d", phases[round], tile));
+      if (round == 0) begin
+        busy_tile = tile;
+        busy_stop = 1'b0;
+        fork
+          busy_traffic();
+        join_none
+      end
+      if (round == 1) quad_at_reset_release(tile, phases[round]);
+      fill_tile(tile, region_y, (round == 1) ? 15 : 16, phases[round]);
+
+      for (int part = 0; part < 2; part++) begin
+        if ((part == 0) == (round == 2)) begin
+          if (round == 0) begin
+            busy_stop = 1'b1;
+            wait_results(phases[round]);
+          end
+          wake_commands(tile, region_y, round == 2, phases[round]);
+        end else begin
+          wake_quads(tile, region_y, phases[round]);
+        end
+      end
+    end
+  endtask
+
   // Watchdog
 
   initial begin
@@ -1947,27 +2227,8 @@ module zrop_tb;
     $finish;
   end
 
-  // Main
-
-  initial begin
-    int limit;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if ($value$plusargs("max_errors=%d", limit)) error_limit = limit;
-    random = new(seed);
-    traffic = new(seed * 7 + 3);
-    sb = new();
-    result_ready = new(seed * 7 + 4);
-    bound_ready = new(seed * 7 + 5);
-    background_stop = 1'b1;
-    background_x0 = 0;
-    background_y0 = 0;
-    background_width = 0;
-    background_height = 0;
-    progress($sformatf("test %s, seed %0d", test_name, seed));
-
-    power_on_reset();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "quarter": test_quarter();
       "idle": test_idle();
@@ -1980,8 +2241,48 @@ module zrop_tb;
       "backpressure": test_backpressure();
       "random": test_random();
       "latency": test_latency();
-      default: bench_error($sformatf("unknown test %s", test_name));
+      "wake": test_wake();
+      default: bench_error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Main
+
+  initial begin
+    int limit;
+    string then_name;
+    string names[$];
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("max_errors=%d", limit)) error_limit = limit;
+    random = new(seed);
+    traffic = new(seed * 7 + 3);
+    sb = new();
+    result_ready = new(seed * 7 + 4);
+    bound_ready = new(seed * 7 + 5);
+    background_stop = 1'b1;
+    busy_stop = 1'b1;
+    background_x0 = 0;
+    background_y0 = 0;
+    background_width = 0;
+    background_height = 0;
+    progress($sformatf("test %s, seed %0d", test_name, seed));
+
+    power_on_reset();
+    names.push_back(test_name);
+    if ($value$plusargs("then=%s", then_name)) names.push_back(then_name);
+
+    // A second test runs on the same block from an empty cache. The loop keeps one call of each test.
+    foreach (names[i]) begin
+      if (i > 0) begin
+        progress($sformatf("then %s", names[i]));
+        all_ready();
+        link_noise = 1'b0;
+        flush_and_compare(names[i - 1]);
+        invalidate(names[i - 1]);
+      end
+      run_test(names[i]);
+    end
     finish_run();
   end
 
