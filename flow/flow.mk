@@ -192,7 +192,7 @@ signoff:
 	  > $(SIGNOFF_TILE_OUT).log 2>&1 & tile=$$!; \
 	$(MAKE) zrop-final > $(zrop_BUILD)/flow.log 2>&1 || { built=0; status=1; }; \
 	if [ $$built = 1 ]; then \
-	  $(OWN_CHECKS_MAKE) own-checks > build/own-checks.log 2>&1 & own=$$!; \
+	  $(OWN_CHECKS_MAKE) own-checks CHECK_TILE_NETLIST=build/zrop_tile/final/zrop_tile.v CHECK_TOP_NETLIST=build/zrop/final/zrop.v > build/own-checks.log 2>&1 & own=$$!; \
 	else \
 	  echo "own-checks: not run, since the top's flow failed" > build/own-checks.log; \
 	fi; \

@@ -45,10 +45,13 @@ check-vt-gating:
 	@grep -E '^(check_vt_gating|slvt_pct|gated_flops_pct)' $(CHECK_LOGS)/vt_gating.log
 
 # Standard-cell power at idle and quarter rate against full load
-check-power:
+# It reads the final netlists with the parasitics extracted from their layouts, so that the
+# clock tree's wires count.
+check-power: $(FINAL_SPEF_DIR)/zrop_tile.spef $(FINAL_SPEF_DIR)/zrop.spef
 	@mkdir -p $(CHECK_LOGS)
-	$(POWER_ACTIVITY_RUN) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
-	$(STA_RUN) scripts/power_ratios.tcl > $(CHECK_LOGS)/power_ratios.log 2>&1 \
+	$(POWER_ACTIVITY_RUN) $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST)
+	POWER_SPEF_TILE=$(FINAL_SPEF_DIR)/zrop_tile.spef POWER_SPEF_TOP=$(FINAL_SPEF_DIR)/zrop.spef \
+	  $(STA_RUN) scripts/power_ratios.tcl > $(CHECK_LOGS)/power_ratios.log 2>&1 \
 	  || { grep -E '^power' $(CHECK_LOGS)/power_ratios.log; tail -5 $(CHECK_LOGS)/power_ratios.log; exit 1; }
 	@grep -E '^power' $(CHECK_LOGS)/power_ratios.log
 
@@ -62,16 +65,23 @@ check-scan:
 	$(SCAN_SHIFT_RUN) tile $(SCAN_TILE_NETLIST)
 	$(SCAN_SHIFT_RUN) top $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
 
-# Flat timing of both levels in both modes
-# The parasitics are extracted afresh from each final DEF, so that they always match it.
-check-flat-timing:
+# Parasitics of the final layouts
+# They are extracted afresh from each final DEF, so that they always match it.
+$(FINAL_SPEF_DIR)/zrop_tile.spef: $(FINAL_TILE_DEF)
 	@mkdir -p $(CHECK_LOGS) $(FINAL_SPEF_DIR)
-	EXTRACT_DEF=$(FINAL_TILE_DEF) EXTRACT_SPEF=$(FINAL_SPEF_DIR)/zrop_tile.spef THREADS=$(THREADS) \
+	EXTRACT_DEF=$(FINAL_TILE_DEF) EXTRACT_SPEF=$@ THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/extract_spef.tcl > $(CHECK_LOGS)/extract_tile.log 2>&1 \
-	  || { tail -5 $(CHECK_LOGS)/extract_tile.log; exit 1; }
-	EXTRACT_DEF=$(FINAL_TOP_DEF) EXTRACT_SPEF=$(FINAL_SPEF_DIR)/zrop.spef EXTRACT_LEFS=$(TILE_LEF) THREADS=$(THREADS) \
+	  || { tail -5 $(CHECK_LOGS)/extract_tile.log; rm -f $@; exit 1; }
+
+$(FINAL_SPEF_DIR)/zrop.spef: $(FINAL_TOP_DEF) $(TILE_LEF)
+	@mkdir -p $(CHECK_LOGS) $(FINAL_SPEF_DIR)
+	EXTRACT_DEF=$(FINAL_TOP_DEF) EXTRACT_SPEF=$@ EXTRACT_LEFS=$(TILE_LEF) THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/extract_spef.tcl > $(CHECK_LOGS)/extract_top.log 2>&1 \
-	  || { tail -5 $(CHECK_LOGS)/extract_top.log; exit 1; }
+	  || { tail -5 $(CHECK_LOGS)/extract_top.log; rm -f $@; exit 1; }
+
+# Flat timing of both levels in both modes
+check-flat-timing: $(FINAL_SPEF_DIR)/zrop_tile.spef $(FINAL_SPEF_DIR)/zrop.spef
+	@mkdir -p $(CHECK_LOGS)
 	status=0; \
 	for mode in func shift; do \
 	    FLAT_MODE=$$mode FLAT_TILE_NETLIST=$(FINAL_TILE_NETLIST) FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) \
