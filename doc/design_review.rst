@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it.
-Findings R1 to R12 come from that review, and S1 to S5 from a second review of
-the revised plan. Each fix is part of the specification, and each row names the
+Findings R1 to R12 come from that review, S1 to S5 from a second review of
+the revised plan, and G1 to G10 from a review of the tile's root clock gate
+(commit eab1e2a), read against the RTL before the tile was built with it. Each fix is part of the specification, and each row names the
 testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
 
 .. list-table::
@@ -146,6 +147,87 @@ testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
      - Each tile instance is loaded with the full-load power of the tile's
        own sign-off run, beside 3 mW per cache and 1.5 mW per plane SRAM.
      - IR-drop analysis of the top with each tile at its measured power
+   * - G1
+     - Enable timing at SS. The root gate sees the clock about 185 ps before
+       the flops it feeds, and ``fd_valid`` reaches its enable through one OR
+       gate from a port budgeted at 500 ps.
+     - none
+     - Only ``fd_valid`` and the registered reset reach the enable from the
+       ports. The other inputs are registered on the free clock first.
+     - Tile sign-off timing at SS (``fd_valid`` to the gate was +55.9 ps at the
+       clock stage, run 018)
+   * - G2
+     - A quad reaches a tile that has been idle for hundreds of cycles.
+     - none
+     - ``fd_valid`` opens the gate in its own cycle and the queue then holds
+       it open, so the quad is taken and answered as without the gate.
+     - ``+test=apb_reset +then=wake`` (hits after 200 idle cycles, in
+       traffic and after each reset), ``make bench-lockstep``
+   * - G3
+     - A fill, an eviction grant, a returned credit or a command reaches a
+       tile whose gate is closed.
+     - none
+     - Fills and grants come only while the control is outside its run
+       state, which holds the gate open. Credits and commands are registered
+       on the free clock and open the gate one cycle later, on the edge where
+       the first register behind it takes them.
+     - ``+test=apb_reset +then=wake`` (a fill after 600 cycles, credits after
+       200 cycles of held ports, flush and invalidate of an idle block),
+       ``+test=misses``, ``make bench-lockstep``
+   * - G4
+     - The core reset is asserted or released while the gate is closed, and
+       a quad comes in the first cycle the interface allows after it.
+     - none
+     - The registered reset opens the gate, so every reset acts on the same
+       edge as without it. Every reset value is a rest value.
+     - ``+test=core_reset``, ``+test=apb_reset +then=wake``
+   * - G5
+     - Scan shift and capture with the new gate.
+     - none
+     - ``scan_en`` drives the test enable of the root gate and of every other
+       gate, so shift sees every gate open.
+     - Scan shift through every chain (``make own-checks``), sign-off's shift
+       mode
+   * - G6
+     - Hold between the free-clock registers (port registers, slot phase,
+       ``rst_n_port``) and the registers behind the gate, and the tile's
+       larger insertion delay at the top.
+     - minor
+     - The tree builder balances both branches. The tile's views and the top
+       are rebuilt from the gated tile before any top figure is quoted.
+     - Tile and top sign-off timing at FF, flat timing of both levels
+   * - G7
+     - A register behind the gate that changes on its own (a counter, a
+       pointer, the SRAM read capture two edges after the read, the lane
+       gate's latch) while the gate is closed.
+     - none
+     - None found. Every such register changes only under a term of the
+       enable.
+     - ``make bench-lockstep`` (traces of every output port with the gate
+       and with it held open)
+   * - G8
+     - Fourteen of the busy terms never change the enable, because
+       ``ctl_idle`` low covers the same cycles. A mutant that removes one
+       changes no output.
+     - minor
+     - The terms are kept, one for each group of registers, so that the
+       enable does not rest on the meaning of ``ctl_idle`` alone. Such
+       mutants are listed as unobservable.
+     - Sign-off's mutant draw of the tile
+   * - G9
+     - The gated tile was compared with an ungated copy only outside the
+       repository.
+     - minor
+     - ``ZROP_ROOT_GATE_OPEN`` holds the gate open, and a project target runs
+       both builds on the same tests and compares every output port in every
+       cycle. It fails on a build with one output bit flipped.
+     - ``make bench-lockstep``
+   * - G10
+     - No test was aimed at each needed term of the enable.
+     - minor
+     - The wake-up test takes every wake-up cause after a long idle, once in
+       traffic and once after each reset.
+     - ``+test=apb_reset +then=wake``
 
 Findings R1, R5, S1 and S2 concern the cache protocol, and their cases are also
 states of the Murphi models. Every counterexample that a model gives becomes a
