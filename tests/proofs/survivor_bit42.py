@@ -139,7 +139,7 @@ def combinational(text, name, change=None, check=None, free_products=False):
         if text.count(SURVIVOR) != 1:
             raise SystemExit("survivor_bit42: the survivor select is not where it was")
         text = text.replace(SURVIVOR, CHANGES[change])
-    text = text.replace("  output logic [31:0] out_depth\n);", "  output logic [31:0] out_depth,\n  output logic check\n);")
+    text = text.replace("\n);", ",\n  output logic check\n);", 1)
     if free_products:
         text = text.replace("  output logic check\n);", "  output logic check,\n  input  logic [43:0] free_a_field,\n"
                             "  input  logic [43:0] free_b_field\n);")
