@@ -56,7 +56,7 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 016    2026-12-21  6f3b251          power ratios        --       --         --    --        --         --
 017    2026-12-21  bf1cb2e          tile sign-off       +29 ps   0          +9    0         0          3,565.3
 018    2026-12-21  eab1e2a          tile clock tree     +10 ps   0          +17   --        --         --
-019    2026-12-21  623913d + tree   top ECO, routed     +12 ps   0          +11   0         --         --
+019    2026-12-21  131f267          top ECO, routed     +12 ps   0          +11   --        --         --
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
