@@ -375,8 +375,8 @@ tile's supply pins.
 =====================  ========  ============================================
 Level                  IR drop   Load in the analysis
 =====================  ========  ============================================
-``zrop_tile``          1%        the tile's cells at full load
-``zrop``               2%        each cache SRAM 3 mW, each plane-buffer SRAM
+``zrop_tile``          0.5%      the tile's cells at full load
+``zrop``               2.5%      each cache SRAM 3 mW, each plane-buffer SRAM
                                  1.5 mW, and each tile instance at the full-load
                                  power measured in the tile's sign-off run
 =====================  ========  ============================================
@@ -451,8 +451,10 @@ idle power, clock running           at most 15% of full load
 quarter-rate power                  at most 40% of full load
 ==================================  ==========================================
 
-Power is measured on standard cells with the activity of the testbench runs
-``workload`` (full load), ``quarter`` and ``idle``. LVT is the default Vt.
+Power is measured on standard cells of the final netlists, with the
+parasitics extracted from their layouts and the activity of the testbench runs
+``workload`` (full load), ``quarter`` and ``idle``, at the typical corner. LVT
+is the default Vt.
 
 Verification
 ------------
