@@ -79,12 +79,19 @@ $(FINAL_SPEF_DIR)/zrop.spef: $(FINAL_TOP_DEF) $(TILE_LEF)
 	  $(OPENROAD) scripts/extract_spef.tcl > $(CHECK_LOGS)/extract_top.log 2>&1 \
 	  || { tail -5 $(CHECK_LOGS)/extract_top.log; rm -f $@; exit 1; }
 
+# Clock-gate arcs that pass the clock in shift mode
+FLAT_LIBERTY = build/own-checks/liberty
+
+$(FLAT_LIBERTY)/copies.txt: scripts/views_liberty.tcl scripts/cell_libraries.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/views_liberty.tcl $(@D) > $@.tmp && mv $@.tmp $@
+
 # Flat timing of both levels in both modes
-check-flat-timing: $(FINAL_SPEF_DIR)/zrop_tile.spef $(FINAL_SPEF_DIR)/zrop.spef
+check-flat-timing: $(FINAL_SPEF_DIR)/zrop_tile.spef $(FINAL_SPEF_DIR)/zrop.spef $(FLAT_LIBERTY)/copies.txt
 	@mkdir -p $(CHECK_LOGS)
 	status=0; \
 	for mode in func shift; do \
-	    FLAT_MODE=$$mode FLAT_TILE_NETLIST=$(FINAL_TILE_NETLIST) FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) \
+	    FLAT_MODE=$$mode FLAT_LIBERTY=$(FLAT_LIBERTY) FLAT_TILE_NETLIST=$(FINAL_TILE_NETLIST) FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) \
 	      FLAT_TILE_SPEF=$(FINAL_SPEF_DIR)/zrop_tile.spef FLAT_TOP_SPEF=$(FINAL_SPEF_DIR)/zrop.spef \
 	      $(STA_RUN) scripts/flat_timing.tcl > $(CHECK_LOGS)/flat_timing_$$mode.log 2>&1 || status=1; \
 	    grep -E '^flat_timing' $(CHECK_LOGS)/flat_timing_$$mode.log || tail -5 $(CHECK_LOGS)/flat_timing_$$mode.log; \

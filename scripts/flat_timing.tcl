@@ -52,10 +52,26 @@ foreach input $inputs {
 
 # Read both corners
 # The SRAMs have a typical view only, which both corners share. The SDC derates them.
+# With FLAT_LIBERTY set, the sequential cells come from the copies there, whose clock gates pass
+# the clock with scan_en held at 1 (scripts/views_liberty.tcl). Without them no register behind a
+# gate is clocked in shift mode.
 source [file join [file dirname [info script]] cell_libraries.tcl]
 foreach corner {SS FF} {
   if {[catch {cell_libraries $corner} libraries($corner)]} {
     fail $libraries($corner)
+  }
+  if {[info exists ::env(FLAT_LIBERTY)] && $::env(FLAT_LIBERTY) ne ""} {
+    set copies {}
+    foreach library $libraries($corner) {
+      if {[string match *_SEQ_* [file tail $library]]} {
+        set library $::env(FLAT_LIBERTY)/[file tail $library]
+        if {![file exists $library]} {
+          fail "$library is missing"
+        }
+      }
+      lappend copies $library
+    }
+    set libraries($corner) $copies
   }
   foreach library [lrange $libraries($corner) 0 end-2] {
     read_liberty $library
