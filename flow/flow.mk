@@ -179,7 +179,10 @@ SIGNOFF_TOP_OUT = build/signoff-top
 OWN_CHECKS_MAKE = $(if $(filter scripts/checks.mk,$(MAKEFILE_LIST)),,MAKEFILES=scripts/checks.mk) $(MAKE)
 
 # A sign-off run leaves THREADS cores to the top's flow or the own checks
-# beside it, and takes every core once it runs alone.
+# beside it, and takes every core once it runs alone. SIGNOFF_FLAGS=--record
+# writes the runs' figures to runs/signoff.csv, which the record check of
+# later runs compares with.
+SIGNOFF_FLAGS =
 SIGNOFF_CORES = 15
 SIGNOFF_SHARED_CORES = $(shell expr $(SIGNOFF_CORES) - $(THREADS))
 
@@ -188,7 +191,7 @@ signoff:
 	$(MAKE) zrop_tile-final zrop_tile-views
 	@mkdir -p $(zrop_BUILD)
 	status=0; built=1; \
-	signoff run signoff/zrop_tile.toml -j $(SIGNOFF_SHARED_CORES) --out $(SIGNOFF_TILE_OUT) \
+	signoff run signoff/zrop_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SHARED_CORES) --out $(SIGNOFF_TILE_OUT) \
 	  > $(SIGNOFF_TILE_OUT).log 2>&1 & tile=$$!; \
 	$(MAKE) zrop-final > $(zrop_BUILD)/flow.log 2>&1 || { built=0; status=1; }; \
 	if [ $$built = 1 ]; then \
@@ -199,7 +202,7 @@ signoff:
 	wait $$tile || status=1; \
 	if [ $$built = 1 ]; then \
 	  cores=$(SIGNOFF_CORES); kill -0 $$own 2>/dev/null && cores=$(SIGNOFF_SHARED_CORES); \
-	  signoff run signoff/zrop.toml -j $$cores --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1 || status=1; \
+	  signoff run signoff/zrop.toml $(SIGNOFF_FLAGS) -j $$cores --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1 || status=1; \
 	  wait $$own || status=1; \
 	else \
 	  echo "signoff: zrop not run, since the top's flow failed" > $(SIGNOFF_TOP_OUT).log; \
