@@ -460,7 +460,8 @@ Measured power
 ~~~~~~~~~~~~~~
 
 The table gives the power of the final layouts of run 020 (commit 2674b4e),
-as ``make check-power`` measures it. The tiles' root gates bring a tile to 2%
+measured by ``scripts/power_ratios.tcl`` from that run's activity and
+extracted parasitics. The tiles' root gates bring a tile to 2%
 of its full-load power at idle, so the top's own clock tree and registers are
 most of what remains.
 
