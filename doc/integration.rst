@@ -105,6 +105,17 @@ and only the netlists of the hand-off carry the chains. No chain ends on the
 first flop of a synchronizer. Chain lengths are taken from the stitched
 netlist.
 
+Power
+-----
+
+The block draws 77.7 mW in standard cells and about 31.7 mW in its SRAMs at
+full load, at the typical corner (run 020). The specification's power section
+gives idle and quarter-rate figures for each level. The SRAM figures rest on
+views with a typical corner only, so they are estimates, and the SRAMs draw
+nearly the same power at every load, since their clocks are not gated. A tile
+with no work stops its own clock tree within a cycle and wakes on its first
+quad in the same cycle, so no partner has to announce traffic.
+
 Supplies and feed points
 ------------------------
 
