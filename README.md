@@ -24,7 +24,8 @@ clone of commit 2674b4e with `make signoff` (run 020). The tile's run with
 passed 23 checks (timing at every corner, electrical rules, LVS, routing,
 macros, crossings, bench, coverage, gate-level simulation and the rest) and
 was still running its mutants, DRC, IR drop, power and antenna checks. Every
-own check passed on the final netlists. See Open items.
+own check passed on the final netlists, flat timing in shift mode once it read
+clock gates that pass the clock in shift (commit 30085b8). See Open items.
 
 ## Targets and results
 
@@ -35,8 +36,8 @@ The figures come from commit 2674b4e, built from a fresh clone with
 |---|---|---|---|
 | Throughput on hits | 16 samples per cycle | 16.0 | run 020 (`+test=workload`) |
 | Hit latency | at most 16 cycles | 13 to 15 in every test, 11 to 12 after a wake-up | run 020 |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | met | tile +26.9 ps, top +6.7 ps | sign-off, run 020 |
-| Hold at SS and FF, 8 ps uncertainty | met | tile +8.4 ps, top +9.4 ps | sign-off, run 020 |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | met | tile +26.9 ps, top +6.7 ps | sign-off, run 020 (top: `--only slack` on an identical build) |
+| Hold at SS and FF, 8 ps uncertainty | met | tile +8.4 ps, top +9.4 ps | sign-off, run 020 (top: `--only slack` on an identical build) |
 | Flat timing across both levels | met | func: setup +7.0 ps at SS, hold +2.7 ps at FF; shift: hold +2.7 ps at FF | own check, run 020 |
 | Tile outline at 58% | 6,300 to 6,650 um2 | 95.04 x 68.04 um (6,466.5 um2), 55.9% placed, 58.0% routed | run 020 |
 | Top outline about 1.6:1 at 52% | 144,000 to 149,500 um2 | 483.84 x 303.48 um (146,836 um2, 1.59:1), 51.8% placed, 52.3% routed | run 020 |
