@@ -3,19 +3,18 @@ zrop,bench_hit_latency_cycles,14
 zrop,bench_load_end_ns,5720.27
 zrop,bench_load_start_ns,2990.15
 zrop,bench_samples_per_cycle,16
-zrop,cell_area_um2,11277.6
-zrop,core_area_um2,138440
-zrop,die_area_um2,140093
+zrop,cell_area_um2,11801
+zrop,core_area_um2,145140
+zrop,die_area_um2,146836
 zrop,excepted_endpoints,280
 zrop,exceptions,10
-zrop,hold_slack_ns,0.010324
+zrop,hold_slack_ns,0.009435
 zrop,max_delays_ns,10.889
 zrop,period_ns,0.889
-zrop,power_mw,109.031
-zrop,setup_slack_ns,0.008988
-zrop,synth_cells,37332
-zrop,timed_endpoints,67670
-zrop,wire_length_um,1.24875e+06
+zrop,setup_slack_ns,0.006687
+zrop,synth_cells,36000
+zrop,timed_endpoints,64294
+zrop,wire_length_um,1.24981e+06
 zrop_tile,bench_hit_latency_cycles,14
 zrop_tile,bench_load_end_ns,5720.27
 zrop_tile,bench_load_start_ns,2990.15
