@@ -51,12 +51,24 @@ control survivors hold a clock gate's enable at 1 (``port_event``, the second
 lane's ``gate_enable``, and ``update_pending`` among the root gate's busy
 terms), which changes power and nothing at the ports.
 
-The top's run with ``--record`` started once the tile's had nearly ended.
-When this record was written it had passed 23 checks, among them slack at
-every corner, electrical rules, LVS, routing, macros, crossings, bench,
-coverage and gate-level simulation, and was still running mutants, DRC, IR
-drop, power and antenna. ``signoff run --only slack`` on the identical build
-of the first clone read setup +6.7 ps and hold +9.4 ps.
+The top's run with ``--record`` started while the tile's was still running,
+to save time, and ended::
+
+   SIGNOFF FAIL zrop (not signed off): 26 passed; failed: power, ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its power, ir and levels checks read the tile's report, which the tile's
+record run had removed when it emptied its folder at its start
+(``macro.report: there is no file build/signoff-tile/report.json``). That is
+a fault of the order in which the two runs were started here, which ``make
+signoff`` does not share. Every other check passed on the new grid and
+outline: DRC, LVS, routing, macros, slack at every corner (setup +6.7 ps at
+SS, hold +9.4 ps at FF), electrical rules, mutants (28 of 30, 20 of 20 in
+control, the survivors being bit 42 of the survivor field, proved
+unobservable, and an exponent bit of the survivor normalizer), coverage
+(99.7% of lines, 99.6% of branches) and gate-level simulation. The run wrote
+the top's figures to ``runs/signoff.csv`` without its power. A run of the
+three checks alone was started afterwards and had not ended with the
+session, since its power check builds the testbench again.
 
 Own checks
 ----------

@@ -17,15 +17,16 @@ The picture is the routed top of run 020 (`make readme-picture`, which draws
 `build/zrop/final/zrop.png` with `scripts/layout_picture.tcl` and scales it
 down).
 
-**Status: the tile is signed off, the top's sign-off of the same build was
-still running when this was written.** Both levels were built from a fresh
-clone of commit 2674b4e with `make signoff` (run 020). The tile's run with
-`--record` ended SIGNOFF PASS (27 checks). The top's run with `--record` had
-passed 23 checks (timing at every corner, electrical rules, LVS, routing,
-macros, crossings, bench, coverage, gate-level simulation and the rest) and
-was still running its mutants, DRC, IR drop, power and antenna checks. Every
-own check passed on the final netlists, flat timing in shift mode once it read
-clock gates that pass the clock in shift (commit 30085b8). See Open items.
+**Status: the tile is signed off, the top is not.** Both levels were built
+from a fresh clone of commit 2674b4e with `make signoff` (run 020). The
+tile's run with `--record` ended SIGNOFF PASS (27 checks). The top's run with
+`--record` passed 26 checks, DRC with the new grid, slack at every corner,
+LVS, mutants and gate-level simulation among them, and ended SIGNOFF FAIL
+because its power, ir and levels checks found no tile report: the tile's
+record run had emptied that folder when the top's run started. Those three
+stand in `signoff/pending`. Every own check passed on the final netlists, flat
+timing in shift mode once it read clock gates that pass the clock in shift
+(commit 30085b8).
 
 ## Targets and results
 
@@ -36,8 +37,8 @@ The figures come from commit 2674b4e, built from a fresh clone with
 |---|---|---|---|
 | Throughput on hits | 16 samples per cycle | 16.0 | run 020 (`+test=workload`) |
 | Hit latency | at most 16 cycles | 13 to 15 in every test, 11 to 12 after a wake-up | run 020 |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | met | tile +26.9 ps, top +6.7 ps | sign-off, run 020 (top: `--only slack` on an identical build) |
-| Hold at SS and FF, 8 ps uncertainty | met | tile +8.4 ps, top +9.4 ps | sign-off, run 020 (top: `--only slack` on an identical build) |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | met | tile +26.9 ps, top +6.7 ps | sign-off, run 020 |
+| Hold at SS and FF, 8 ps uncertainty | met | tile +8.4 ps, top +9.4 ps | sign-off, run 020 |
 | Flat timing across both levels | met | func: setup +7.0 ps at SS, hold +2.7 ps at FF; shift: hold +2.7 ps at FF | own check, run 020 |
 | Tile outline at 58% | 6,300 to 6,650 um2 | 95.04 x 68.04 um (6,466.5 um2), 55.9% placed, 58.0% routed | run 020 |
 | Top outline about 1.6:1 at 52% | 144,000 to 149,500 um2 | 483.84 x 303.48 um (146,836 um2, 1.59:1), 51.8% placed, 52.3% routed | run 020 |
@@ -47,9 +48,9 @@ The figures come from commit 2674b4e, built from a fresh clone with
 | Flops behind clock gates | at least 90% | 97.9% over both levels | own check, run 020 |
 | Idle power | at most 15% of full load | 7.6% | own check on the final netlists with extracted wires, run 020 |
 | Quarter-rate power | at most 40% of full load | 37.2% | own check on the final netlists with extracted wires, run 020 |
-| Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.15% (VDD) and 0.20% (VSS); top: see the status above | sign-off, run 020 |
-| Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.7% and 99.6% | CI run of commit c393b79 |
-| Mutants | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 16 of 20; top 28 of 30 and 20 of 20 | CI run of commit c393b79 |
+| Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.15% (VDD) and 0.20% (VSS); top not judged on this build, 1.09% on both rails by the own analysis of the new grid | sign-off, run 020; own analysis, run 019 |
+| Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.7% and 99.6% | sign-off, run 020; the same in the CI run of commit c393b79 |
+| Mutants | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 16 of 20; top 28 of 30 and 20 of 20 | sign-off, run 020; the same in the CI run of commit c393b79 |
 | Cells | about 209,000 | tile 25,361, top 78,305 of its own, 281,193 in all | run 020 |
 
 Power by level at the typical corner, from the final netlists with extracted
@@ -69,11 +70,11 @@ own check.
 
 ## Open items
 
-- The top's whole sign-off of run 020 had not ended when the session did, so
-  its DRC, IR drop, power, antenna, mutants, levels and record checks have no
-  result on this build. The own drop analysis gave 1.09% on both rails for
-  the new grid (run 019), against the top's 2.5%. A `make signoff
-  SIGNOFF_FLAGS=--record` from a fresh clone gives all of them.
+- The top's power, ir and levels checks were not judged on the build of run
+  020 (see the status). The own drop analysis gave 1.09% on both rails for
+  the new grid on run 015's layout (run 019), against the top's 2.5%. A run
+  of the top after the tile's, or `make signoff SIGNOFF_FLAGS=--record` from
+  a fresh clone, gives them; `make signoff` runs the levels in that order.
 - Quarter-rate power is 37.2% of full load, under the 40% limit and 0.2
   points above the 37% that closure aimed at. The top's own logic is now most
   of the idle power (4.73 of 5.90 mW); a clock gate for a whole top-level unit
