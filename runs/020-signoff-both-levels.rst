@@ -37,8 +37,7 @@ The first tile run of ``make signoff`` passed 27 checks and failed ``record``
 alone: its power (3.56 mW against 4.06), timed endpoints and wire length
 differ by more than 2% from run 017's row of ``runs/signoff.csv``, since the
 layout changed. Both levels were then signed off again on the same build with
-``--record``, the tile first, since the top's ``levels`` check reads the
-tile's report.
+``--record``.
 
 The tile's run with ``--record`` ended::
 
