@@ -82,7 +82,8 @@ own check.
 - Mutant survivors. Tile: 27 (a leading-zero count that the anchor's floor
   hides, shown unobservable by a SAT miter in run 017); 96, 101 and 106 hold a
   clock gate's enable at 1, which changes power only, so no functional test
-  can see them (a bench check of gate activity at idle would); 94 (the queue's
+  can see them (a testbench check of gate activity at idle would, and none was
+  added); 94 (the queue's
   read select of a lane operand) is not analysed. Top: 1 (bit 42 of the
   survivor field, proved unobservable by `tests/proofs/survivor_bit42.py`) and
   15 (an exponent bit of the survivor normalizer) not analysed.
