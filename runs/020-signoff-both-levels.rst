@@ -94,6 +94,15 @@ from their layouts. Quarter rate is 0.2 points above the 37% that closure aimed
 at and 2.8 points under the limit. Of the idle power, the eight tiles now draw
 1.16 mW and the top's own logic 4.73 mW.
 
+Views
+-----
+
+``make views`` built the hand-off views from this build, and ``make
+views-check`` read each level's stand-alone SDC with its netlist and SPEF in a
+fresh timing session: worst setup at SS and hold at FF equalled the sign-off
+runs' in both modes at both levels (tile func +26.9 and +8.4 ps, top func +6.7
+and +9.4 ps).
+
 Not run here
 ------------
 

@@ -96,8 +96,8 @@ own check.
   testbench build compiles one generated file of 11 MB on one core, which
   took about 36 minutes, and every bench, coverage and mutants check builds
   it once. CI now routes no tile and runs its steps side by side.
-- `make views` was run on the build of run 020; `make views-check`, the
-  release run and the rest of the 1.0 hand-off were not.
+- The 1.0 release run (`signoff run --release` at both levels) was not made,
+  since the top is not signed off.
 
 ## Using the repository
 
@@ -113,7 +113,9 @@ own check.
 | `make model` | The Murphi models of the cache protocol (outside CI) |
 
 `make views` writes the hand-off views of both levels into `build/views/LEVEL/`
-(never committed). They were last built from the build of run 020.
+(never committed). They were last built from the build of run 020, and `make
+views-check` matched sign-off's worst setup and hold in both modes at both
+levels there, within 0.1 ps.
 
 | View | Files | Notes |
 |---|---|---|
