@@ -66,8 +66,9 @@ control, the survivors being bit 42 of the survivor field, proved
 unobservable, and an exponent bit of the survivor normalizer), coverage
 (99.7% of lines, 99.6% of branches) and gate-level simulation. The run wrote
 the top's figures to ``runs/signoff.csv`` without its power. A run of the
-three checks alone was started afterwards and had not ended with the
-session, since its power check builds the testbench again.
+three checks alone on the same build (``--only power,ir,levels``) passed power
+(4 of 4 items) and solved VDD at 7.53 mV, 1.08%, against the top's 2.5%; the
+session ended while it solved VSS.
 
 Own checks
 ----------

@@ -23,7 +23,9 @@ tile's run with `--record` ended SIGNOFF PASS (27 checks). The top's run with
 `--record` passed 26 checks, DRC with the new grid, slack at every corner,
 LVS, mutants and gate-level simulation among them, and ended SIGNOFF FAIL
 because its power, ir and levels checks found no tile report: the tile's
-record run had emptied that folder when the top's run started. Those three
+record run had emptied that folder when the top's run started. A run of those
+three alone on the same build then passed power and read 1.08% of IR drop on
+VDD, against 2.5%, before the session ended with VSS unsolved; ir and levels
 stand in `signoff/pending`. Every own check passed on the final netlists, flat
 timing in shift mode once it read clock gates that pass the clock in shift
 (commit 30085b8).
@@ -48,7 +50,7 @@ The figures come from commit 2674b4e, built from a fresh clone with
 | Flops behind clock gates | at least 90% | 97.9% over both levels | own check, run 020 |
 | Idle power | at most 15% of full load | 7.6% | own check on the final netlists with extracted wires, run 020 |
 | Quarter-rate power | at most 40% of full load | 37.2% | own check on the final netlists with extracted wires, run 020 |
-| Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.15% (VDD) and 0.20% (VSS); top not judged on this build, 1.09% on both rails by the own analysis of the new grid | sign-off, run 020; own analysis, run 019 |
+| Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.15% (VDD) and 0.20% (VSS); top 1.08% on VDD (VSS not solved), 1.09% on both rails by the own analysis of the new grid | sign-off `--only`, run 020; own analysis, run 019 |
 | Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.7% and 99.6% | sign-off, run 020; the same in the CI run of commit c393b79 |
 | Mutants | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 16 of 20; top 28 of 30 and 20 of 20 | sign-off, run 020; the same in the CI run of commit c393b79 |
 | Cells | about 209,000 | tile 25,361, top 78,305 of its own, 281,193 in all | run 020 |
@@ -70,8 +72,8 @@ own check.
 
 ## Open items
 
-- The top's power, ir and levels checks were not judged on the build of run
-  020 (see the status). The own drop analysis gave 1.09% on both rails for
+- The top's ir and levels checks were not judged on the build of run 020
+  (see the status); its power check passed in a separate run. The own drop analysis gave 1.09% on both rails for
   the new grid on run 015's layout (run 019), against the top's 2.5%. A run
   of the top after the tile's, or `make signoff SIGNOFF_FLAGS=--record` from
   a fresh clone, gives them; `make signoff` runs the levels in that order.
