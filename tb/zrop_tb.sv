@@ -1,5 +1,11 @@
 // Top-level testbench
 
+// Each test task is compiled as a function of its own (no_inline_task), since
+// the simulator's compiler otherwise inlines every test and helper into one
+// function of 150,000 lines that takes over half an hour to compile. The tests
+// drive and read this module's variables, which that warning (IMPURE) is
+// about; their logs are the same with and without the pragma.
+/* verilator lint_off IMPURE */
 module zrop_tb;
   import zrop_ref_pkg::*;
   import zrop_tb_pkg::*;
@@ -1073,6 +1079,7 @@ module zrop_tb;
   // Tests
 
   task automatic test_workload();
+    /* verilator no_inline_task */
     longint requests_before;
     longint cycles;
     real samples_per_cycle;
@@ -1109,6 +1116,7 @@ module zrop_tb;
   endtask
 
   task automatic test_quarter();
+    /* verilator no_inline_task */
     longint cycles;
     configure(32'h4000_0000, 32'h0010_0000);
     progress("quarter: warming");
@@ -1131,6 +1139,7 @@ module zrop_tb;
   endtask
 
   task automatic test_idle();
+    /* verilator no_inline_task */
     configure(32'h4000_0000, 32'h0010_0000);
     progress("idle: clock running, no traffic");
     measure_start_ns = $realtime / 1ns;
@@ -1144,6 +1153,7 @@ module zrop_tb;
   endtask
 
   task automatic test_misses();
+    /* verilator no_inline_task */
     int qx;
     int qy;
     int mx;
@@ -1291,6 +1301,7 @@ module zrop_tb;
   endtask
 
   task automatic test_functions();
+    /* verilator no_inline_task */
     configure(32'h4000_0000, 32'h0010_0000);
     warm_area(AREA_X, AREA_Y);
     wait_results("warm-up");
@@ -1317,6 +1328,7 @@ module zrop_tb;
   endtask
 
   task automatic test_planes();
+    /* verilator no_inline_task */
     beat_t beat;
     logic [6:0] slot;
     int x;
@@ -1383,6 +1395,7 @@ module zrop_tb;
   endtask
 
   task automatic test_apb();
+    /* verilator no_inline_task */
     logic [31:0] status;
     logic [31:0] rdata;
     bit slverr;
@@ -1549,6 +1562,7 @@ module zrop_tb;
   endtask
 
   task automatic test_core_reset();
+    /* verilator no_inline_task */
     longint requests;
     configure(32'h0, 32'h0010_0000);
     traffic.load_every_beat = 1'b1;
@@ -1622,6 +1636,7 @@ module zrop_tb;
   endtask
 
   task automatic test_apb_reset();
+    /* verilator no_inline_task */
     logic [31:0] rdata;
     bit slverr;
     int cycles;
@@ -1661,6 +1676,7 @@ module zrop_tb;
   endtask
 
   task automatic test_backpressure();
+    /* verilator no_inline_task */
     int qx;
     int qy;
     int x0;
@@ -1827,6 +1843,7 @@ module zrop_tb;
   endtask
 
   task automatic test_random();
+    /* verilator no_inline_task */
     logic [31:0] base;
     int shape;
     logic [2:0] func;
@@ -1912,6 +1929,7 @@ module zrop_tb;
   endtask
 
   task automatic test_latency();
+    /* verilator no_inline_task */
     int x;
     int y;
     int tile;
@@ -2178,6 +2196,7 @@ module zrop_tb;
   // Three rounds: tile 5 idle beside seven busy tiles, then after a core reset, then after an APB reset,
   // where the commands come first. The core reset clears PITCH, so its rounds keep to one row of regions.
   task automatic test_wake();
+    /* verilator no_inline_task */
     int tiles[3] = '{5, 2, 6};
     string phases[3] = '{"mid-traffic", "after core reset", "after APB reset"};
     int tile;
@@ -2228,6 +2247,7 @@ module zrop_tb;
   end
 
   task automatic run_test(input string name);
+    /* verilator no_inline_task */
     case (name)
       "workload": test_workload();
       "quarter": test_quarter();
