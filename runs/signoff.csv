@@ -11,6 +11,7 @@ zrop,exceptions,10
 zrop,hold_slack_ns,0.009435
 zrop,max_delays_ns,10.889
 zrop,period_ns,0.889
+zrop,power_mw,106.25
 zrop,setup_slack_ns,0.006687
 zrop,synth_cells,36000
 zrop,timed_endpoints,64294
