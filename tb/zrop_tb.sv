@@ -219,6 +219,10 @@ module zrop_tb;
   int last_epoch;
   int resets_since_request;
 
+  // Idle window for the clock gate checks that the assertion build binds in
+  bit gate_watch;
+  int gates_watched;
+
   // Clocks
 
   task automatic wait_ps(input int amount);
@@ -316,6 +320,8 @@ module zrop_tb;
     lines_base = 0;
     last_epoch = -1;
     resets_since_request = 0;
+    gate_watch = 1'b0;
+    gates_watched = 0;
     cfg_base = '0;
     cfg_pitch = '0;
     for (int i = 0; i < 4; i++) begin
@@ -1145,10 +1151,15 @@ module zrop_tb;
     measure_start_ns = $realtime / 1ns;
     for (int i = 0; i < 6; i++) begin
       repeat (600) @(negedge clk);
+
+      // Watch every clock gate after the first stretch, by which time each tile has settled
+      gate_watch = 1'b1;
       register_expect(REG_STATUS, 32'h1);
       register_expect(REG_QUADS, 32'h0);
     end
+    gate_watch = 1'b0;
     measure_end_ns = $realtime / 1ns;
+    if (gates_watched > 0) progress($sformatf("idle: %0d clock gates stayed closed", gates_watched));
     print_window();
   endtask
 

@@ -193,3 +193,28 @@ bind zrop_tile_context zrop_tile_context_checks u_checks (
   .issue     (issue),
   .read_edge (read_edge)
 );
+
+// Clock gates at idle
+// The checks sit on the kit's gate cell, which every gate wrapper instantiates, so that they
+// also follow a flattened tile that keeps the cells. The testbench raises gate_watch through
+// its idle run, after every tile has settled.
+module zrop_clock_gate_checks (
+  input  logic enable
+);
+
+  bit counted;
+
+  closed_at_idle: assert property (@(posedge zrop_tb.clk)
+    zrop_tb.gate_watch |-> enable === 1'b0);
+
+  // Count each gate once for each watch
+  always @(posedge zrop_tb.clk) begin
+    if (zrop_tb.gate_watch && !counted) zrop_tb.gates_watched++;
+    counted = zrop_tb.gate_watch;
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_L zrop_clock_gate_checks u_checks (
+  .enable (ENA)
+);
