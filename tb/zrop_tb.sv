@@ -1082,6 +1082,26 @@ module zrop_tb;
     progress($sformatf("%s: %0d corner planes in tile %0d", phase, index, tile));
   endtask
 
+  // Survivors just under one, in both lanes of every tile, since each tile's lanes are copies of
+  // their own at the top. a at half a pixel cancels c, and b lies two binades below a, so b alone
+  // is the result with an exponent at the top of the survivor range (b at 2^-15 to 2^-2).
+  task automatic survivor_corners(input string phase);
+    logic [31:0] b;
+    int index;
+    progress($sformatf("%s: survivors under one in every tile", phase));
+    for (int tile = 0; tile < 8; tile++) begin
+      index = 0;
+      for (int exponent = 112; exponent < 126; exponent++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          b = {1'b0, 8'(exponent), traffic.random.mantissa()};
+          corner_beat(tile, 300, 100, index, -lane, 0, {1'b1, 8'(exponent + 129), 23'd0}, b,
+                      {1'b0, 8'(exponent + 128), 23'd0});
+        end
+      end
+    end
+    wait_results(phase);
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -1403,6 +1423,7 @@ module zrop_tb;
     wait_results("all slots");
 
     corner_planes(0, 200, 100, "corners");
+    survivor_corners("survivors");
   endtask
 
   task automatic test_apb();
