@@ -83,12 +83,17 @@ own check.
   was not tried.
 - Mutant survivors. Tile: 27 (a leading-zero count that the anchor's floor
   hides, shown unobservable by a SAT miter in run 017); 96, 101 and 106 hold a
-  clock gate's enable at 1, which changes power only, so no functional test
-  can see them (a testbench check of gate activity at idle would, and none was
-  added); 94 (the queue's
-  read select of a lane operand) is not analysed. Top: 1 (bit 42 of the
-  survivor field, proved unobservable by `tests/proofs/survivor_bit42.py`) and
-  15 (an exponent bit of the survivor normalizer) not analysed.
+  clock gate's enable at 1, which changes power only, so no test at the ports
+  can see them. `make bench-assertions` catches all three, because it checks
+  that every clock gate stays closed through the idle run. Sign-off's bench
+  may not reach inside the design, so they remain survivors there. 94 holds
+  the queue's select of entry 0 at 1, which changes the head only at read
+  pointer 3. The pointer counts 0, 1, 2 and wraps from reset, so no input
+  reaches that value. Top: 1 (bit 42 of the survivor field, proved
+  unobservable by `tests/proofs/survivor_bit42.py`). Top mutant 15 (bit 9 of
+  the survivor normalizer's exponent before the shift is taken off, held at 1
+  in tile 4's second lane) is now caught by the planes run, which sends
+  survivors just under one through both lanes of every tile.
 - Fourteen of the root gate's busy terms are redundant with `ctl_idle` (review
   finding G8), so mutants in them can only survive.
 - Flat hold across both levels is +2.7 ps at FF, thin beside the tile's own
