@@ -146,7 +146,7 @@ def prove(work, change):
     step = int((re.findall(r"failed assertion \S+ at \S+ step (\d+)", log) or ["0"])[0])
     if status == "PASS" and "successful proof by k-induction" not in log:
         status = "UNKNOWN"
-    print(f"survivor_queue_pointer: {change}: {status} in {seconds:.1f} s", flush=True)
+    print(f"survivor_queue_pointer: {change}: sby {status} in {seconds:.1f} s", flush=True)
     trace = os.path.join(folder, "run", "engine_0", "trace.vcd")
     if status == "FAIL" and os.path.exists(trace):
         print(f"survivor_queue_pointer: {change}: counterexample at step {step}, failed: {', '.join(failed)}")
@@ -177,6 +177,8 @@ def main():
         if result != "FAIL" or not failed or not all(name.startswith("output_") for name in failed):
             print(f"survivor_queue_pointer: {change} was not refuted at the ports, so the miter proves nothing")
             status = 1
+        else:
+            print(f"survivor_queue_pointer: {change} is refuted at the ports, as a control must be", flush=True)
 
     # The change itself
     change = args.mutant or "94"
