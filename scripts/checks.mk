@@ -22,7 +22,8 @@ FINAL_TOP_DEF ?= build/zrop/final/zrop.def
 TILE_LEF ?= build/zrop_tile/views/zrop_tile.lef
 FINAL_SPEF_DIR = build/own-checks/spef
 
-.PHONY: own-checks check-vt-gating check-power check-xcheck check-scan check-flat-timing bench-assertions
+.PHONY: own-checks check-vt-gating check-power check-xcheck check-scan check-flat-timing bench-assertions \
+  survivor-proofs
 
 # Run every check, and fail if any fails
 own-checks:
@@ -120,6 +121,18 @@ bench-assertions:
 	    failed=$$(grep -c 'Assertion failed in .*\.u_checks\.' $$log || true); \
 	    if [ "$$(grep -v '^- ' $$log | tail -1 || true)" != "BENCH PASS" ] || [ "$$failed" != 0 ]; then status=1; fi; \
 	    printf "bench-assertions: %-13s %-26s %s tile assertion failures\n" "$$test" "$$verdict" "$$failed"; \
+	done; \
+	exit $$status
+
+# Mutant survivor proofs
+# Each proof fails unless it first refutes a control change beside its survivor.
+SURVIVOR_PROOFS ?= tests/proofs/survivor_bit42.py tests/proofs/survivor_queue_pointer.py
+
+survivor-proofs:
+	@status=0; \
+	for proof in $(SURVIVOR_PROOFS); do \
+	    echo "survivor-proofs: running $$proof"; \
+	    python3 $$proof || { echo "survivor-proofs: $$proof failed"; status=1; }; \
 	done; \
 	exit $$status
 

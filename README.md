@@ -88,9 +88,15 @@ own check.
   that every clock gate stays closed through the idle run. Sign-off's bench
   may not reach inside the design, so they remain survivors there. 94 holds
   the queue's select of entry 0 at 1, which changes the head only at read
-  pointer 3. The pointer counts 0, 1, 2 and wraps from reset, so no input
-  reaches that value. Top: 1 (bit 42 of the survivor field, proved
-  unobservable by `tests/proofs/survivor_bit42.py`). Top mutant 15 (bit 9 of
+  pointer 3, a value that the pointer never takes after reset. Sign-off
+  names it in the logic of lane 1's `in_a`, which is the queue's
+  `head_plane[31:0]` wired straight through.
+  `tests/proofs/survivor_queue_pointer.py` proves by k-induction that no output of the queue changes in any cycle after
+  reset, for any inputs, in under half a minute, after it has refuted two
+  changes of the same select that do reach the head. Sign-off's own proof
+  of 94 stops undecided, so it remains a survivor there. Top: 1 (bit 42 of
+  the survivor field, proved unobservable by
+  `tests/proofs/survivor_bit42.py`). Top mutant 15 (bit 9 of
   the survivor normalizer's exponent before the shift is taken off, held at 1
   in tile 4's second lane) is now caught by the planes run, which sends
   survivors just under one through both lanes of every tile.
@@ -117,6 +123,7 @@ own check.
 | `make own-checks` | Vt mix and gating, power ratios, four-state reset check, scan shift and flat timing |
 | `make bench-lockstep` | The testbench with the tiles' root clock gates as built and held open, compared port by port in every cycle |
 | `make bench-assertions` | The testbench with the tile's assertions bound in |
+| `make survivor-proofs` | The proofs that mutant survivors change no output, each run after a control change that it must refute |
 | `make model` | The Murphi models of the cache protocol (outside CI) |
 
 `make views` writes the hand-off views of both levels into `build/views/LEVEL/`
@@ -136,7 +143,8 @@ levels there, within 0.1 ps.
 The project needs the sign-off command `signoff`, OpenROAD, OpenSTA, KLayout,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts, and the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
-`make model` needs Debian's `rumur`, and the proof `tests/proofs/survivor_bit42.py`
-needs Yosys and python-sat.
+`make model` needs Debian's `rumur`. The proofs under `tests/proofs/` need Yosys,
+with python-sat for `survivor_bit42.py` and sby with Yices for
+`survivor_queue_pointer.py`.
 
 The specification is in [doc/](doc/index.rst), the run records in [runs/](runs/README.rst).
