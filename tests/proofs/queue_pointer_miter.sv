@@ -92,8 +92,9 @@ module queue_pointer_miter (
   end
 
   // Start both copies from one arbitrary state
-  // The two copies are one set of flops in the tile, so they power up alike. Each register is
-  // otherwise free, and the entries, which have no reset, keep whatever they held before.
+  // Both copies stand for the same flops, since the change is in the head select alone, so they
+  // must start alike. The state is otherwise free, and the entries, which have no reset, keep
+  // whatever they held before the reset.
   always_comb begin
     if (first_cycle) begin
       assume (changed.entry_valid == gold.entry_valid);
