@@ -109,7 +109,7 @@ Power
 -----
 
 The block draws 77.7 mW in standard cells and about 31.7 mW in its SRAMs at
-full load, at the typical corner (run 020). The specification's power section
+full load, at the typical corner (run 022, the 1.0 release). The specification's power section
 gives idle and quarter-rate figures for each level. The SRAM figures rest on
 views with a typical corner only, so they are estimates, and the SRAMs draw
 nearly the same power at every load, since their clocks are not gated. A tile
@@ -134,8 +134,11 @@ VSS    26.68 + 43.2 i              50 + 50 j
 
 The static IR drop is shared as 0.5% of the supply to the tile and 2.5% to the
 top, 3% in all. The top's share is judged at these feed points, with every
-tile loaded by the full-load power of its own sign-off run. ``scripts/bump_sources.py`` prints the feed points for another
-outline in the form that the sign-off configuration takes.
+tile loaded by the full-load power of its own sign-off run. In the 1.0
+release (run 022) the tile reads 0.15% on VDD and 0.20% on VSS, and the top
+1.08% on both rails, worst at the upper plane-buffer SRAM on the west edge.
+``scripts/bump_sources.py`` prints the feed points for another outline in the
+form that the sign-off configuration takes.
 
 Hardened tile
 -------------

@@ -459,9 +459,10 @@ is the default Vt.
 Measured power
 ~~~~~~~~~~~~~~
 
-The table gives the power of the final layouts of run 020 (commit 2674b4e),
-measured by ``scripts/power_ratios.tcl`` from that run's activity and
-extracted parasitics. The tiles' root gates bring a tile to 2%
+The table gives the power of the final layouts of the 1.0 release (run 022,
+commit 2a50037), measured by ``scripts/power_ratios.tcl`` from that run's
+activity and extracted parasitics. Run 020 built the same layouts and gave the
+same table. The tiles' root gates bring a tile to 2%
 of its full-load power at idle, so the top's own clock tree and registers are
 most of what remains.
 

@@ -13,50 +13,49 @@ nothing to do.
 
 ![Routed top level: eight tiles in two rows, the cache SRAMs in the spine](doc/images/zrop_routed.png)
 
-The picture is the routed top of run 020 (`make readme-picture`, which draws
+The picture is the routed top of run 020, which `make readme-picture` drew
+again pixel for pixel from the release build of run 022 (it draws
 `build/zrop/final/zrop.png` with `scripts/layout_picture.tcl` and scales it
 down).
 
-**Status: the tile is signed off, the top is not.** Both levels were built
-from a fresh clone of commit 2674b4e with `make signoff` (run 020). The
-tile's run with `--record` ended SIGNOFF PASS (27 checks). The top's run with
-`--record` passed 26 checks, DRC with the new grid, slack at every corner,
-LVS, mutants and gate-level simulation among them, and ended SIGNOFF FAIL
-because its power, ir and levels checks found no tile report: the tile's
-record run had emptied that folder when the top's run started. A run of those
-three alone on the same build then passed power and read 1.08% of IR drop on
-VDD, against 2.5%, before the session ended with VSS unsolved; ir and levels
-stand in `signoff/pending`. Every own check passed on the final netlists, flat
-timing in shift mode once it read clock gates that pass the clock in shift
-(commit 30085b8).
+**Status: signed off at both levels, released as 1.0 at commit 2a50037.**
+From a fresh clone of 2a50037 with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and ended SIGNOFF PASS at
+both with the release bars (tile 28 checks, top 30), and every own check
+passed (run 022). The same target without `--release` had passed at both
+levels on commit f907e50, whose RTL, constraints and flow are the same (run
+021). Nothing stands in `signoff/pending`. Commits after 2a50037 add records,
+documents and the proof of a mutant survivor, and change no RTL, testbench,
+constraint or flow file.
 
 ## Targets and results
 
-The figures come from commit 2674b4e, built from a fresh clone with
-`make signoff` (run 020), unless the row names another run.
+The figures come from the release build of commit 2a50037 (run 022), unless
+the row names another run. Runs 020, 021 and 022 built the same final
+netlists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput on hits | 16 samples per cycle | 16.0 | run 020 (`+test=workload`) |
-| Hit latency | at most 16 cycles | 13 to 15 in every test, 11 to 12 after a wake-up | run 020 |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | met | tile +26.9 ps, top +6.7 ps | sign-off, run 020 |
-| Hold at SS and FF, 8 ps uncertainty | met | tile +8.4 ps, top +9.4 ps | sign-off, run 020 |
-| Flat timing across both levels | met | func: setup +7.0 ps at SS, hold +2.7 ps at FF; shift: hold +2.7 ps at FF | own check, run 020 |
-| Tile outline at 58% | 6,300 to 6,650 um2 | 95.04 x 68.04 um (6,466.5 um2), 55.9% placed, 58.0% routed | run 020 |
-| Top outline about 1.6:1 at 52% | 144,000 to 149,500 um2 | 483.84 x 303.48 um (146,836 um2, 1.59:1), 51.8% placed, 52.3% routed | run 020 |
+| Throughput on hits | 16 samples per cycle | 16.0 | run 022 (`+test=workload`) |
+| Hit latency | at most 16 cycles | the longest in each of the twelve runs is 13 to 15 cycles | run 022 |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | met | func: tile +26.9 ps, top +6.7 ps; shift (10 ns): tile +9,137.9 ps, top +7,798.8 ps | sign-off, run 022 |
+| Hold at SS and FF, 8 ps uncertainty | met | func and shift: tile +8.4 ps, top +9.4 ps, at FF | sign-off, run 022 |
+| Flat timing across both levels | met | func: setup +7.0 ps at SS, hold +2.7 ps at FF; shift: hold +2.7 ps at FF | own check, run 022 |
+| Tile outline at 58% | 6,300 to 6,650 um2 | 95.04 x 68.04 um (6,466.5 um2), 55.9% placed, 58.0% routed | runs 020 and 022 |
+| Top outline about 1.6:1 at 52% | 144,000 to 149,500 um2 | 483.84 x 303.48 um (146,836 um2, 1.59:1), 51.8% placed, 52.3% routed | runs 020 and 022 |
 | Channels between tiles | at most 10 um | 8.64 um | floorplan check |
-| Layers | tile M1 to M6, top signals to M7, power M8 and M9 | as specified | run 020 |
-| SLVT share | at most 28% | 12.9% over both levels | own check, run 020 |
-| Flops behind clock gates | at least 90% | 97.9% over both levels | own check, run 020 |
-| Idle power | at most 15% of full load | 7.6% | own check on the final netlists with extracted wires, run 020 |
-| Quarter-rate power | at most 40% of full load | 37.2% | own check on the final netlists with extracted wires, run 020 |
-| Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.15% (VDD) and 0.20% (VSS); top 1.08% on VDD (VSS not solved), 1.09% on both rails by the own analysis of the new grid | sign-off `--only`, run 020; own analysis, run 019 |
-| Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.7% and 99.6% | sign-off, run 020; the same in the CI run of commit c393b79 |
-| Mutants | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 16 of 20; top 28 of 30 and 20 of 20 | sign-off, run 020; the same in the CI run of commit c393b79 |
-| Cells | about 209,000 | tile 25,361, top 78,305 of its own, 281,193 in all | run 020 |
+| Layers | tile M1 to M6, top signals to M7, power M8 and M9 | as specified: no tile net above M6, no top signal above M7, no supply above M9 | sign-off routing check, run 022 |
+| SLVT share | at most 28% | 12.9% over both levels | own check, run 022 |
+| Flops behind clock gates | at least 90% | 97.9% over both levels | own check, run 022 |
+| Idle power | at most 15% of full load | 7.6% | own check on the final netlists with extracted wires, run 022 |
+| Quarter-rate power | at most 40% of full load | 37.2% | own check on the final netlists with extracted wires, run 022 |
+| Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.150% (VDD) and 0.201% (VSS); top 1.075% (VDD) and 1.078% (VSS); at most 1.28% in all, the sum of each level's worst rail | sign-off, run 022 |
+| Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.7% and 99.6% | sign-off, run 022 |
+| Mutants | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 16 of 20; top 29 of 30 and 20 of 20 | sign-off, run 022 |
+| Cells | about 209,000 | tile 25,361, top 78,305 of its own, 281,193 in all | runs 020 and 022 |
 
 Power by level at the typical corner, from the final netlists with extracted
-wires and the testbench's activity (run 020; the table in the specification is
+wires and the testbench's activity (run 022, equal to run 020's; the table in the specification is
 generated by `scripts/power_ratios.tcl`):
 
 | Level | Idle, cells (mW) | Quarter rate, cells (mW) | Full load, cells (mW) | SRAMs, estimate (mW) | Idle / full | Quarter / full |
@@ -72,11 +71,6 @@ own check.
 
 ## Open items
 
-- The top's ir and levels checks were not judged on the build of run 020
-  (see the status); its power check passed in a separate run. The own drop analysis gave 1.09% on both rails for
-  the new grid on run 015's layout (run 019), against the top's 2.5%. A run
-  of the top after the tile's, or `make signoff SIGNOFF_FLAGS=--record` from
-  a fresh clone, gives them; `make signoff` runs the levels in that order.
 - Quarter-rate power is 37.2% of full load, under the 40% limit and 0.2
   points above the 37% that closure aimed at. The top's own logic is now most
   of the idle power (4.73 of 5.90 mW); a clock gate for a whole top-level unit
@@ -99,18 +93,20 @@ own check.
   `tests/proofs/survivor_bit42.py`). Top mutant 15 (bit 9 of
   the survivor normalizer's exponent before the shift is taken off, held at 1
   in tile 4's second lane) is now caught by the planes run, which sends
-  survivors just under one through both lanes of every tile.
+  survivors just under one through both lanes of every tile (run 022).
+  Run 023 shows each of these tests failing on its mutant.
 - Fourteen of the root gate's busy terms are redundant with `ctl_idle` (review
   finding G8), so mutants in them can only survive.
 - Flat hold across both levels is +2.7 ps at FF, thin beside the tile's own
   +8.4 ps.
-- `make ci` passed in 51 minutes for commit c393b79 in a clean clone, at low
-  priority beside the sign-off runs, against the 20-minute aim. Each
-  testbench build compiles one generated file of 11 MB on one core, which
-  took about 36 minutes, and every bench, coverage and mutants check builds
-  it once. CI now routes no tile and runs its steps side by side.
-- The 1.0 release run (`signoff run --release` at both levels) was not made,
-  since the top is not signed off.
+- `make ci` passed in 7.6 minutes (456 s) for commit e5f90ea in a clean
+  clone with an empty HOME, with at most three other cores busy, against the 20-minute
+  aim. The testbench now compiles each test as a function of its own (commit
+  f907e50), where one generated file of 11 MB had taken about 36 minutes to
+  compile. The top's mutants check is the longest step (454 s). The CI run of
+  the landing itself gives the figure for the commit at hand.
+- The SRAM power and the paths that touch the SRAMs rest on views with a
+  typical corner only, so they are estimates, as the sign-off runs note.
 
 ## Using the repository
 
@@ -127,9 +123,9 @@ own check.
 | `make model` | The Murphi models of the cache protocol (outside CI) |
 
 `make views` writes the hand-off views of both levels into `build/views/LEVEL/`
-(never committed). They were last built from the build of run 020, and `make
-views-check` matched sign-off's worst setup and hold in both modes at both
-levels there, within 0.1 ps.
+(never committed). They were last built from the release build of run 022,
+and `make views-check` matched sign-off's worst setup at SS and hold at FF in
+both modes at both levels there, to 0.1 ps.
 
 | View | Files | Notes |
 |---|---|---|
