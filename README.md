@@ -113,7 +113,7 @@ own check.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels, synthesis of both levels, the tile's placement, the floorplan check and its failing case, early sign-off of both levels and the tile's equivalence proof, each step starting once its inputs exist. The top is synthesized and judged early against views of the placed tile |
-| `make signoff` | Rebuilds both levels to GDS and runs `signoff run` at both levels and the project's own checks, the tile's sign-off beside the top's flow and the own checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
+| `make signoff` | Rebuilds both levels to GDS and runs `signoff run` at both levels and the project's own checks, the tile's sign-off beside the top's flow and the own checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that file |
 | `make views` | The hand-off views of both levels into `build/views/` |
 | `make views-check` | Reads each stand-alone SDC with the delivered netlist and SPEF and compares worst setup and hold with the sign-off run's |
 | `make own-checks` | Vt mix and gating, power ratios, four-state reset check, scan shift and flat timing |
