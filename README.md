@@ -99,12 +99,13 @@ own check.
   finding G8), so mutants in them can only survive.
 - Flat hold across both levels is +2.7 ps at FF, thin beside the tile's own
   +8.4 ps.
-- `make ci` passed in 7.6 minutes (456 s) for commit e5f90ea in a clean
-  clone with an empty HOME, with at most three other cores busy, against the 20-minute
-  aim. The testbench now compiles each test as a function of its own (commit
-  f907e50), where one generated file of 11 MB had taken about 36 minutes to
-  compile. The top's mutants check is the longest step (454 s). The CI run of
-  the landing itself gives the figure for the commit at hand.
+- `make ci` passed in 6.8 minutes (408 s) for commit 550e284, and in 7.6
+  minutes for e5f90ea, each in a clean clone with an empty HOME, against the
+  20-minute aim (the first on an idle machine, the second with at most three
+  other cores busy). The testbench now compiles each test as a function of
+  its own (commit f907e50), where one generated file of 11 MB had taken about
+  36 minutes to compile. The top's mutants check is the longest step (406 s).
+  The CI run of the landing itself gives the figure for the commit at hand.
 - The SRAM power and the paths that touch the SRAMs rest on views with a
   typical corner only, so they are estimates, as the sign-off runs note.
 
