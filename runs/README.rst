@@ -65,10 +65,12 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 022a   2026-12-22  2a50037          tile sign-off       +27 ps   0          +8    0         0          3,517.3
 022b   2026-12-22  2a50037          top sign-off        +7 ps    0          +9    0         0          11,801.0
 023    2026-12-22  e89254a          mutant survivors    --       --         --    --        --         --
+024a   2026-12-22  07c1293          tile sign-off       +27 ps   0          +8    0         0          3,517.3
+024b   2026-12-22  07c1293          top sign-off        +7 ps    0          +9    0         0          11,801.0
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
-008a, 008b, 010, 014, 015, 017, 020a, 020c, 021a, 021b, 022a and 022b give sign-off's own figures (008b from ``--only``), and 007d
+008a, 008b, 010, 014, 015, 017, 020a, 020c, 021a, 021b, 022a, 022b, 024a and 024b give sign-off's own figures (008b from ``--only``), and 007d
 stopped in global routing with its placement's figures.
 
 The lane count study (``make lanes``) writes its own table to ``lanes.rst``.

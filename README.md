@@ -26,7 +26,10 @@ passed (run 022). The same target without `--release` had passed at both
 levels on commit f907e50, whose RTL, constraints and flow are the same (run
 021). Nothing stands in `signoff/pending`. Commits after 2a50037 add records,
 documents and the proof of a mutant survivor, and change no RTL, testbench,
-constraint or flow file.
+constraint or flow file. On a new build machine with sign-off 1.6d, a clean
+`make signoff` of commit 07c1293 passed again at both levels with every own
+check, gave the same final netlists byte for byte and left
+`runs/signoff.csv` unchanged (run 024).
 
 ## Targets and results
 
@@ -99,10 +102,11 @@ own check.
   finding G8), so mutants in them can only survive.
 - Flat hold across both levels is +2.7 ps at FF, thin beside the tile's own
   +8.4 ps.
-- `make ci` passed in 6.8 minutes (408 s) for commit 550e284, and in 7.6
-  minutes for e5f90ea, each in a clean clone with an empty HOME, against the
-  20-minute aim (the first on an idle machine, the second with at most three
-  other cores busy). The testbench now compiles each test as a function of
+- `make ci` passed in 6.8 minutes (408 s) for commit 550e284, in 7.6
+  minutes for e5f90ea, and in 8.3 minutes (498 s) for 07c1293 on the new
+  machine, each in a clean clone with an empty HOME, against the 20-minute
+  aim (the first on an idle machine, the second with at most three other
+  cores busy, the third with a sign-off build beside it). The testbench now compiles each test as a function of
   its own (commit f907e50), where one generated file of 11 MB had taken about
   36 minutes to compile. The top's mutants check is the longest step (406 s).
   The CI run of the landing itself gives the figure for the commit at hand.
