@@ -42,8 +42,21 @@ CI
 ``.ci/run`` passed in 8 minutes 19 seconds (498 s), with the sign-off build
 using other cores at the same time.
 
+Views
+-----
+
+``make views`` then wrote the 18 views of both levels on the same build
+(14:28 to 14:37), and ``make views-check`` passed all eight comparisons, each
+view slack equal to sign-off's::
+
+   views_check: zrop func SS setup         views 6.7 ps, sign-off 6.7 ps
+   views_check: zrop func FF hold          views 9.4 ps, sign-off 9.4 ps
+
+The tile's timing views carry each corner's own delays, since every corner is
+written in a session of its own. Clock-to-output in the first table entries
+reads 279 to 376 ps in the SS view and 155 to 212 ps in the FF view.
+
 Not run
 -------
 
-``make views`` and ``make views-check`` were not run again on this machine.
 The release run (``--release``) was not repeated, since no design file changed.
