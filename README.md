@@ -128,9 +128,10 @@ own check.
 | `make model` | The Murphi models of the cache protocol (outside CI) |
 
 `make views` writes the hand-off views of both levels into `build/views/LEVEL/`
-(never committed). They were last built from the release build of run 022,
-and `make views-check` matched sign-off's worst setup at SS and hold at FF in
-both modes at both levels there, to 0.1 ps.
+(never committed). They were built from the release build of run 022 and
+last from the clean rebuild of run 024, and both times `make views-check`
+matched sign-off's worst setup at SS and hold at FF in both modes at both
+levels, to 0.1 ps.
 
 | View | Files | Notes |
 |---|---|---|
