@@ -103,12 +103,13 @@ check-flat-timing: $(FINAL_SPEF_DIR)/zrop_tile.spef $(FINAL_SPEF_DIR)/zrop.spef 
 # The assertions stay out of the RTL because gate-level simulation starts the tile from random states,
 # in which they would fire before the synchronized reset arrives.
 BENCH_ASSERTIONS_DIR ?= build/bench-assertions
+BENCH_ASSERTIONS_FILES ?= tests/assertions/zrop_tile_checks.sv
 BENCH_ASSERTIONS_TESTS ?= workload quarter idle misses functions planes apb core_reset apb_reset backpressure random latency
 
 bench-assertions:
 	@mkdir -p $(BENCH_ASSERTIONS_DIR)
 	@echo "bench-assertions: building with Verilator"
-	verilator --binary --timing -j 4 --threads 1 --top-module zrop_tb -f tb/zrop_tb.f tests/assertions/zrop_tile_checks.sv \
+	verilator --binary --timing -j 4 --threads 1 --top-module zrop_tb -f tb/zrop_tb.f $(BENCH_ASSERTIONS_FILES) \
 	  --Mdir $(BENCH_ASSERTIONS_DIR)/verilator -o zrop_tb > $(BENCH_ASSERTIONS_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_ASSERTIONS_DIR)/build.log; exit 1; }
 	@status=0; \
@@ -118,21 +119,36 @@ bench-assertions:
 	    timeout 600 $(BENCH_ASSERTIONS_DIR)/verilator/zrop_tb $$args +period_ns=0.889 > $$log 2>&1 || true; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
 	    [ -n "$$verdict" ] || verdict="BENCH FAIL (no verdict)"; \
-	    failed=$$(grep -c 'Assertion failed in .*\.u_checks\.' $$log || true); \
+	    failed=$$(grep -c 'Assertion failed in ' $$log || true); \
 	    if [ "$$(grep -v '^- ' $$log | tail -1 || true)" != "BENCH PASS" ] || [ "$$failed" != 0 ]; then status=1; fi; \
-	    printf "bench-assertions: %-13s %-26s %s tile assertion failures\n" "$$test" "$$verdict" "$$failed"; \
+	    printf "bench-assertions: %-13s %-26s %s assertion failures\n" "$$test" "$$verdict" "$$failed"; \
 	done; \
 	exit $$status
 
+# Python for the proofs, with the packages of tests/proofs/requirements.txt
+# The environment is made on first use and again whenever that file changes.
+PROOF_VENV ?= build/proof-venv
+PROOF_PYTHON = $(PROOF_VENV)/bin/python
+
+$(PROOF_VENV)/packages.txt: tests/proofs/requirements.txt
+	@echo "survivor-proofs: making $(PROOF_VENV) from $<"
+	rm -rf $(PROOF_VENV)
+	python3 -m venv $(PROOF_VENV)
+	$(PROOF_PYTHON) -m pip install --quiet --disable-pip-version-check -r $<
+	$(PROOF_PYTHON) -m pip freeze --disable-pip-version-check > $@
+
 # Mutant survivor proofs
-# Each proof fails unless it first refutes a control change beside its survivor.
+# Each proof fails unless it first refutes a control change beside its survivor. Yosys, sby and
+# Yices come from the machine, and a proof that can't find one fails.
 SURVIVOR_PROOFS ?= tests/proofs/survivor_bit42.py tests/proofs/survivor_queue_pointer.py
 
-survivor-proofs:
+survivor-proofs: $(PROOF_VENV)/packages.txt
 	@status=0; \
 	for proof in $(SURVIVOR_PROOFS); do \
 	    echo "survivor-proofs: running $$proof"; \
-	    python3 $$proof || { echo "survivor-proofs: $$proof failed"; status=1; }; \
+	    start=$$(date +%s); \
+	    $(PROOF_PYTHON) $$proof || { echo "survivor-proofs: $$proof failed"; status=1; }; \
+	    echo "survivor-proofs: $$proof took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$status
 
