@@ -171,9 +171,11 @@ place-check-fails: $(zrop_tile_BUILD)/place.def
 # the top's flow to GDS. The top's sign-off reads the tile's run for its levels
 # check, so it starts once that run has ended. The project's own checks from
 # scripts/checks.mk start once the top is built and run beside the sign-off
-# runs, since their few GB fit beside the top's peak of about 30 GB. Every step
-# runs, and the target prints each step's log at the end and fails if any step
-# failed, or if scripts/checks.mk is missing.
+# runs, since their few GB fit beside the top's peak of about 30 GB. The
+# assertion bench and the survivor proofs need only the RTL, so they start
+# at once and run beside the tile's flow, which leaves most cores idle. Every
+# step runs, and the target prints each step's log at the end and fails if any
+# step failed, or if scripts/checks.mk is missing.
 SIGNOFF_TILE_OUT = build/signoff-tile
 SIGNOFF_TOP_OUT = build/signoff-top
 OWN_CHECKS_MAKE = $(if $(filter scripts/checks.mk,$(MAKEFILE_LIST)),,MAKEFILES=scripts/checks.mk) $(MAKE)
@@ -188,8 +190,14 @@ SIGNOFF_SHARED_CORES = $(shell expr $(SIGNOFF_CORES) - $(THREADS))
 
 .PHONY: signoff
 signoff:
-	$(MAKE) zrop_tile-final zrop_tile-views
 	@mkdir -p $(zrop_BUILD)
+	$(OWN_CHECKS_MAKE) bench-assertions > build/bench-assertions.log 2>&1 & bench=$$!; \
+	$(OWN_CHECKS_MAKE) survivor-proofs > build/survivor-proofs.log 2>&1 & proofs=$$!; \
+	$(MAKE) zrop_tile-final zrop_tile-views || { \
+	  wait $$bench || true; wait $$proofs || true; \
+	  for log in build/bench-assertions.log build/survivor-proofs.log; do echo "signoff: $$log"; cat $$log; done; \
+	  exit 1; \
+	}; \
 	status=0; built=1; \
 	signoff run signoff/zrop_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SHARED_CORES) --out $(SIGNOFF_TILE_OUT) \
 	  > $(SIGNOFF_TILE_OUT).log 2>&1 & tile=$$!; \
@@ -201,13 +209,16 @@ signoff:
 	fi; \
 	wait $$tile || status=1; \
 	if [ $$built = 1 ]; then \
-	  cores=$(SIGNOFF_CORES); kill -0 $$own 2>/dev/null && cores=$(SIGNOFF_SHARED_CORES); \
+	  cores=$(SIGNOFF_CORES); kill -0 $$own $$bench $$proofs 2>/dev/null && cores=$(SIGNOFF_SHARED_CORES); \
 	  signoff run signoff/zrop.toml $(SIGNOFF_FLAGS) -j $$cores --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1 || status=1; \
 	  wait $$own || status=1; \
 	else \
 	  echo "signoff: zrop not run, since the top's flow failed" > $(SIGNOFF_TOP_OUT).log; \
 	fi; \
-	for log in $(zrop_BUILD)/flow.log $(SIGNOFF_TILE_OUT).log $(SIGNOFF_TOP_OUT).log build/own-checks.log; do \
+	wait $$bench || status=1; \
+	wait $$proofs || status=1; \
+	for log in $(zrop_BUILD)/flow.log $(SIGNOFF_TILE_OUT).log $(SIGNOFF_TOP_OUT).log build/own-checks.log \
+	  build/bench-assertions.log build/survivor-proofs.log; do \
 	  echo "signoff: $$log"; cat $$log; \
 	done; \
 	exit $$status
