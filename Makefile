@@ -128,7 +128,8 @@ lanes: build/lanes/zrop_tile-1/summary.txt build/lanes/zrop_tile-2/summary.txt b
 # Every step starts once its inputs exist, and its output is printed in one
 # piece when it ends. make keeps going past a failed step and fails at the end.
 # CI routes no tile, so the top's synthesis and early sign-off read the placed
-# tile's views.
+# tile's views. The assertion bench and the survivor proofs read the RTL alone
+# and take five cores for their first minutes.
 .PHONY: ci-flow
 ci-flow: synth-tile synth-top $(CI_FLOW)
 
@@ -136,7 +137,8 @@ CI_JOBS = 5
 
 ci:
 	$(MAKE) --keep-going -j $(CI_JOBS) --output-sync=target --no-print-directory \
-	  TOP_TILE_VIEWS=$(zrop_tile_PLACE_VIEWS) bench-tile bench-top ci-flow early-tile early-top equiv-tile
+	  TOP_TILE_VIEWS=$(zrop_tile_PLACE_VIEWS) bench-tile bench-top ci-flow early-tile early-top equiv-tile \
+	  bench-assertions survivor-proofs
 
 # Model-check the cache protocol, outside CI
 model:
