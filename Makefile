@@ -128,8 +128,8 @@ lanes: build/lanes/zrop_tile-1/summary.txt build/lanes/zrop_tile-2/summary.txt b
 # Every step starts once its inputs exist, and its output is printed in one
 # piece when it ends. make keeps going past a failed step and fails at the end.
 # CI routes no tile, so the top's synthesis and early sign-off read the placed
-# tile's views. The assertion bench and the survivor proofs read the RTL alone
-# and take five cores for their first minutes.
+# tile's views. The assertion bench and the survivor proofs read the RTL alone,
+# so they start at once.
 .PHONY: ci-flow
 ci-flow: synth-tile synth-top $(CI_FLOW)
 
