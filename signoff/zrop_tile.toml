@@ -46,6 +46,13 @@ what = "unread_input"
 names = ["fd_plane[125]", "fd_plane[126]", "fd_plane[127]"]
 reason = "bits 127:125 of the plane word are reserved (Interface, Plane word), and the tile reads none of them"
 
+# Power window
+# Power is taken over the workload's all-hit stretch, between the figures that the testbench
+# prints, so that the warm-up of misses doesn't dilute the full load.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 # SRAMs of the top's testbench, in which the tile is tested as u_tile0
 [[macro]]
 name = "fakeram7_128x64"
