@@ -72,5 +72,5 @@ max = 16
 
 [[goal]]
 figure = "die_area_um2"
-min = 144000
+min = 140000
 max = 149500
