@@ -34,10 +34,11 @@ proc port_registers {net direction depth} {
 global_placement -density $place_density
 
 # Stitch scan chains by location
+set chain_flops [share_scan_flops $scan_chains]
 foreach chain $scan_chains {
-  lassign $chain in_port out_port clock
-  stitch_scan_chain [scan_chain_flops $clock] $in_port $out_port $stitch_band_height \
-    $scan_chain_end_avoid
+  lassign $chain in_port out_port clock tile
+  stitch_scan_chain [dict get $chain_flops $out_port] $in_port $out_port $stitch_band_height \
+    $scan_chain_end_avoid $tile
 }
 
 # Hold port registers next to their pins

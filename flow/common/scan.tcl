@@ -93,8 +93,10 @@ proc connect_clock_gate_enables {enable_port} {
 # Orders the scan flops along bands of the given height, west to east in
 # even bands and back in odd ones, and threads SI from the previous QN. A
 # synchronizer's first stage never ends a chain, so the last flop whose name
-# matches none of the avoid patterns moves to the end.
-proc stitch_scan_chain {instances in_port out_port band_height avoid} {
+# matches none of the avoid patterns moves to the end. Given a tile, the chain
+# starts at the tile's scan_out rather than at the input port, which stays on
+# the tile's scan_in as the RTL wires it.
+proc stitch_scan_chain {instances in_port out_port band_height avoid {tile ""}} {
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
   set band [expr {round($band_height * $unit)}]
@@ -122,9 +124,17 @@ proc stitch_scan_chain {instances in_port out_port band_height avoid} {
     }
   }
 
-  set in_net [[$block findBTerm $in_port] getNet]
   set out_term [$block findBTerm $out_port]
-  set previous_net $in_net
+  if {$tile eq ""} {
+    set previous_net [[$block findBTerm $in_port] getNet]
+  } else {
+    # Move the tile's scan_out to a net of its own. Left on the port's net,
+    # it would keep the port's name, which the netlist writer reads as the port.
+    set tile_out [[$block findInst $tile] findITerm scan_out]
+    $tile_out disconnect
+    set previous_net [odb::dbNet_create $block ${tile}_scan_out]
+    $tile_out connect $previous_net
+  }
   foreach entry $ordered {
     set inst [lindex $entry 2]
     set si [$inst findITerm SI]
@@ -147,8 +157,81 @@ proc stitch_scan_chain {instances in_port out_port band_height avoid} {
     }
   }
   $out_term connect $previous_net
-  puts "stitch_scan_chain: $in_port -> $out_port, [llength $ordered] flops"
+  if {$tile eq ""} {
+    puts "stitch_scan_chain: $in_port -> $out_port, [llength $ordered] flops"
+  } else {
+    puts "stitch_scan_chain: $in_port -> $tile -> $out_port, [llength $ordered] flops after the tile"
+  }
   return [llength $ordered]
+}
+
+# Flops of every chain, keyed by its output port. A chain through a tile
+# names the tile and how many flops of its clock it takes after it. Those
+# shares are claimed nearest first, by Manhattan distance from each tile's
+# scan_out, and the chain of the same clock without a tile takes the rest.
+proc share_scan_flops {chains} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  set clocks {}
+  foreach chain $chains {
+    lappend clocks [lindex $chain 2]
+  }
+
+  foreach clock [lsort -unique $clocks] {
+    set flops [scan_chain_flops $clock]
+    set rest_port ""
+    set left [dict create]
+    set pairs {}
+    foreach chain $chains {
+      lassign $chain in_port out_port chain_clock tile count
+      if {$chain_clock ne $clock} {
+        continue
+      }
+      dict set members $out_port {}
+      if {$tile eq ""} {
+        set rest_port $out_port
+        continue
+      }
+      set pin [[[$block findInst $tile] findITerm scan_out] getBBox]
+      set pin_x [$pin xCenter]
+      set pin_y [$pin yCenter]
+      dict set left $out_port $count
+      set index 0
+      foreach inst $flops {
+        set box [$inst getBBox]
+        lappend pairs [list [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}] \
+          $index $out_port]
+        incr index
+      }
+    }
+
+    # Claim the nearest pairs first, one chain a flop
+    set owner [lrepeat [llength $flops] $rest_port]
+    set claimed [lrepeat [llength $flops] 0]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance index out_port
+      if {[lindex $claimed $index] || [dict get $left $out_port] == 0} {
+        continue
+      }
+      lset claimed $index 1
+      lset owner $index $out_port
+      dict incr left $out_port -1
+    }
+    dict for {out_port count} $left {
+      if {$count > 0} {
+        error "share_scan_flops: $out_port is $count flops short of its share"
+      }
+    }
+    if {$rest_port eq "" && [lsearch -exact $claimed 0] >= 0} {
+      error "share_scan_flops: $clock flops left over with no chain to take them"
+    }
+
+    # Keep the original order within each chain
+    foreach inst $flops out_port $owner {
+      dict lappend members $out_port $inst
+    }
+  }
+  return $members
 }
 
 # Scan flops of one chain, by clock name, or all of them for *

@@ -114,9 +114,21 @@ set pin_groups [list \
   scan_      {scan_*} top [expr {$die_middle + 5.856}] [expr {$die_middle + 37.856}]]
 
 set scan_enable_port scan_en
+# Each tile's chain runs on through the 1,190 clk flops nearest its scan_out,
+# which makes 4,124 flops with the tile's 2,934. Chain 0 keeps the other 4,126.
+# The top's flops must follow the tile, because one ahead of it would drive a
+# tile input that the RTL drives from the port.
 set scan_chains {
   {scan_in[0] scan_out[0] clk}
   {scan_in[1] scan_out[1] pclk}
+  {scan_in[2] scan_out[2] clk u_tile0 1190}
+  {scan_in[3] scan_out[3] clk u_tile1 1190}
+  {scan_in[4] scan_out[4] clk u_tile2 1190}
+  {scan_in[5] scan_out[5] clk u_tile3 1190}
+  {scan_in[6] scan_out[6] clk u_tile4 1190}
+  {scan_in[7] scan_out[7] clk u_tile5 1190}
+  {scan_in[8] scan_out[8] clk u_tile6 1190}
+  {scan_in[9] scan_out[9] clk u_tile7 1190}
 }
 set scan_chain_end_avoid {*_sync.stage1*}
 set scan_flop_map {
