@@ -54,7 +54,7 @@ SCAN_TOP=$top SCAN_NETLISTS="${netlists[*]}" SCAN_CHAINS=$chains \
 status=$?
 grep '^scan_chains:' "$out_dir/${level}_chains.log"
 [ "$status" -eq 0 ] && [ -s "$chains" ] || fail "chain lengths not found, see $out_dir/${level}_chains.log"
-plusargs=($(awk '$1 == "chain" { printf "+chain%d=%d\n", $2, $3 }' "$chains"))
+plusargs=($(awk '$1 == "chain" || $1 == "tile" { printf "+%s%d=%d\n", $1, $2, $3 }' "$chains"))
 
 # Shift through every chain
 scripts/cell_models.sh "$out_dir/models" > /dev/null || fail "no cell models"
