@@ -65,11 +65,37 @@ proc clock_port {pin} {
   return $port
 }
 
+# Read each tile chain's share of top flops from the layout settings
+# Chain 2+k runs through tile k and then through as many top clk flops as the settings give it.
+set shares [dict create]
+if {$top ne "zrop_tile"} {
+  set settings_file [file join [file dirname [info script]] .. flow $top settings.tcl]
+  set settings_channel [open $settings_file]
+  set settings [read $settings_channel]
+  close $settings_channel
+  if {![regexp {\nset scan_chains \{(.*?)\n\}} $settings -> chain_list]} {
+    fail "no scan_chains in $settings_file"
+  }
+  foreach chain $chain_list {
+    lassign $chain in_port out_port clock tile share
+    if {$tile eq ""} {
+      continue
+    }
+    if {![regexp {^scan_out\[(\d+)\]$} $out_port -> index] || ![string is integer -strict $share]} {
+      fail "cannot read the chain $chain in $settings_file"
+    }
+    dict set shares $index $share
+    puts "scan_chains: chain $index runs through $tile, then $share top flops"
+  }
+}
+
 # Sort the flops into chains
-# A tile has one chain. At the top, chain 0 holds the top's clk flops, chain 1 its pclk flops
-# and chain 2+k the flops of tile k. The lengths are counted, not traced along the chain, so
-# that a chain which skips or repeats a flop shows in the shift simulation.
+# A tile has one chain. At the top, chain 1 holds the pclk flops and tile k's flops start chain
+# 2+k. The top's clk flops are shared out as the settings say, chain 0 taking the rest. The
+# lengths are counted, not traced along the chain, so that a chain which skips or repeats a flop
+# shows in the shift simulation.
 set lengths [dict create]
+set tile_lengths [dict create]
 set unscanned {}
 foreach flop [all_registers -edge_triggered -cells] {
   set kind [get_property $flop ref_name]
@@ -85,6 +111,7 @@ foreach flop [all_registers -edge_triggered -cells] {
     set chain 0
   } elseif {[llength $path] > 1 && [regexp {^u_tile([0-7])$} [lindex $path 0] -> tile]} {
     set chain [expr {2 + $tile}]
+    dict incr tile_lengths $chain
   } else {
     set port [clock_port [get_pins [get_full_name $flop]/CLK]]
     switch -- $port {
@@ -98,13 +125,26 @@ foreach flop [all_registers -edge_triggered -cells] {
 if {[llength $unscanned] > 0} {
   fail "[llength $unscanned] flops have no scan input, e.g. [lindex $unscanned 0]"
 }
+dict for {chain share} $shares {
+  set clk_left [expr {[dict exists $lengths 0] ? [dict get $lengths 0] : 0}]
+  if {$clk_left < $share} {
+    fail "only $clk_left top clk flops are left for the $share of chain $chain"
+  }
+  dict incr lengths 0 -$share
+  dict incr lengths $chain $share
+}
 
-# Write one line per chain, "chain INDEX LENGTH"
+# Write one line per chain, "chain INDEX LENGTH", and one per tile chain, "tile INDEX LENGTH"
 set chain_count [expr {$top eq "zrop_tile" ? 1 : 10}]
 set chain_file [open $::env(SCAN_CHAINS) w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : 0}]
   puts $chain_file "chain $chain $length"
   puts "scan_chains: chain $chain holds $length scan flops"
+  if {[dict exists $shares $chain]} {
+    set tile_length [expr {[dict exists $tile_lengths $chain] ? [dict get $tile_lengths $chain] : 0}]
+    puts $chain_file "tile $chain $tile_length"
+    puts "scan_chains: chain $chain leaves its tile after $tile_length scan flops"
+  }
 }
 close $chain_file

@@ -133,6 +133,24 @@ module zrop_scan_tb;
   int unknown [CHAINS];
   int first_wrong [CHAINS];
 
+  // Tap the tiles' scan_out pins, where a chain through a tile hands over to top flops
+  int tile_length [CHAINS];
+  int tile_compared [CHAINS];
+  int tile_wrong [CHAINS];
+  logic [CHAINS-1:0] tile_out;
+  assign tile_out[0] = 1'b0;
+`ifndef ZROP_SCAN_TILE
+  assign tile_out[1] = 1'b0;
+  assign tile_out[2] = dut.u_tile0.scan_out;
+  assign tile_out[3] = dut.u_tile1.scan_out;
+  assign tile_out[4] = dut.u_tile2.scan_out;
+  assign tile_out[5] = dut.u_tile3.scan_out;
+  assign tile_out[6] = dut.u_tile4.scan_out;
+  assign tile_out[7] = dut.u_tile5.scan_out;
+  assign tile_out[8] = dut.u_tile6.scan_out;
+  assign tile_out[9] = dut.u_tile7.scan_out;
+`endif
+
   initial begin
     int cycles;
     int passed;
@@ -155,6 +173,12 @@ module zrop_scan_tb;
       wrong[c] = 0;
       unknown[c] = 0;
       first_wrong[c] = -1;
+      if (!$value$plusargs($sformatf("tile%0d=%%d", c), tile_length[c])) tile_length[c] = 0;
+      if (tile_length[c] >= length[c] && tile_length[c] > 0) begin
+        $error("chain %0d leaves its tile after %0d flops but holds only %0d", c, tile_length[c], length[c]);
+      end
+      tile_compared[c] = 0;
+      tile_wrong[c] = 0;
     end
     $display("zrop_scan_tb: %0d chains, shifting %0d cycles with scan_en high", CHAINS, cycles);
 
@@ -177,6 +201,11 @@ module zrop_scan_tb;
             if (first_wrong[c] < 0) first_wrong[c] = t;
           end
         end
+        // Check the hand-over too, so that the tile's part of the chain is known to come first
+        if (tile_length[c] > 0 && t >= tile_length[c]) begin
+          tile_compared[c]++;
+          if (tile_out[c] !== (sent[c][t - tile_length[c]] ^ tile_length[c][0])) tile_wrong[c]++;
+        end
         bit_in = 1'($urandom);
         sent[c].push_back(bit_in);
         scan_in[c] = bit_in;
@@ -188,7 +217,12 @@ module zrop_scan_tb;
     passed = 0;
     failed = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      if (compared[c] == 0 || wrong[c] > 0 || unknown[c] > 0) begin
+      if (tile_length[c] > 0) begin
+        $display("chain %0d: tile scan_out after %0d cycles, %0d bits compared, %0d wrong, %0d top flops follow",
+                 c, tile_length[c], tile_compared[c], tile_wrong[c], length[c] - tile_length[c]);
+      end
+      if (compared[c] == 0 || wrong[c] > 0 || unknown[c] > 0
+          || (tile_length[c] > 0 && (tile_compared[c] == 0 || tile_wrong[c] > 0))) begin
         $display("chain %0d: length %0d, %0d bits compared, %0d wrong, %0d unknown, first bad at cycle %0d, FAIL",
                  c, length[c], compared[c], wrong[c], unknown[c], first_wrong[c]);
         failed++;
