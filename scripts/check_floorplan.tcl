@@ -267,6 +267,20 @@ proc reaches_port {net port} {
   return 0
 }
 
+proc reaches_pin {net inst pin} {
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst && [[$iterm getMTerm] getName] eq $pin} {
+      return 1
+    }
+    if {[$iterm isInputSignal] && [repeater_kind $load] ne "none"
+        && [repeater_output $load] ne "NULL" && [reaches_pin [repeater_output $load] $inst $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Number of inversions from the port to the net, or -1 where it is not driven from it
 proc inversions_from_port {net port} {
   foreach bterm [$net getBTerms] {
@@ -304,8 +318,23 @@ set visited [dict create]
 set chain_notes {}
 set chain_ok [expr {$plain_flops == 0}]
 foreach chain $scan_chains {
-  lassign $chain in_port out_port clock
+  lassign $chain in_port out_port clock tile share
   set net [[$block findBTerm $in_port] getNet]
+
+  # A chain through a tile reaches the tile's scan_in from the port with no flop between
+  if {$tile ne ""} {
+    set tile_inst [$block findInst $tile]
+    if {$net eq "NULL" || ![reaches_pin $net $tile_inst scan_in]} {
+      set chain_ok 0
+      lappend chain_notes "$in_port does not reach $tile scan_in through repeaters alone"
+    }
+    set net [[$tile_inst findITerm scan_out] getNet]
+    if {$net eq "NULL"} {
+      set chain_ok 0
+      lappend chain_notes "$tile scan_out is unconnected"
+      continue
+    }
+  }
   set length 0
   set last ""
   while {$net ne "NULL"} {
@@ -334,7 +363,14 @@ foreach chain $scan_chains {
         lappend chain_notes "$out_port ends on [$last getName]"
       }
     }
-    lappend chain_notes "$in_port $length flops"
+    if {$tile eq ""} {
+      lappend chain_notes "$in_port $length flops"
+    } elseif {$length != $share} {
+      set chain_ok 0
+      lappend chain_notes "$in_port holds $length flops after $tile, not $share"
+    } else {
+      lappend chain_notes "$in_port $tile and $length flops"
+    }
   }
 }
 if {[dict size $visited] != $scan_flops} {
