@@ -96,14 +96,40 @@ Scan
 The block has two modes. In mode ``func`` you hold ``scan_en`` at 0. In mode
 ``shift`` you hold it at 1 and run both clocks at 10 ns (100 MHz). ``scan_en``
 also enables every clock gate, so each of the ten chains shifts on its own
-clock. Chain 0 holds the top's ``clk`` flops, chain 1 its ``pclk`` flops and
-chain 2+k the flops of ``u_tile<k>``, which reach the top through the tile's
-own ``scan_in`` and ``scan_out``.
+clock. The ``clk`` flops are spread over nine chains of nearly equal length,
+so a full load or unload takes 4,126 shift cycles (41.3 us).
 
-The chains are stitched after placement, so the RTL drives ``scan_out`` low
-and only the netlists of the hand-off carry the chains. No chain ends on the
-first flop of a synchronizer. Chain lengths are taken from the stitched
-netlist.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Contents, from ``scan_in`` to ``scan_out``
+     - Flops
+   * - 0
+     - ``clk``
+     - Top flops
+     - 4,126
+   * - 1
+     - ``pclk``
+     - Top flops
+     - 108
+   * - 2+k (k = 0 to 7)
+     - ``clk``
+     - The 2,934 flops of ``u_tile<k>``, then 1,190 top flops
+     - 4,124
+
+The eight tiles and the top hold 37,118 ``clk`` flops together, 4,124.2 for
+each of the nine chains. Chain 2+k enters ``u_tile<k>`` at its ``scan_in``
+straight from the port, as the RTL wires it, and the top flops follow the
+tile's ``scan_out``. They are the top flops nearest that pin, and chain 0
+takes the rest, most of them in the middle of the spine and next to the north
+pins.
+
+The chains are stitched after placement, so the RTL drives ``scan_out[0]`` and
+``scan_out[1]`` low and connects each tile's ``scan_out`` to its port. Only the
+netlists of the hand-off carry the balanced chains. No chain ends on the first
+flop of a synchronizer.
 
 Power
 -----

@@ -55,8 +55,9 @@ Clocks and resets
    * - ``scan_in``
      - in
      - 10
-     - Scan chain inputs. Chain 0 holds the top's ``clk`` flops, chain 1 its
-       ``pclk`` flops, chain 2+k the flops of tile k.
+     - Scan chain inputs. Chain 0 holds top ``clk`` flops, chain 1 the
+       ``pclk`` flops, and chain 2+k runs through tile k and then through top
+       ``clk`` flops. The integration notes give the lengths (section Scan).
    * - ``scan_out``
      - out
      - 10
