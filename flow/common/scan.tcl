@@ -166,9 +166,12 @@ proc stitch_scan_chain {instances in_port out_port band_height avoid {tile ""}} 
 }
 
 # Flops of every chain, keyed by its output port. A chain through a tile
-# names the tile and how many flops of its clock it takes after it. Those
-# shares are claimed nearest first, by Manhattan distance from each tile's
-# scan_out, and the chain of the same clock without a tile takes the rest.
+# names the tile and how many flops of its clock it takes after it, and the
+# chain of the same clock without a tile takes the rest. Where a clock has
+# tile chains, every chain claims flops nearest first, by Manhattan distance
+# from the tile's scan_out or, for the rest, from the chain's output port.
+# The rest chain competes so that the flops next to the north pins stay on it
+# rather than filling a tile chain that had to reach across the tiles.
 proc share_scan_flops {chains} {
   set block [ord::get_db_block]
   set members [dict create]
@@ -180,8 +183,9 @@ proc share_scan_flops {chains} {
   foreach clock [lsort -unique $clocks] {
     set flops [scan_chain_flops $clock]
     set rest_port ""
+    set rest_count [llength $flops]
     set left [dict create]
-    set pairs {}
+    set anchors {}
     foreach chain $chains {
       lassign $chain in_port out_port chain_clock tile count
       if {$chain_clock ne $clock} {
@@ -190,12 +194,24 @@ proc share_scan_flops {chains} {
       dict set members $out_port {}
       if {$tile eq ""} {
         set rest_port $out_port
-        continue
+      } else {
+        lappend anchors $out_port [[[$block findInst $tile] findITerm scan_out] getBBox]
+        dict set left $out_port $count
+        incr rest_count -$count
       }
-      set pin [[[$block findInst $tile] findITerm scan_out] getBBox]
+    }
+    if {$rest_count < 0} {
+      error "share_scan_flops: the shares of $clock ask for [expr {-$rest_count}] flops more than it has"
+    }
+    if {$rest_port ne "" && [dict size $left] > 0} {
+      lappend anchors $rest_port [[lindex [[$block findBTerm $rest_port] getBPins] 0] getBBox]
+      dict set left $rest_port $rest_count
+    }
+
+    set pairs {}
+    foreach {out_port pin} $anchors {
       set pin_x [$pin xCenter]
       set pin_y [$pin yCenter]
-      dict set left $out_port $count
       set index 0
       foreach inst $flops {
         set box [$inst getBBox]
