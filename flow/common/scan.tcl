@@ -171,7 +171,9 @@ proc stitch_scan_chain {instances in_port out_port band_height avoid {tile ""}} 
 # tile chains, every chain claims flops nearest first, by Manhattan distance
 # from the tile's scan_out or, for the rest, from the chain's output port.
 # The rest chain competes so that the flops next to the north pins stay on it
-# rather than filling a tile chain that had to reach across the tiles.
+# rather than filling a tile chain that had to reach across the tiles. The
+# nearest-first claim leaves the last flops to chains far from them, so pairs
+# of chains then trade flops while a trade shortens the summed distance.
 proc share_scan_flops {chains} {
   set block [ord::get_db_block]
   set members [dict create]
@@ -209,14 +211,16 @@ proc share_scan_flops {chains} {
     }
 
     set pairs {}
+    array unset span
     foreach {out_port pin} $anchors {
       set pin_x [$pin xCenter]
       set pin_y [$pin yCenter]
       set index 0
       foreach inst $flops {
         set box [$inst getBBox]
-        lappend pairs [list [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}] \
-          $index $out_port]
+        set span($out_port,$index) \
+          [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+        lappend pairs [list $span($out_port,$index) $index $out_port]
         incr index
       }
     }
@@ -240,6 +244,60 @@ proc share_scan_flops {chains} {
     }
     if {$rest_port eq "" && [lsearch -exact $claimed 0] >= 0} {
       error "share_scan_flops: $clock flops left over with no chain to take them"
+    }
+
+    # Trade flops between pairs of tile chains, the best trades first
+    set ports [dict keys [dict remove $left $rest_port]]
+    set owned [dict create]
+    foreach out_port $ports {
+      dict set owned $out_port {}
+    }
+    set index 0
+    foreach out_port $owner {
+      dict lappend owned $out_port $index
+      incr index
+    }
+    for {set round 1} {$round <= 8 && [llength $ports] > 1} {incr round} {
+      set trades 0
+      foreach first $ports {
+        foreach second [lrange $ports [expr {[lsearch -exact $ports $first] + 1}] end] {
+          set outward {}
+          foreach index [dict get $owned $first] {
+            lappend outward [list [expr {$span($second,$index) - $span($first,$index)}] $index]
+          }
+          set inward {}
+          foreach index [dict get $owned $second] {
+            lappend inward [list [expr {$span($first,$index) - $span($second,$index)}] $index]
+          }
+          set traded 0
+          foreach out [lsort -integer -index 0 $outward] in [lsort -integer -index 0 $inward] {
+            if {$out eq "" || $in eq "" || [lindex $out 0] + [lindex $in 0] >= 0} {
+              break
+            }
+            lset owner [lindex $out 1] $second
+            lset owner [lindex $in 1] $first
+            incr traded
+          }
+          if {$traded > 0} {
+            set first_list {}
+            set second_list {}
+            foreach index [concat [dict get $owned $first] [dict get $owned $second]] {
+              if {[lindex $owner $index] eq $first} {
+                lappend first_list $index
+              } else {
+                lappend second_list $index
+              }
+            }
+            dict set owned $first $first_list
+            dict set owned $second $second_list
+            incr trades $traded
+          }
+        }
+      }
+      puts "share_scan_flops: $clock, round $round, $trades flops traded"
+      if {$trades == 0} {
+        break
+      }
     }
 
     # Keep the original order within each chain

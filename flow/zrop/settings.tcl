@@ -114,7 +114,7 @@ set pin_groups [list \
   scan_      {scan_*} top [expr {$die_middle + 5.856}] [expr {$die_middle + 37.856}]]
 
 set scan_enable_port scan_en
-# Each tile's chain runs on through the 1,190 clk flops nearest its scan_out,
+# Each tile's chain runs on through 1,190 clk flops close to its scan_out,
 # which makes 4,124 flops with the tile's 2,934. Chain 0 keeps the other 4,126.
 # The top's flops must follow the tile, because one ahead of it would drive a
 # tile input that the RTL drives from the port.
