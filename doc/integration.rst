@@ -122,9 +122,9 @@ so a full load or unload takes 4,126 shift cycles (41.3 us).
 The eight tiles and the top hold 37,118 ``clk`` flops together, 4,124.2 for
 each of the nine chains. Chain 2+k enters ``u_tile<k>`` at its ``scan_in``
 straight from the port, as the RTL wires it, and the top flops follow the
-tile's ``scan_out``. They are the top flops nearest that pin, and chain 0
-takes the rest, most of them in the middle of the spine and next to the north
-pins.
+tile's ``scan_out``. They are chosen by their distance from that pin, so each
+tile's chain stays beside its tile. Chain 0 takes the rest, most of them in
+the middle of the spine and next to the north pins.
 
 The chains are stitched after placement, so the RTL drives ``scan_out[0]`` and
 ``scan_out[1]`` low and connects each tile's ``scan_out`` to its port. Only the
