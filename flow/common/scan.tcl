@@ -166,14 +166,13 @@ proc stitch_scan_chain {instances in_port out_port band_height avoid {tile ""}} 
 }
 
 # Flops of every chain, keyed by its output port. A chain through a tile
-# names the tile and how many flops of its clock it takes after it, and the
-# chain of the same clock without a tile takes the rest. Where a clock has
-# tile chains, every chain claims flops nearest first, by Manhattan distance
-# from the tile's scan_out or, for the rest, from the chain's output port.
-# The rest chain competes so that the flops next to the north pins stay on it
-# rather than filling a tile chain that had to reach across the tiles. The
-# nearest-first claim leaves the last flops to chains far from them, so pairs
-# of chains then trade flops while a trade shortens the summed distance.
+# names the tile and the number of its clock's flops that follow the tile,
+# and the chain of that clock without a tile takes the rest. Every chain
+# claims flops nearest first, by Manhattan distance from the tile's scan_out
+# or from the rest chain's own port, so the flops by the north pins stay on
+# the rest chain. The tile chains then trade flops in pairs while a trade
+# shortens their summed distance, because the claim leaves its last flops to
+# whichever chain still has room, however far away.
 proc share_scan_flops {chains} {
   set block [ord::get_db_block]
   set members [dict create]
