@@ -93,8 +93,10 @@ proc connect_clock_gate_enables {enable_port} {
 # Orders the scan flops along bands of the given height, west to east in
 # even bands and back in odd ones, and threads SI from the previous QN. A
 # synchronizer's first stage never ends a chain, so the last flop whose name
-# matches none of the avoid patterns moves to the end.
-proc stitch_scan_chain {instances in_port out_port band_height avoid} {
+# matches none of the avoid patterns moves to the end. Given a tile, the chain
+# starts at the tile's scan_out rather than at the input port, which stays on
+# the tile's scan_in as the RTL wires it.
+proc stitch_scan_chain {instances in_port out_port band_height avoid {tile ""}} {
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
   set band [expr {round($band_height * $unit)}]
@@ -122,9 +124,17 @@ proc stitch_scan_chain {instances in_port out_port band_height avoid} {
     }
   }
 
-  set in_net [[$block findBTerm $in_port] getNet]
   set out_term [$block findBTerm $out_port]
-  set previous_net $in_net
+  if {$tile eq ""} {
+    set previous_net [[$block findBTerm $in_port] getNet]
+  } else {
+    # Move the tile's scan_out to a net of its own. Left on the port's net,
+    # it would keep the port's name, which the netlist writer reads as the port.
+    set tile_out [[$block findInst $tile] findITerm scan_out]
+    $tile_out disconnect
+    set previous_net [odb::dbNet_create $block ${tile}_scan_out]
+    $tile_out connect $previous_net
+  }
   foreach entry $ordered {
     set inst [lindex $entry 2]
     set si [$inst findITerm SI]
@@ -147,8 +157,154 @@ proc stitch_scan_chain {instances in_port out_port band_height avoid} {
     }
   }
   $out_term connect $previous_net
-  puts "stitch_scan_chain: $in_port -> $out_port, [llength $ordered] flops"
+  if {$tile eq ""} {
+    puts "stitch_scan_chain: $in_port -> $out_port, [llength $ordered] flops"
+  } else {
+    puts "stitch_scan_chain: $in_port -> $tile -> $out_port, [llength $ordered] flops after the tile"
+  }
   return [llength $ordered]
+}
+
+# Flops of every chain, keyed by its output port. A chain through a tile
+# names the tile and the number of its clock's flops that follow the tile,
+# and the chain of that clock without a tile takes the rest. Every chain
+# claims flops nearest first, by Manhattan distance from the tile's scan_out
+# or from the rest chain's own port, so the flops by the north pins stay on
+# the rest chain. The tile chains then trade flops in pairs while a trade
+# shortens their summed distance, because the claim leaves its last flops to
+# whichever chain still has room, however far away.
+proc share_scan_flops {chains} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  set clocks {}
+  foreach chain $chains {
+    lappend clocks [lindex $chain 2]
+  }
+
+  foreach clock [lsort -unique $clocks] {
+    set flops [scan_chain_flops $clock]
+    set rest_port ""
+    set rest_count [llength $flops]
+    set left [dict create]
+    set anchors {}
+    foreach chain $chains {
+      lassign $chain in_port out_port chain_clock tile count
+      if {$chain_clock ne $clock} {
+        continue
+      }
+      dict set members $out_port {}
+      if {$tile eq ""} {
+        set rest_port $out_port
+      } else {
+        lappend anchors $out_port [[[$block findInst $tile] findITerm scan_out] getBBox]
+        dict set left $out_port $count
+        incr rest_count -$count
+      }
+    }
+    if {$rest_count < 0} {
+      error "share_scan_flops: the shares of $clock ask for [expr {-$rest_count}] flops more than it has"
+    }
+    if {$rest_port ne "" && [dict size $left] > 0} {
+      lappend anchors $rest_port [[lindex [[$block findBTerm $rest_port] getBPins] 0] getBBox]
+      dict set left $rest_port $rest_count
+    }
+
+    set pairs {}
+    array unset span
+    foreach {out_port pin} $anchors {
+      set pin_x [$pin xCenter]
+      set pin_y [$pin yCenter]
+      set index 0
+      foreach inst $flops {
+        set box [$inst getBBox]
+        set span($out_port,$index) \
+          [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+        lappend pairs [list $span($out_port,$index) $index $out_port]
+        incr index
+      }
+    }
+
+    # Claim the nearest pairs first, one chain a flop
+    set owner [lrepeat [llength $flops] $rest_port]
+    set claimed [lrepeat [llength $flops] 0]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance index out_port
+      if {[lindex $claimed $index] || [dict get $left $out_port] == 0} {
+        continue
+      }
+      lset claimed $index 1
+      lset owner $index $out_port
+      dict incr left $out_port -1
+    }
+    dict for {out_port count} $left {
+      if {$count > 0} {
+        error "share_scan_flops: $out_port is $count flops short of its share"
+      }
+    }
+    if {$rest_port eq "" && [lsearch -exact $claimed 0] >= 0} {
+      error "share_scan_flops: $clock flops left over with no chain to take them"
+    }
+
+    # Trade flops between pairs of tile chains, the best trades first
+    set ports [dict keys [dict remove $left $rest_port]]
+    set owned [dict create]
+    foreach out_port $ports {
+      dict set owned $out_port {}
+    }
+    set index 0
+    foreach out_port $owner {
+      dict lappend owned $out_port $index
+      incr index
+    }
+    for {set round 1} {$round <= 8 && [llength $ports] > 1} {incr round} {
+      set trades 0
+      foreach first $ports {
+        foreach second [lrange $ports [expr {[lsearch -exact $ports $first] + 1}] end] {
+          set outward {}
+          foreach index [dict get $owned $first] {
+            lappend outward [list [expr {$span($second,$index) - $span($first,$index)}] $index]
+          }
+          set inward {}
+          foreach index [dict get $owned $second] {
+            lappend inward [list [expr {$span($first,$index) - $span($second,$index)}] $index]
+          }
+          set traded 0
+          foreach out [lsort -integer -index 0 $outward] in [lsort -integer -index 0 $inward] {
+            if {$out eq "" || $in eq "" || [lindex $out 0] + [lindex $in 0] >= 0} {
+              break
+            }
+            lset owner [lindex $out 1] $second
+            lset owner [lindex $in 1] $first
+            incr traded
+          }
+          if {$traded > 0} {
+            set first_list {}
+            set second_list {}
+            foreach index [concat [dict get $owned $first] [dict get $owned $second]] {
+              if {[lindex $owner $index] eq $first} {
+                lappend first_list $index
+              } else {
+                lappend second_list $index
+              }
+            }
+            dict set owned $first $first_list
+            dict set owned $second $second_list
+            incr trades $traded
+          }
+        }
+      }
+      puts "share_scan_flops: $clock, round $round, $trades flops traded"
+      if {$trades == 0} {
+        break
+      }
+    }
+
+    # Keep the original order within each chain
+    foreach inst $flops out_port $owner {
+      dict lappend members $out_port $inst
+    }
+  }
+  return $members
 }
 
 # Scan flops of one chain, by clock name, or all of them for *
