@@ -7,7 +7,9 @@ EQCHECK ?= eqcheck
 THREADS ?= 4
 
 # Place and route, and simulation, for the rules of the physical flow and the scripts
+# A level's hook in FLOW_HOOKS holds the router's own settings.
 PNR = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
+FLOW_HOOKS = tools/hooks
 SIM = $(POPPY) sim
 
 # Slow-corner libraries, as synthesis reads them
