@@ -140,7 +140,7 @@ $(PROOF_VENV)/packages.txt: tests/proofs/requirements.txt
 # Mutant survivor proofs
 # Each proof fails unless it first refutes a control change beside its survivor. Yosys, sby and
 # Yices come from the machine, and a proof that can't find one fails.
-SURVIVOR_PROOFS ?= tests/proofs/survivor_bit42.py tests/proofs/survivor_queue_pointer.py
+SURVIVOR_PROOFS ?= tests/proofs/survivor_bit42.py tests/proofs/survivor_queue_pointer.py tests/proofs/survivor_lzc_count.py
 
 survivor-proofs: $(PROOF_VENV)/packages.txt
 	@status=0; \
