@@ -18,7 +18,7 @@ zrop_tile_EXTRA :=
 
 zrop_BUILD ?= build/zrop
 zrop_NETLIST ?= build/zrop/synth/synth.v
-zrop_SDC ?= constraints/zrop.sdc constraints/zrop_flow.sdc
+zrop_SDC ?= constraints/zrop.sdc
 
 # The top reads the tile's abstract and timing view, written from this stage
 zrop_tile_VIEW_STAGE ?= route
@@ -37,13 +37,13 @@ define flow_stage
 $$($(1)_BUILD)/$(2).stamp: FORCE $(if $(3),$$($(1)_BUILD)/$(3).odb,$$($(1)_NETLIST) $$($(1)_EXTRA))
 	@tclsh flow/common/stamp.tcl $$@ flow/$(1)/settings.tcl $(2) "$$(PNR)" \
 	  $$(FLOW_COMMON) $(wildcard flow/common/$(2).tcl) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$($(1)_SDC) \
-	  $(if $(3),$$($(1)_BUILD)/$(3).odb,$$($(1)_NETLIST) $$($(1)_EXTRA))
+	  $$(wildcard $$(FLOW_HOOKS)/$(1).tcl) $(if $(3),$$($(1)_BUILD)/$(3).odb,$$($(1)_NETLIST) $$($(1)_EXTRA))
 
 $$($(1)_BUILD)/$(2).odb: $$($(1)_BUILD)/$(2).stamp
 	@mkdir -p $$($(1)_BUILD)/logs
 	@echo "flow: $(1) $(2)"
 	@BUILD_DIR=$$($(1)_BUILD) FLOW_NETLIST=$$($(1)_NETLIST) FLOW_SDC="$$($(1)_SDC)" \
-	  TILE_VIEWS=$$(zrop_tile_VIEWS) \
+	  TILE_VIEWS=$$(zrop_tile_VIEWS) FLOW_HOOKS=$$(FLOW_HOOKS) \
 	  $$(PNR) flow/$(1)/$(2).tcl > $$($(1)_BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -20 $$($(1)_BUILD)/logs/$(2).log; rm -f $$@; exit 1; }
 	@grep -E "^(utilization|cells|worst_setup_slack_ps) " $$($(1)_BUILD)/reports/$(2).figures || true

@@ -17,7 +17,13 @@ if {!$eco_vt_swap} {
   lappend eco_setup_options -skip_vt_swap
 }
 repair_timing {*}$eco_setup_options
+if {$hold_cells ne {}} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_cells ne {}} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 global_route -end_incremental
 

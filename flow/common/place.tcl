@@ -86,7 +86,8 @@ if {$anchored ne {}} {
 }
 
 # Place again for timing
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density \
+  -keep_resize_below_overflow $placement_keep_resize
 foreach register $anchored {
   $register setPlacementStatus PLACED
 }

@@ -7,7 +7,13 @@ global_route -congestion_report_file $report_dir/congestion.rpt
 # Repair on the global routes
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $repair_setup_margin -skip_vt_swap
+if {$hold_cells ne {}} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_cells ne {}} {
+  set_dont_use $hold_cells
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -170,9 +170,94 @@ foreach pin [get_pins u_tile*/clk] {
 }
 close $arrivals
 
+# Reorder each chain by clock leaf
+# Chains stitched by location cross from one leaf of the tree to the next at
+# almost every link, and the skew between leaves made two links in three miss
+# hold. Each chain now visits the flops of one leaf net together, in their
+# order along the chain, so only the links between leaves see skew. The first
+# and last flop of a chain keep their places and the nets at its ends.
+proc scan_driver {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+foreach term [$block getBTerms] {
+  if {![string match scan_out* [$term getName]]} {
+    continue
+  }
+  set chain {}
+  for {set flop [scan_driver [$term getNet]]} {$flop ne "NULL"} \
+      {set flop [scan_driver [[$flop findITerm SI] getNet]]} {
+    set chain [linsert $chain 0 $flop]
+  }
+  if {[llength $chain] < 3} {
+    continue
+  }
+  set groups [dict create]
+  foreach flop [lrange $chain 1 end-1] {
+    dict lappend groups [[$flop findITerm CLK] getNet] $flop
+  }
+  set order [list [lindex $chain 0]]
+  dict for {leaf members} $groups {
+    lappend order {*}$members
+  }
+  lappend order [lindex $chain end]
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set flop [lindex $order $index]
+    set previous [lindex $order [expr {$index - 1}]]
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect [[$previous findITerm QN] getNet]
+  }
+  puts "clock: [$term getName] reordered over [dict size $groups] leaves, [llength $order] flops"
+}
+
+# Drop repeaters left without loads by the new links
+set dropped 1
+while {$dropped} {
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set dropped 1
+    }
+  }
+}
+estimate_parasitics -placement
+
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin $repair_setup_margin -skip_vt_swap
+if {$hold_cells ne {}} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_cells ne {}} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 check_placement -verbose
 

@@ -7,6 +7,9 @@ set vt_flavours {L R SL}
 # Clock gates stay at ICGx1 and ICGx2, so that the tree is buffered behind a gate
 # rather than loading the trunk with a large gate's clock pin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+# Hold repair may take the delay cells, which the pattern above leaves out.
+# One of them stands for two or three buffers on a short path.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set tile_views $::env(TILE_VIEWS)
 set macro_lefs [list \
   $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -19,9 +22,10 @@ set macro_libs [dict create \
   slow [concat $sram_libs $tile_views/zrop_tile_ss.lib] \
   fast [concat $sram_libs $tile_views/zrop_tile_ff.lib]]
 set clock_wire_layer M5
-# scan_en stays free of its case analysis so that the flow repairs hold on
-# the shift paths too. Sign-off's modes hold it at 0 or 1.
-set free_ports {scan_en}
+# scan_en keeps sign-off's case analysis, which never times it, so setup
+# repair no longer builds it a tree for the functional period. Repair of
+# slew and load still buffers its net.
+set free_ports {}
 # M8 and M9 carry no resistance in the platform, which stops drop analysis
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
@@ -149,6 +153,9 @@ set scan_flop_map {
 set anchored_ports {zcull_* apb_* rst_n presetn}
 set anchor_inset 1.0
 set place_density 0.6
+# The timing-driven placement sizes and buffers only for its own estimates,
+# and keeps none of it. Kept, its buffers were a third of the top's cells.
+set placement_keep_resize 0
 set stitch_band_height 5.4
 set repair_setup_margin 0
 

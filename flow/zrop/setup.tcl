@@ -10,3 +10,6 @@ source $flow_dir/common/scan.tcl
 foreach {layer resistance} $upper_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
+
+# Router settings beyond OpenROAD's
+source $::env(FLOW_HOOKS)/zrop.tcl

@@ -7,6 +7,7 @@ set vt_flavours {L R SL}
 # Clock gates stay at ICGx1 and ICGx2, so that the tree is buffered behind a gate
 # rather than loading the trunk with a large gate's clock pin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+set hold_cells {}
 set macro_lefs {}
 set macro_libs {slow {} typical {} fast {}}
 # scan_en stays free of its case analysis so that the flow repairs hold on
@@ -70,6 +71,7 @@ set scan_flop_map {
 # Place
 set anchored_ports {}
 set place_density 0.66
+set placement_keep_resize 1
 set stitch_band_height 5.4
 set repair_setup_margin 0
 
