@@ -748,6 +748,7 @@ module zrop (
   zrop_bound_merger u_bounds (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .bound_enable (bound_enable),
     .bd_valid     (bd_valid),
     .bd_bx        (bd_bx),
