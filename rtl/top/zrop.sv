@@ -729,6 +729,7 @@ module zrop (
   zrop_result_collector u_results (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .rs_valid  (rs_valid),
     .rs_mask   (rs_mask),
     .rs_qx     (rs_qx),
