@@ -680,6 +680,7 @@ module zrop (
   zrop_evict_buffer u_evict (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .base           (base),
     .pitch          (pitch),
     .mq_evict       (mq_evict),
