@@ -704,6 +704,7 @@ module zrop (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .account_rst_n (account_rst_n),
+    .scan_en       (scan_en),
     .base          (base),
     .pitch         (pitch),
     .mq_miss       (mq_miss),
