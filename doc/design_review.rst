@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it.
 Findings R1 to R12 come from that review, S1 to S5 from a second review of
-the revised plan, and G1 to G10 from a review of the tile's root clock gate
-(commit eab1e2a), read against the RTL before the tile was built with it. Each fix is part of the specification, and each row names the
+the revised plan, G1 to G10 from a review of the tile's root clock gate
+(commit eab1e2a), read against the RTL before the tile was built with it,
+P1 to P5 from a review of the plan for release 1.1 before its work began, and
+U1 to U4 from a review of the top's unit clock gates (commit 98be6b6), read
+against the RTL before the top was built with them. Each fix is part of the specification, and each row names the
 testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
 
 .. list-table::
@@ -228,6 +231,87 @@ testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
      - The wake-up test takes every wake-up cause after a long idle, once in
        traffic and once after each reset.
      - ``+test=apb_reset +then=wake``
+   * - P1
+     - Removing about 22,000 buffers takes about 1,600 um2 of cells and 3,000
+       um2 of die, which puts a die derived at 52% and 1.6:1 under the old
+       goal's minimum of 144,000 um2.
+     - serious
+     - The specification's die-area goal is now 140,000 to 149,500 um2, and
+       the floorplan derives the outline from the placed area of release
+       1.1.
+     - Sign-off's goals check (``die_area_um2``), run 026
+   * - P2
+     - A top flop stitched ahead of a tile's ``scan_in`` would drive a tile
+       input that the RTL drives from a port, and the top's equivalence would
+       fail.
+     - serious
+     - The top's share of each chain follows the tile's ``scan_out``, and
+       the placement check refuses a chain that reaches a tile's ``scan_in``
+       through anything but repeaters.
+     - ``make equiv-top`` on the final netlist, ``make zrop-check``, the scan
+       shift check
+   * - P3
+     - The IR analysis took the whole workload run with its warm-up of
+       misses, so the tile read 3.56 mW against 7.44 mW at full load, and the
+       top took a hand-copied 4.06 mW for each tile.
+     - serious
+     - Both levels take power over the workload's all-hit stretch
+       (``load_start_ns`` to ``load_end_ns``), and the top takes each tile's
+       figure from the tile's own run.
+     - Sign-off's ``power`` and ``ir`` checks at both levels, run 026
+   * - P4
+     - A unit gate ahead of a unit's port registers would add its delay to
+       port budgets that have no room for it, and move those registers off
+       the mean clock arrival that sign-off holds them to.
+     - serious
+     - Each unit's port stage, with its load enables, stays outside the unit
+       gate.
+     - Sign-off's ``clocks`` and ``slack`` checks, run 026
+   * - P5
+     - The longest hit is 15 cycles against 16, so one more register on the
+       quad-to-result path, or a gate that opens a cycle late, would spend
+       the last cycle of headroom.
+     - serious
+     - No register is added on that path, and the gates of the result
+       collector and bound merger open in the cycle of ``rs_valid`` and
+       ``bd_valid``.
+     - ``+test=latency`` and the hit latency figure of every run
+   * - U1
+     - The memory links' port registers sit behind gates that synthesis
+       infers, enabled from ``mem_wr_ready``, ``mem_rd_valid`` and
+       ``mem_rq_ready``. The estimate of synthesis puts ``mem_wr_ready`` to
+       its gate at +0.4 ps, against +24.4 ps before the unit gates.
+     - serious
+     - None in this release. The structure is that of release 1.0, which
+       sign-off passed, and the unit gates leave these registers outside.
+       The specification now says so. The paths are judged by sign-off on
+       the routed top.
+     - Sign-off's ``slack`` on the ``mem_`` ports at SS and FF, run 026
+   * - U2
+     - No target built the unit gate assertions, so a unit whose gate closes
+       while a register must load was caught only by the scoreboard, a cycle
+       later or not at all.
+     - serious
+     - ``make bench-assertions`` binds the top's gate checks beside the
+       tile's and counts every failed assertion. It runs in ``make ci`` and
+       ``make signoff``.
+     - ``make bench-assertions``, which fails on a build with
+       ``report_valid`` dropped from the merger's busy term
+   * - U3
+     - ``mq_evict_rd`` and ``read_seen`` in the eviction buffer and
+       ``word_valid`` in the read unit never open their gate alone, so a
+       mutant that removes one changes no output.
+     - minor
+     - The terms are kept, one for each group of registers they cover, and
+       their mutants are listed as unobservable.
+     - Sign-off's mutant draw of the top
+   * - U4
+     - With the unit gates, synthesis builds the ``zcull_ready`` load enable
+       from an AO21 and an INVx8 driving 87 loads, and its estimated margin
+       falls from 43.1 ps to 26.8 ps.
+     - minor
+     - None unless the routed margin falls with it.
+     - Sign-off's ``slack`` on the ``zcull_`` paths at SS and FF, run 026
 
 Findings R1, R5, S1 and S2 concern the cache protocol, and their cases are also
 states of the Murphi models. Every counterexample that a model gives becomes a

@@ -287,15 +287,17 @@ The four largest units of the top also have a gate each (``u_gate`` in the
 unit) at the root of their part of the tree. A unit gate opens in the cycle in
 which a tile port register presents the unit's input, while the registered
 core reset is low, and while any register behind it holds work. The unit's
-port stage stays on the free clock: its registers at the block's ports with
+port stage stays outside the unit gate: its registers at the block's ports with
 their skid entries and load enables, and the credits, grants and fill strobes
 that it returns to the tiles. Synthesis keeps the ``zcull_`` and ``res_``
 stages off the inferred gates too, because their enables come from a ready
-input late in the cycle. As with the tile, no register behind a closed unit
+input late in the cycle. The ``mem_`` stages keep the inferred gates that they
+had in release 1.0, whose enables take ``mem_wr_ready``, ``mem_rd_valid`` and
+``mem_rq_ready`` (design review U1). As with the tile, no register behind a closed unit
 gate changes, and ``ZROP_ROOT_GATE_OPEN`` holds the unit gates open.
 
 ==========  ===================  ===============================  ==============================  ======
-unit        opens on             stays open while                 on the free clock               flops
+unit        opens on             stays open while                 outside the unit gate           flops
 ==========  ===================  ===============================  ==============================  ======
 u_bounds    ``bd_valid``         an update is queued or merging,  ``zcull_`` stage, skid entry,    6,051
                                  or a report is open              ``bd_credit``
@@ -317,9 +319,13 @@ registers are ``quad_`` or ``fd_`` port registers on the quad-to-result path.
 The APB registers and the reset synchronizers are left on the free clock as
 well.
 
-Scan chains are stitched after placement. Chain 0 holds the flops of the top on
-``clk``, chain 1 those on ``pclk``, and chain 2+k the flops of tile k. No chain
-ends on the first stage of a synchronizer.
+Scan chains are stitched after placement. The ``clk`` flops are shared over
+nine chains of about 4,120 flops each. Chain 0 holds top flops alone, and chain
+2+k runs through tile k's own chain and then through about 1,190 top flops near
+that tile. Chain 1 holds the flops on ``pclk``. After the clock tree is built,
+each chain is reordered so that it visits the flops of one clock leaf together,
+which keeps the skew between leaves off most links. No chain ends on the first
+stage of a synchronizer.
 
 Floorplan
 ---------

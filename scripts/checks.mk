@@ -99,11 +99,11 @@ check-flat-timing: $(FINAL_SPEF_DIR)/zrop_tile.spef $(FINAL_SPEF_DIR)/zrop.spef 
 	done; \
 	exit $$status
 
-# Testbench with the tile's assertions bound in
+# Testbench with the assertions of the tile and of the top's unit gates bound in
 # The assertions stay out of the RTL because gate-level simulation starts the tile from random states,
 # in which they would fire before the synchronized reset arrives.
 BENCH_ASSERTIONS_DIR ?= build/bench-assertions
-BENCH_ASSERTIONS_FILES ?= tests/assertions/zrop_tile_checks.sv
+BENCH_ASSERTIONS_FILES ?= tests/assertions/zrop_tile_checks.sv tests/assertions/zrop_top_gate_checks.sv
 BENCH_ASSERTIONS_TESTS ?= workload quarter idle misses functions planes apb core_reset apb_reset backpressure random latency
 
 bench-assertions:
@@ -120,7 +120,7 @@ bench-assertions:
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
 	    [ -n "$$verdict" ] || verdict="BENCH FAIL (no verdict)"; \
 	    failed=$$(grep -c 'Assertion failed in ' $$log || true); \
-	    if [ "$$(grep -v '^- ' $$log | tail -1 || true)" != "BENCH PASS" ] || [ "$$failed" != 0 ]; then status=1; fi; \
+	    if [ "$$(grep -v -e '^- ' -e '^top gate checks: ' $$log | tail -1 || true)" != "BENCH PASS" ] || [ "$$failed" != 0 ]; then status=1; fi; \
 	    printf "bench-assertions: %-13s %-26s %s assertion failures\n" "$$test" "$$verdict" "$$failed"; \
 	done; \
 	exit $$status
