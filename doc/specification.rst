@@ -283,42 +283,6 @@ free clock, so all tiles keep the same read edges. No register behind the
 gate changes while it is closed, so the ports behave cycle for cycle as
 without it. ``scan_en`` opens the root gate and every other gate.
 
-The four largest units of the top also have a gate each (``u_gate`` in the
-unit) at the root of their part of the tree. A unit gate opens in the cycle in
-which a tile port register presents the unit's input, while the registered
-core reset is low, and while any register behind it holds work. The unit's
-port stage stays outside the unit gate: its registers at the block's ports with
-their skid entries and load enables, and the credits, grants and fill strobes
-that it returns to the tiles. Synthesis keeps the ``zcull_`` and ``res_``
-stages off the inferred gates too, because their enables come from a ready
-input late in the cycle. The ``mem_`` stages keep the inferred gates that they
-had in release 1.0, whose enables take ``mem_wr_ready``, ``mem_rd_valid`` and
-``mem_rq_ready`` (design review U1). As with the tile, no register behind a closed unit
-gate changes, and ``ZROP_ROOT_GATE_OPEN`` holds the unit gates open.
-
-==========  ===================  ===============================  ==============================  ======
-unit        opens on             stays open while                 outside the unit gate           flops
-==========  ===================  ===============================  ==============================  ======
-u_bounds    ``bd_valid``         an update is queued or merging,  ``zcull_`` stage, skid entry,    6,051
-                                 or a report is open              ``bd_credit``
-u_results   ``rs_valid``         a result is stored               ``res_`` lanes, skid entry,      1,856
-                                                                  ``rs_credit``
-u_evict     ``mq_evict``,        a request waits, a read strobe   ``mem_wr_`` stage, beat          2,335
-            ``mq_evict_rd``      was seen, or a line is held      counter, ``mq_evict_grant``
-u_read      ``mq_miss``          a miss waits or is picked, a     ``mem_rq_`` and ``mem_rd_``        538
-                                 read entry is valid, or a fill   stages, read entries, beat
-                                 word is staged                   accounting, ``mq_fill``,
-                                                                  ``mq_fill_word``
-==========  ===================  ===============================  ==============================  ======
-
-The flop counts are those of synthesis. The read unit's entries take
-``mem_rd_data`` straight from the port, so its gate opens in the cycle after a
-beat is taken, which is the first cycle in which the fill side acts on it. The
-input stage and the feeder have no unit gate, because almost all of their
-registers are ``quad_`` or ``fd_`` port registers on the quad-to-result path.
-The APB registers and the reset synchronizers are left on the free clock as
-well.
-
 Scan chains are stitched after placement. The ``clk`` flops are shared over
 nine chains of about 4,120 flops each. Chain 0 holds top flops alone, and chain
 2+k runs through tile k's own chain and then through about 1,190 top flops near

@@ -99,11 +99,11 @@ check-flat-timing: $(FINAL_SPEF_DIR)/zrop_tile.spef $(FINAL_SPEF_DIR)/zrop.spef 
 	done; \
 	exit $$status
 
-# Testbench with the assertions of the tile and of the top's unit gates bound in
+# Testbench with the tile's assertions bound in
 # The assertions stay out of the RTL because gate-level simulation starts the tile from random states,
 # in which they would fire before the synchronized reset arrives.
 BENCH_ASSERTIONS_DIR ?= build/bench-assertions
-BENCH_ASSERTIONS_FILES ?= tests/assertions/zrop_tile_checks.sv tests/assertions/zrop_top_gate_checks.sv
+BENCH_ASSERTIONS_FILES ?= tests/assertions/zrop_tile_checks.sv
 BENCH_ASSERTIONS_TESTS ?= workload quarter idle misses functions planes apb core_reset apb_reset backpressure random latency
 
 bench-assertions:

@@ -680,7 +680,6 @@ module zrop (
   zrop_evict_buffer u_evict (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
     .base           (base),
     .pitch          (pitch),
     .mq_evict       (mq_evict),
@@ -704,7 +703,6 @@ module zrop (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .account_rst_n (account_rst_n),
-    .scan_en       (scan_en),
     .base          (base),
     .pitch         (pitch),
     .mq_miss       (mq_miss),
@@ -731,7 +729,6 @@ module zrop (
   zrop_result_collector u_results (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .rs_valid  (rs_valid),
     .rs_mask   (rs_mask),
     .rs_qx     (rs_qx),
@@ -751,7 +748,6 @@ module zrop (
   zrop_bound_merger u_bounds (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .bound_enable (bound_enable),
     .bd_valid     (bd_valid),
     .bd_bx        (bd_bx),

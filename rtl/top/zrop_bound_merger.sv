@@ -3,7 +3,6 @@
 module zrop_bound_merger (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
   input  logic               bound_enable,
 
   input  logic [7:0]         bd_valid,
@@ -83,31 +82,6 @@ module zrop_bound_merger (
   logic [31:0]  skid_min;
   logic [31:0]  skid_max;
 
-  logic         port_event;
-  logic         merger_busy;
-  logic         gate_enable;
-  logic         merger_clk;
-
-  // Gate the merger clock
-  // The zcull_ stage, its skid entry and the credits stay on clk. Everything else runs on the gated
-  // clock, which opens in the cycle of a bound update from the tiles' port registers, so no update
-  // waits. The busy terms cover each stage until it has emptied.
-  assign port_event = |bd_valid || !rst_n;
-  assign merger_busy = |first_valid || |pair_stage_valid || group_stage_valid || report_valid;
-
-`ifdef ZROP_ROOT_GATE_OPEN
-  assign gate_enable = 1'b1;
-`else
-  assign gate_enable = port_event || merger_busy;
-`endif
-
-  zrop_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (merger_clk)
-  );
-
   // Take every update of the lead block
   // An update that was passed over once leads before the others, so none waits long.
   always_comb begin
@@ -138,7 +112,7 @@ module zrop_bound_merger (
   end
 
   // Start the search after the last lead
-  always_ff @(posedge merger_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= '0;
     end else if (!stall && |first_valid) begin
@@ -159,7 +133,7 @@ module zrop_bound_merger (
     end
   end
 
-  always_ff @(posedge merger_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_stage_valid <= '0;
     end else if (!stall) begin
@@ -167,7 +141,7 @@ module zrop_bound_merger (
     end
   end
 
-  always_ff @(posedge merger_clk) begin
+  always_ff @(posedge clk) begin
     if (!stall && |pair_valid) begin
       pair_stage_block <= lead_block;
       for (int p = 0; p < 4; p++) begin
@@ -212,7 +186,7 @@ module zrop_bound_merger (
     end
   end
 
-  always_ff @(posedge merger_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_stage_valid <= 1'b0;
     end else if (!stall) begin
@@ -220,7 +194,7 @@ module zrop_bound_merger (
     end
   end
 
-  always_ff @(posedge merger_clk) begin
+  always_ff @(posedge clk) begin
     if (!stall && |pair_stage_valid) begin
       group_stage_block <= pair_stage_block;
       group_stage_min <= group_min;
@@ -235,7 +209,7 @@ module zrop_bound_merger (
   assign stall = group_stage_valid & report_valid & ~same_block & ~out_open;
   assign emit = report_valid & out_open & (~group_stage_valid | ~same_block);
 
-  always_ff @(posedge merger_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
     end else if (group_stage_valid && !stall) begin
@@ -245,7 +219,7 @@ module zrop_bound_merger (
     end
   end
 
-  always_ff @(posedge merger_clk) begin
+  always_ff @(posedge clk) begin
     if (group_stage_valid && report_valid && same_block) begin
       if (group_stage_min < report_min) begin
         report_min <= group_stage_min;
@@ -312,13 +286,14 @@ module zrop_bound_merger (
     end
   end
 
-  always_ff @(posedge merger_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       queue_count <= '0;
       passed <= '0;
+      bd_credit <= '0;
     end else begin
       for (int t = 0; t < 8; t++) begin
         first_valid[t] <= refill[t] | to_first[t] | (first_valid[t] & ~take[t]);
@@ -333,14 +308,6 @@ module zrop_bound_merger (
           passed[t] <= first_valid[t] & ~take[t];
         end
       end
-    end
-  end
-
-  // Return a credit for each update taken
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bd_credit <= '0;
-    end else begin
       bd_credit <= take;
     end
   end
@@ -362,7 +329,7 @@ module zrop_bound_merger (
     end
   end
 
-  always_ff @(posedge merger_clk) begin
+  always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (refill[t] || to_first[t]) begin
         first_block[t] <= (queue_count[t] != 3'd0) ? head_block[t] : {bd_by[t], bd_bx[t]};
@@ -372,7 +339,7 @@ module zrop_bound_merger (
     end
   end
 
-  always_ff @(posedge merger_clk) begin
+  always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       for (int k = 0; k < DEPTH - 1; k++) begin
         if (to_queue[t] && write_pointer[t] == POINTER_BITS'(k)) begin

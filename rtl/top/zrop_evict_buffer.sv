@@ -3,7 +3,6 @@
 module zrop_evict_buffer (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                scan_en,
   input  logic [20:0]         base,
   input  logic [20:0]         pitch,
 
@@ -44,33 +43,9 @@ module zrop_evict_buffer (
   logic                wr_enable;
   logic                wr_full;
   logic [2:0]          beat_index;
-  logic                port_event;
-  logic                evict_busy;
-  logic                gate_enable;
-  logic                evict_clk;
-
-  // Gate the buffer clock
-  // The write link's port registers, the beat counter that serves as its skid entry, and the grants
-  // stay on clk. The buffer opens in the cycle of an eviction request or read strobe from a tile,
-  // and stays open while a request waits or a line is held.
-  assign port_event = |mq_evict || |mq_evict_rd || !rst_n;
-  assign evict_busy = |evict_wait || |read_seen || held;
-
-`ifdef ZROP_ROOT_GATE_OPEN
-  assign gate_enable = 1'b1;
-`else
-  assign gate_enable = port_event || evict_busy;
-`endif
-
-  zrop_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (evict_clk)
-  );
 
   // Note each eviction request
-  always_ff @(posedge evict_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       evict_wait <= '0;
       read_seen <= '0;
@@ -80,7 +55,7 @@ module zrop_evict_buffer (
     end
   end
 
-  always_ff @(posedge evict_clk) begin
+  always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (mq_evict[t]) begin
         evict_tag[t] <= mq_evict_tag[t];
@@ -109,18 +84,12 @@ module zrop_evict_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mq_evict_grant <= '0;
-    end else begin
-      mq_evict_grant <= grant_vector;
-    end
-  end
-
-  always_ff @(posedge evict_clk) begin
-    if (!rst_n) begin
       held <= 1'b0;
       held_known <= 1'b0;
       address_stage <= '0;
       turn <= '0;
     end else begin
+      mq_evict_grant <= grant_vector;
       if (grant) begin
         held <= 1'b1;
         held_known <= 1'b0;
@@ -137,7 +106,7 @@ module zrop_evict_buffer (
     end
   end
 
-  always_ff @(posedge evict_clk) begin
+  always_ff @(posedge clk) begin
     if (grant) begin
       owner <= choice;
       owner_tag <= evict_tag[choice];
@@ -147,7 +116,7 @@ module zrop_evict_buffer (
   // Work out the line number
   // Its sum stage loads at the edge that sets held_known, and the line then holds until the next grant.
   zrop_line_address u_address (
-    .clk           (evict_clk),
+    .clk           (clk),
     .load_product  (held & (address_stage == 2'd0)),
     .load_sum      (held & (address_stage == 2'd1)),
     .base          (base),
@@ -161,7 +130,7 @@ module zrop_evict_buffer (
   assign read_word = ram_rdata[owner];
   assign store = held & read_seen[owner] & ~word_count[4];
 
-  always_ff @(posedge evict_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_count <= '0;
     end else if (grant) begin
@@ -171,7 +140,7 @@ module zrop_evict_buffer (
     end
   end
 
-  always_ff @(posedge evict_clk) begin
+  always_ff @(posedge clk) begin
     for (int w = 0; w < 16; w++) begin
       if (store && word_count[3:0] == 4'(w)) begin
         words[w] <= read_word;

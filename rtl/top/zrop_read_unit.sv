@@ -4,7 +4,6 @@ module zrop_read_unit (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               account_rst_n,
-  input  logic               scan_en,
   input  logic [20:0]        base,
   input  logic [20:0]        pitch,
 
@@ -82,33 +81,8 @@ module zrop_read_unit (
   logic               stage_valid;
   logic [127:0]       stage_data;
 
-  logic               port_event;
-  logic               read_busy;
-  logic               gate_enable;
-  logic               read_clk;
-
-  // Gate the miss and fill clock
-  // The request and read-data port stages, the beat accounting and the fill strobes to the tiles stay
-  // on clk. The gated side opens in the cycle of a miss from the tiles' port registers, and in the
-  // cycle after a read beat is taken, which is the first cycle in which the fill side can act on it.
-  assign port_event = |mq_miss || !rst_n;
-  assign read_busy = |miss_wait || pick_valid || |entry_valid || word_valid || stage_valid;
-
-`ifdef ZROP_ROOT_GATE_OPEN
-  assign gate_enable = 1'b1;
-`else
-  assign gate_enable = port_event || read_busy;
-`endif
-
-  zrop_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
   // Note each miss
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_wait <= '0;
     end else begin
@@ -116,7 +90,7 @@ module zrop_read_unit (
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (mq_miss[t]) begin
         miss_tag[t] <= mq_tag[t];
@@ -145,7 +119,7 @@ module zrop_read_unit (
   end
 
   // Step the line address of the pick through its two stages
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
       pick_stage <= '0;
@@ -162,7 +136,7 @@ module zrop_read_unit (
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     if (pick) begin
       pick_tile <= choice;
       pick_tag <= miss_tag[choice];
@@ -171,7 +145,7 @@ module zrop_read_unit (
 
   // Work out the line number
   zrop_line_address u_address (
-    .clk           (read_clk),
+    .clk           (clk),
     .load_product  (pick_valid & (pick_stage == 2'd0)),
     .load_sum      (pick_valid & (pick_stage == 2'd1)),
     .base          (base),
@@ -291,7 +265,12 @@ module zrop_read_unit (
       rd_open <= 1'b0;
       entry_valid <= '0;
       write_pointer <= 1'b0;
+      head <= 1'b0;
+      half <= 1'b0;
+      beat_count <= '0;
       mq_fill <= '0;
+      word_valid <= 1'b0;
+      stage_valid <= 1'b0;
     end else begin
       mem_rd_ready <= free_count > {1'b0, rd_open};
       rd_open <= free_count > {1'b0, rd_open};
@@ -299,18 +278,6 @@ module zrop_read_unit (
       if (|take) begin
         write_pointer <= ~write_pointer;
       end
-      mq_fill <= issue ? (8'b1 << entry_id[head][2:0]) : 8'b0;
-    end
-  end
-
-  always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
-      head <= 1'b0;
-      half <= 1'b0;
-      beat_count <= '0;
-      word_valid <= 1'b0;
-      stage_valid <= 1'b0;
-    end else begin
       if (stale || (issue && half)) begin
         head <= ~head;
       end
@@ -320,6 +287,7 @@ module zrop_read_unit (
           beat_count <= beat_count + 3'd1;
         end
       end
+      mq_fill <= issue ? (8'b1 << entry_id[head][2:0]) : 8'b0;
       word_valid <= issue;
       stage_valid <= word_valid;
     end
@@ -329,23 +297,18 @@ module zrop_read_unit (
   always_ff @(posedge clk) begin
     if (issue) begin
       mq_fill_word <= {beat_count, half};
-    end
-  end
-
-  always_ff @(posedge read_clk) begin
-    if (issue) begin
       word_entry <= head;
       word_half <= half;
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     if (word_valid) begin
       stage_data <= word_half ? entry_data[word_entry][255:128] : entry_data[word_entry][127:0];
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     if (stage_valid) begin
       fill_data <= stage_data;
     end

@@ -3,7 +3,6 @@
 module zrop_result_collector (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
 
   input  logic [7:0]         rs_valid,
   input  logic [7:0][3:0]    rs_mask,
@@ -51,29 +50,6 @@ module zrop_result_collector (
   logic [3:0][WIDTH-1:0]             skid_data;
   logic [3:0]                        next_lanes;
   logic [3:0][WIDTH-1:0]             next_data;
-  logic                              port_event;
-  logic                              collector_busy;
-  logic                              gate_enable;
-  logic                              collector_clk;
-
-  // Gate the queue clock
-  // The lane, skid and credit registers stay on clk. The tile queues run on the gated clock, which
-  // opens in the cycle of a result from the tiles' port registers, so a result gains no cycle.
-  assign port_event = |rs_valid || !rst_n;
-  assign collector_busy = |first_valid;
-
-`ifdef ZROP_ROOT_GATE_OPEN
-  assign gate_enable = 1'b1;
-`else
-  assign gate_enable = port_event || collector_busy;
-`endif
-
-  zrop_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (collector_clk)
-  );
 
   // Offer one result per tile
   always_comb begin
@@ -117,12 +93,13 @@ module zrop_result_collector (
     end
   end
 
-  always_ff @(posedge collector_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       queue_count <= '0;
+      rs_credit <= '0;
     end else begin
       for (int t = 0; t < 8; t++) begin
         first_valid[t] <= refill[t] | to_first[t] | (first_valid[t] & ~selected[t]);
@@ -134,14 +111,6 @@ module zrop_result_collector (
         end
         queue_count[t] <= queue_count[t] + {2'b00, to_queue[t]} - {2'b00, refill[t]};
       end
-    end
-  end
-
-  // Return a credit for each result taken
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rs_credit <= '0;
-    end else begin
       rs_credit <= selected[7:0] | selected[15:8];
     end
   end
@@ -159,7 +128,7 @@ module zrop_result_collector (
     end
   end
 
-  always_ff @(posedge collector_clk) begin
+  always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (refill[t] || to_first[t]) begin
         first[t] <= (queue_count[t] != 3'd0) ? head[t] : incoming[t];
@@ -167,7 +136,7 @@ module zrop_result_collector (
     end
   end
 
-  always_ff @(posedge collector_clk) begin
+  always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       for (int k = 0; k < DEPTH - 1; k++) begin
         if (to_queue[t] && write_pointer[t] == POINTER_BITS'(k)) begin
