@@ -76,12 +76,9 @@ set_design_rules -same_polarity
 # always-running part of the tree with their clock pins, which set the power at idle.
 # The bound port's output stage loads on zcull_ready, which arrives 578 ps into the cycle. A gate
 # there is clocked ahead of its registers by its place in the tree and has a long setup, so those
-# registers keep their enable as a multiplexer. The result port's stage loads on res_ready and is
-# kept off the gates for the same reason, which the unit gates of the top would otherwise let the
-# gating choose.
+# registers keep their enable as a multiplexer.
 if {$top eq "zrop"} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 64 \
-        -except {u_bounds.zcull_* u_bounds.skid_* u_bounds.out_full u_results.res_* u_results.skid_* u_results.out_full}
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 64 -except {u_bounds.zcull_* u_bounds.skid_* u_bounds.out_full}
 } else {
     set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 64
 }
