@@ -30,10 +30,10 @@ set free_ports {}
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
-# The core holds the area that run 015 placed (cells, taps, SRAMs and tiles)
+# The core holds the area that run 025 placed (cells, taps, SRAMs and tiles)
 # at 52 % and 1.6:1. The die then snaps outwards to four sites across and two
 # rows up.
-set placed_area 75391
+set placed_area 73028
 set target_utilization 0.52
 set aspect_ratio 1.6
 set core_margin 1.08
@@ -180,10 +180,12 @@ set routing_adjustment 0.25
 set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # Eco
-# The repair aims 20 ps past zero, because sign-off's timing of the routed top
-# differed from the flow's by up to 11 ps on single paths. It may swap
+# The repair aims 35 ps past zero, because sign-off's timing of the routed top
+# differed from the flow's by up to 11 ps on single paths, and on the smaller
+# outline of run 025 the zcull_ready paths ended 10 ps short of the flow's
+# own figure at a 20 ps aim. It may swap
 # thresholds, since SLVT stays near 14% against the cap of 28%.
-set eco_setup_margin 20
+set eco_setup_margin 35
 set eco_vt_swap 1
 
 # Checks
