@@ -3,19 +3,19 @@ zrop,bench_hit_latency_cycles,14
 zrop,bench_load_end_ns,5720.27
 zrop,bench_load_start_ns,2990.15
 zrop,bench_samples_per_cycle,16
-zrop,cell_area_um2,11801
-zrop,core_area_um2,145140
-zrop,die_area_um2,146836
+zrop,cell_area_um2,8986.89
+zrop,core_area_um2,140558
+zrop,die_area_um2,142227
 zrop,excepted_endpoints,280
 zrop,exceptions,10
-zrop,hold_slack_ns,0.009435
+zrop,hold_slack_ns,0.010863
 zrop,max_delays_ns,10.889
 zrop,period_ns,0.889
-zrop,power_mw,106.25
-zrop,setup_slack_ns,0.006687
+zrop,power_mw,138.287
+zrop,setup_slack_ns,0.006391
 zrop,synth_cells,36000
 zrop,timed_endpoints,64294
-zrop,wire_length_um,1.24981e+06
+zrop,wire_length_um,1.29937e+06
 zrop_tile,bench_hit_latency_cycles,14
 zrop_tile,bench_load_end_ns,5720.27
 zrop_tile,bench_load_start_ns,2990.15
@@ -27,7 +27,7 @@ zrop_tile,excepted_endpoints,0
 zrop_tile,exceptions,2
 zrop_tile,hold_slack_ns,0.008381
 zrop_tile,period_ns,0.889
-zrop_tile,power_mw,3.56467
+zrop_tile,power_mw,7.52832
 zrop_tile,setup_slack_ns,0.026935
 zrop_tile,synth_cells,22982
 zrop_tile,timed_endpoints,12472
