@@ -265,8 +265,8 @@ testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
        the mean clock arrival that sign-off holds them to.
      - serious
      - Each unit's port stage, with its load enables, stays outside the unit
-       gate.
-     - Sign-off's ``clocks`` and ``slack`` checks, run 026
+       gate. The gates are not in release 1.1 (see U4).
+     - Trial builds I to J of run 025
    * - P5
      - The longest hit is 15 cycles against 16, so one more register on the
        quad-to-result path, or a gate that opens a cycle late, would spend
@@ -282,21 +282,21 @@ testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
        ``mem_rq_ready``. The estimate of synthesis puts ``mem_wr_ready`` to
        its gate at +0.4 ps, against +24.4 ps before the unit gates.
      - serious
-     - None in this release. The structure is that of release 1.0, which
-       sign-off passed, and the unit gates leave these registers outside.
-       The specification now says so. The paths are judged by sign-off on
-       the routed top.
+     - None. The structure is that of release 1.0, which sign-off passed,
+       and the unit gates leave these registers outside. Release 1.1 has no
+       unit gates, and its sign-off passed on these paths.
      - Sign-off's ``slack`` on the ``mem_`` ports at SS and FF, run 026
    * - U2
      - No target built the unit gate assertions, so a unit whose gate closes
        while a register must load was caught only by the scoreboard, a cycle
        later or not at all.
      - serious
-     - ``make bench-assertions`` binds the top's gate checks beside the
-       tile's and counts every failed assertion. It runs in ``make ci`` and
-       ``make signoff``.
-     - ``make bench-assertions``, which fails on a build with
-       ``report_valid`` dropped from the merger's busy term
+     - With the unit gates, ``make bench-assertions`` binds the top's gate
+       checks beside the tile's and counts every failed assertion (commit
+       e0c9468, taken out with the gates in commit 6142e96).
+     - ``make bench-assertions`` with the gates, which passed all twelve
+       tests and failed on a build with ``report_valid`` dropped from the
+       merger's busy term
    * - U3
      - ``mq_evict_rd`` and ``read_seen`` in the eviction buffer and
        ``word_valid`` in the read unit never open their gate alone, so a
@@ -310,8 +310,10 @@ testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
        from an AO21 and an INVx8 driving 87 loads, and its estimated margin
        falls from 43.1 ps to 26.8 ps.
      - minor
-     - None unless the routed margin falls with it.
-     - Sign-off's ``slack`` on the ``zcull_`` paths at SS and FF, run 026
+     - The routed margin fell with it. Every layout with the unit gates
+       missed setup on these paths by 1 to 18 ps, so the gates are not in
+       release 1.1.
+     - Sign-off's ``slack`` in trial builds I2 and I4 of run 025
 
 Findings R1, R5, S1 and S2 concern the cache protocol, and their cases are also
 states of the Murphi models. Every counterexample that a model gives becomes a
