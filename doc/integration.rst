@@ -134,8 +134,8 @@ flop of a synchronizer.
 Power
 -----
 
-The block draws 77.7 mW in standard cells and about 31.7 mW in its SRAMs at
-full load, at the typical corner (run 022, the 1.0 release). The specification's power section
+The block draws 74.2 mW in standard cells and about 31.7 mW in its SRAMs at
+full load, at the typical corner (run 026, release 1.1). The specification's power section
 gives idle and quarter-rate figures for each level. The SRAM figures rest on
 views with a typical corner only, so they are estimates, and the SRAMs draw
 nearly the same power at every load, since their clocks are not gated. A tile
@@ -149,7 +149,8 @@ The block has one supply, VDD and VSS at 0.7 V, with its pins on M9 straps of
 2.0 um at a 7.2 um pitch across the whole die. The chip's grid must feed it
 from bumps on those straps at the pitch below, measured from the block's
 lower left corner. Every bump that falls inside the core is a feed point of
-the sign-off's drop analysis, 66 for each rail on the 483.84 x 303.48 um die.
+the sign-off's drop analysis, 66 for VDD and 55 for VSS on the 476.28 x
+298.62 um die.
 
 =====  ==========================  ======================
 Rail   x of the columns (um)       y of the rows (um)
@@ -160,9 +161,9 @@ VSS    26.68 + 43.2 i              50 + 50 j
 
 The static IR drop is shared as 0.5% of the supply to the tile and 2.5% to the
 top, 3% in all. The top's share is judged at these feed points, with every
-tile loaded by the full-load power of its own sign-off run. In the 1.0
-release (run 022) the tile reads 0.15% on VDD and 0.20% on VSS, and the top
-1.08% on both rails, worst at the upper plane-buffer SRAM on the west edge.
+tile loaded by the full-load power of its own sign-off run, taken over the
+workload's all-hit stretch (7.528 mW). In release 1.1 (run 026) the tile reads
+0.28% on VDD and 0.27% on VSS, and the top 1.11% on VDD and 1.12% on VSS.
 ``scripts/bump_sources.py`` prints the feed points for another outline in the
 form that the sign-off configuration takes.
 

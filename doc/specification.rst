@@ -463,10 +463,9 @@ is the default Vt.
 Measured power
 ~~~~~~~~~~~~~~
 
-The table gives the power of the final layouts of the 1.0 release (run 022,
-commit 2a50037), measured by ``scripts/power_ratios.tcl`` from that run's
-activity and extracted parasitics. Run 020 built the same layouts and gave the
-same table. The tiles' root gates bring a tile to 2%
+The table gives the power of the final layouts of release 1.1 (run 026,
+commit bfa1cc7), measured by ``scripts/power_ratios.tcl`` from that run's
+activity and extracted parasitics. The tiles' root gates bring a tile to 2%
 of its full-load power at idle, so the top's own clock tree and registers are
 most of what remains.
 
@@ -477,16 +476,16 @@ Power (mW)       Idle                Quarter rate         Full load            I
 ---------------  ------------------  -------------------  -------------------  -----------  --------------
 Level            Cells  SRAMs, est.  Cells   SRAMs, est.  Cells   SRAMs, est.  limit 15%    limit 40%
 ===============  =====  ===========  ======  ===========  ======  ===========  ===========  ==============
-One tile (mean)  0.145  0.000        2.539   0.000        7.439   0.000        2.0%         34.1%
-Eight tiles      1.163  0.000        20.310  0.000        59.512  0.000        2.0%         34.1%
-Top's own logic  4.733  31.548       8.568   31.621       18.218  31.673       26.0%        47.0%
-Whole block      5.896  31.548       28.878  31.621       77.729  31.673       7.6%         37.2%
+One tile (mean)  0.145  0.000        2.548   0.000        7.474   0.000        1.9%         34.1%
+Eight tiles      1.163  0.000        20.386  0.000        59.791  0.000        1.9%         34.1%
+Top's own logic  4.858  31.548       7.536   31.621       14.365  31.673       33.8%        52.5%
+Whole block      6.021  31.548       27.922  31.621       74.155  31.673       8.1%         37.7%
 ===============  =====  ===========  ======  ===========  ======  ===========  ===========  ==============
 
 Power is given for the typical corner, with the parasitics extracted from the
 layouts. The SRAMs have a typical view only, so their figures are estimates.
 One tile is the mean of the eight, and the busiest at full load is ``u_tile4``
-at 7.457 mW. The ratios compare standard cells, and the limits apply to the
+at 7.490 mW. The ratios compare standard cells, and the limits apply to the
 whole block.
 
 Verification
