@@ -13,125 +13,146 @@ nothing to do.
 
 ![Routed top level: eight tiles in two rows, the cache SRAMs in the spine](doc/images/zrop_routed.png)
 
-The picture is the routed top of run 020, which `make readme-picture` drew
-again pixel for pixel from the release build of run 022 (it draws
-`build/zrop/final/zrop.png` with `scripts/layout_picture.tcl` and scales it
-down).
+The picture is the routed top of release 1.1 (run 026), drawn by `make
+readme-picture` (it draws `build/zrop/final/zrop.png` with
+`scripts/layout_picture.tcl` and scales it down).
 
-**Status: signed off at both levels, released as 1.0 at commit 2a50037.**
-From a fresh clone of 2a50037 with an empty build folder, `make signoff
+**Status: release 1.1 at commit cf9dd96, signed off at both levels.** From a
+fresh clone of cf9dd96 with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and ended SIGNOFF PASS at
-both with the release bars (tile 28 checks, top 30), and every own check
-passed (run 022). The same target without `--release` had passed at both
-levels on commit f907e50, whose RTL, constraints and flow are the same (run
-021). Nothing stands in `signoff/pending`. Commits after 2a50037 add records,
-documents and the proof of a mutant survivor, and change no RTL, testbench,
-constraint or flow file. On a new build machine with sign-off 1.6d, a clean
-`make signoff` of commit 07c1293 passed again at both levels with every own
-check, gave the same final netlists byte for byte and left
-`runs/signoff.csv` unchanged (run 024).
+both with the release bars, and every own check, the assertion bench and the
+survivor proofs passed (run 027). The figures below come from the record run
+of run 026 (commit bfa1cc7, the same RTL, constraints and flow), which the
+release run matched within sign-off's record bar. Nothing stands in
+`signoff/pending`.
+
+Release 1.1 recovers the top's area. Its buffers fell from 42,038 to 9,749
+and its cell area from 11,801 to 8,987 um2, so the outline derived at 52% and
+1.6:1 shrank from 146,836 to 142,227 um2 (runs 025 and 026). The scan chains
+are balanced over the ten ports, and both levels take power over the
+workload's all-hit stretch. The RTL is that of release 1.0. The top's unit
+clock gates were designed, reviewed and tested at RTL, but every layout with
+them missed setup on the `zcull_ready` load enables, so they stay on branch
+`gating` and are not in this release (run 025).
+
+Release 1.0 is commit 2a50037 (run 022). To rebuild it, check out that
+commit in a fresh clone with an empty build folder and run `make signoff
+SIGNOFF_FLAGS=--release`; its own `runs/signoff.csv` holds the figures that
+the release bars compare with.
 
 ## Targets and results
 
-The figures come from the release build of commit 2a50037 (run 022), unless
-the row names another run. Runs 020, 021 and 022 built the same final
-netlists.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (run 022) | Release 1.1 (run 026) |
 |---|---|---|---|
-| Throughput on hits | 16 samples per cycle | 16.0 | run 022 (`+test=workload`) |
-| Hit latency | at most 16 cycles | the longest in each of the twelve runs is 13 to 15 cycles | run 022 |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | met | func: tile +26.9 ps, top +6.7 ps; shift (10 ns): tile +9,137.9 ps, top +7,798.8 ps | sign-off, run 022 |
-| Hold at SS and FF, 8 ps uncertainty | met | func and shift: tile +8.4 ps, top +9.4 ps, at FF | sign-off, run 022 |
-| Flat timing across both levels | met | func: setup +7.0 ps at SS, hold +2.7 ps at FF; shift: hold +2.7 ps at FF | own check, run 022 |
-| Tile outline at 58% | 6,300 to 6,650 um2 | 95.04 x 68.04 um (6,466.5 um2), 55.9% placed, 58.0% routed | runs 020 and 022 |
-| Top outline about 1.6:1 at 52% | 144,000 to 149,500 um2 | 483.84 x 303.48 um (146,836 um2, 1.59:1), 51.8% placed, 52.3% routed | runs 020 and 022 |
-| Channels between tiles | at most 10 um | 8.64 um | floorplan check |
-| Layers | tile M1 to M6, top signals to M7, power M8 and M9 | as specified: no tile net above M6, no top signal above M7, no supply above M9 | sign-off routing check, run 022 |
-| SLVT share | at most 28% | 12.9% over both levels | own check, run 022 |
-| Flops behind clock gates | at least 90% | 97.9% over both levels | own check, run 022 |
-| Idle power | at most 15% of full load | 7.6% | own check on the final netlists with extracted wires, run 022 |
-| Quarter-rate power | at most 40% of full load | 37.2% | own check on the final netlists with extracted wires, run 022 |
-| Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.150% (VDD) and 0.201% (VSS); top 1.075% (VDD) and 1.078% (VSS); at most 1.28% in all, the sum of each level's worst rail | sign-off, run 022 |
-| Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.7% and 99.6% | sign-off, run 022 |
-| Mutants | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 16 of 20; top 29 of 30 and 20 of 20 | sign-off, run 022 |
-| Cells | about 209,000 | tile 25,361, top 78,305 of its own, 281,193 in all | runs 020 and 022 |
+| Throughput on hits | 16 samples per cycle | 16.0 | 16.0 |
+| Hit latency | at most 16 cycles | 13 to 15 cycles, the longest of each run | 13 to 15 cycles |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty, mode `func` | met | tile +26.9 ps, top +6.7 ps | tile +26.9 ps, top +6.4 ps |
+| Setup at SS, mode `shift` (10 ns) | met | tile +9,137.9 ps, top +7,798.8 ps | tile +9,137.9 ps, top +7,803.9 ps |
+| Hold at FF, 8 ps uncertainty, both modes | met | tile +8.4 ps, top +9.4 ps | tile +8.4 ps, top +10.9 ps |
+| Flat timing across both levels | met | setup +7.0 ps at SS, hold +2.7 ps at FF | setup +12.4 ps at SS, hold +6.9 ps at FF, both modes |
+| Tile outline at 58% | 6,300 to 6,650 um2 | 95.04 x 68.04 um (6,466.5 um2), 58.0% routed | the same |
+| Top outline about 1.6:1 at 52% | 140,000 to 149,500 um2 | 483.84 x 303.48 um (146,836 um2), 52.3% routed | 476.28 x 298.62 um (142,227 um2, 1.59:1), 52.0% routed |
+| Channels between tiles | at most 10 um | 8.64 um | 8.64 um |
+| Layers | tile M1 to M6, top signals to M7, power M8 and M9 | as specified | as specified |
+| SLVT share | at most 28% | 12.9% over both levels | 13.0% over both levels |
+| Flops behind clock gates | at least 90% | 97.9% | 97.9% |
+| Idle power | at most 15% of full load | 7.6% | 8.1% |
+| Quarter-rate power | at most 40% of full load | 37.2% | 37.7% |
+| Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.150% / 0.201%, top 1.075% / 1.078% (VDD / VSS), tiles loaded with 4.06 mW | tile 0.28% / 0.27%, top 1.11% / 1.12%, tiles loaded with their full-load 7.528 mW |
+| Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.7% and 99.6% | the same |
+| Mutants | 26 of 30, and 14 of 20 in control | tile 29 and 16, top 29 and 20 | tile 29 and 16, top 29 and 20 |
+| Longest scan chain | | 13,646 flops (top chain 0) | 4,126 flops |
 
-Power by level at the typical corner, from the final netlists with extracted
-wires and the testbench's activity (run 022, equal to run 020's; the table in the specification is
-generated by `scripts/power_ratios.tcl`):
+Power and IR figures come from both levels' final netlists with extracted
+wires. Setup and hold are sign-off's, flat timing, SLVT, gating and the power
+ratios are the project's own checks. Figures that rest on the SRAMs'
+typical-only views (SRAM power and the paths that touch the SRAMs) are
+estimates.
 
-| Level | Idle, cells (mW) | Quarter rate, cells (mW) | Full load, cells (mW) | SRAMs, estimate (mW) | Idle / full | Quarter / full |
+Power by level at the typical corner, standard cells, over each run's window
+(run 026, generated by `scripts/power_ratios.tcl`):
+
+| Level | Idle (mW) | Quarter rate (mW) | Full load (mW) | SRAMs, estimate (mW) | Idle / full | Quarter / full |
 |---|---|---|---|---|---|---|
-| One tile (mean) | 0.145 | 2.539 | 7.439 | none | 2.0% | 34.1% |
-| Eight tiles | 1.163 | 20.310 | 59.512 | none | 2.0% | 34.1% |
-| Top's own logic | 4.733 | 8.568 | 18.218 | 31.5 to 31.7 | 26.0% | 47.0% |
-| Whole block | 5.896 | 28.878 | 77.729 | 31.5 to 31.7 | 7.6% (limit 15%) | 37.2% (limit 40%) |
+| One tile (mean) | 0.145 | 2.548 | 7.474 | none | 1.9% | 34.1% |
+| Eight tiles | 1.163 | 20.386 | 59.791 | none | 1.9% | 34.1% |
+| Top's own logic | 4.858 | 7.536 | 14.365 | 31.5 to 31.7 | 33.8% | 52.5% |
+| Whole block, release 1.1 | 6.021 | 27.922 | 74.155 | 31.5 to 31.7 | 8.1% (limit 15%) | 37.7% (limit 40%) |
+| Whole block, release 1.0 | 5.896 | 28.878 | 77.729 | 31.5 to 31.7 | 7.6% | 37.2% |
 
-Figures that rest on the SRAMs' typical-only views are estimates. The top is
-timed by the tile's slow view in sign-off, and flat across both levels by the
-own check.
+Cells of each level (final netlists; cells count without taps, fill and
+decap):
+
+| Level | Taps | Buffers | Flops | Other logic | Cells |
+|---|---|---|---|---|---|
+| Tile (each of eight) | 980 | 2,004 | 2,934 | 20,423 | 25,361 |
+| Top's own, release 1.0 | 15,171 | 42,038 | 13,754 | 22,513 | 78,305 |
+| Top's own, release 1.1 | 14,797 | 9,749 | 13,754 | 25,869 | 49,372 |
+| All, release 1.1 | 22,637 | 25,781 | 37,226 | 189,253 | 252,260 |
+
+The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,000 =
+219,856). Buffers of the top by cause, before and after, are in run 025: the
+router's noise cures, the repairs that timing-driven placement kept, the
+`scan_en` tree timed at 889 ps and scan links across the leaves of the clock
+tree made most of them. Of the 9,749 left, 3,306 come from hold repair, 1,182
+are port buffers and 985 are in the clock tree.
 
 ## Open items
 
-- Quarter-rate power is 37.2% of full load, under the 40% limit and 0.2
-  points above the 37% that closure aimed at. The top's own logic is now most
-  of the idle power (4.73 of 5.90 mW); a clock gate for a whole top-level unit
-  was not tried.
-- Mutant survivors. Tile: 27 (a leading-zero count that the anchor's floor
-  hides, shown unobservable by a SAT miter in run 017); 96, 101 and 106 hold a
-  clock gate's enable at 1, which changes power only, so no test at the ports
-  can see them. `make bench-assertions` catches all three, because it checks
-  that every clock gate stays closed through the idle run. Sign-off's bench
-  may not reach inside the design, so they remain survivors there. 94 holds
-  the queue's select of entry 0 at 1, which changes the head only at read
-  pointer 3, a value that the pointer never takes after reset. Sign-off
-  names it in the logic of lane 1's `in_a`, which is the queue's
-  `head_plane[31:0]` wired straight through.
-  `tests/proofs/survivor_queue_pointer.py` proves by k-induction that no output of the queue changes in any cycle after
-  reset, for any inputs, in under half a minute, after it has refuted two
-  changes of the same select that do reach the head. Sign-off's own proof
-  of 94 stops undecided, so it remains a survivor there. Top: 1 (bit 42 of
-  the survivor field, proved unobservable by
-  `tests/proofs/survivor_bit42.py`). Top mutant 15 (bit 9 of
-  the survivor normalizer's exponent before the shift is taken off, held at 1
-  in tile 4's second lane) is now caught by the planes run, which sends
-  survivors just under one through both lanes of every tile (run 022).
-  Run 023 shows each of these tests failing on its mutant.
-- Fourteen of the root gate's busy terms are redundant with `ctl_idle` (review
-  finding G8), so mutants in them can only survive.
-- Flat hold across both levels is +2.7 ps at FF, thin beside the tile's own
-  +8.4 ps.
-- `make ci` passed in 6.8 minutes (408 s) for commit 550e284, in 7.6
-  minutes for e5f90ea, and in 8.3 minutes (498 s) for 07c1293 on the new
-  machine, each in a clean clone with an empty HOME, against the 20-minute
-  aim (the first on an idle machine, the second with at most three other
-  cores busy, the third with a sign-off build beside it). The testbench now compiles each test as a function of
-  its own (commit f907e50), where one generated file of 11 MB had taken about
-  36 minutes to compile. The top's mutants check is the longest step (406 s).
-  The CI run of the landing itself gives the figure for the commit at hand.
-- The SRAM power and the paths that touch the SRAMs rest on views with a
-  typical corner only, so they are estimates, as the sign-off runs note.
+- Release 1.1 misses four of the aims set for it, while every limit of the
+  specification holds. Idle power is 8.1% of full load against 5%, quarter
+  rate 37.7% against 35%, and both rose from release 1.0 because the clock
+  power at idle stayed while full load fell. Hold repair leaves 3,306 buffers
+  against 3,000. Top setup at SS is +6.4 ps against release 1.0's +6.7 ps.
+  The aims of at most 20,000 buffers in the top (9,749), a full load of the
+  top's own cells under 18.2 mW (14.37 mW) and 90% of flops behind gates
+  (97.9%) are met.
+- Unit clock gates of the top (branch `gating`, reviewed as U1 to U4 in the
+  design review). They saved 0.88 mW at idle in a trial build, but missed
+  setup by 1 to 18 ps on the `zcull_ready` load enables in every layout
+  tried (run 025). The port registers that stay on the free clock then lead
+  the mean arrival that their budgets count from. Review finding U1 (the
+  `mem_` port stages keep synthesis' gates enabled from ready and valid
+  inputs) stands as it was in release 1.0.
+- Mutant survivors. Tile: 27 (proved unobservable by
+  `tests/proofs/survivor_lzc_count.py`, whose control change is the same
+  fault in the lane's sum normalizer, since no change of the fraction count
+  of b can reach an output), 94 (proved by
+  `tests/proofs/survivor_queue_pointer.py`; sign-off's own proof is
+  undecided), 96, 101 and 106 (a clock gate's enable held at 1, caught by
+  `make bench-assertions`). Top: 1 (proved by `tests/proofs/survivor_bit42.py`).
+  Sign-off's bench may not reach inside the design, so these remain survivors
+  in its draw. The assertion bench and the proofs now run in `make ci` and
+  `make signoff`. The proof of 27 suggests that the fraction counts of a and
+  c are dead as well; that is not proved.
+- Fourteen of the root gate's busy terms are redundant with `ctl_idle`
+  (review finding G8).
+- The two SRAM power figures differ by a factor of two (sign-off 62.6 mW, own
+  check 31.7 mW) and rest on typical-only views, so they are estimates; the
+  grid was judged with the higher one.
+- `make ci` passed in 9.4 minutes (564 s) for commit 7062f5d in a clean clone
+  with an empty HOME, beside the record run of run 026. The CI run of the
+  landing gives the figure for the commit at hand.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels, synthesis of both levels, the tile's placement, the floorplan check and its failing case, early sign-off of both levels and the tile's equivalence proof, each step starting once its inputs exist. The top is synthesized and judged early against views of the placed tile |
-| `make signoff` | Rebuilds both levels to GDS and runs `signoff run` at both levels and the project's own checks, the tile's sign-off beside the top's flow and the own checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that file |
+| `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels, synthesis of both levels, the tile's placement, the floorplan check and its failing case, early sign-off of both levels, the tile's equivalence proof, the assertion bench and the survivor proofs, each step starting once its inputs exist. The top is synthesized and judged early against views of the placed tile |
+| `make signoff` | Rebuilds both levels to GDS and runs `signoff run` at both levels and the project's own checks, the tile's sign-off beside the top's flow and the own checks beside the top's sign-off. The assertion bench and the survivor proofs need only the RTL, so they start at once beside the tile's flow; the target fails if any step fails. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that file |
 | `make views` | The hand-off views of both levels into `build/views/` |
 | `make views-check` | Reads each stand-alone SDC with the delivered netlist and SPEF and compares worst setup and hold with the sign-off run's |
 | `make own-checks` | Vt mix and gating, power ratios, four-state reset check, scan shift and flat timing |
 | `make bench-lockstep` | The testbench with the tiles' root clock gates as built and held open, compared port by port in every cycle |
-| `make bench-assertions` | The testbench with the tile's assertions bound in |
-| `make survivor-proofs` | The proofs that mutant survivors change no output, each run after a control change that it must refute |
+| `make bench-assertions` | The testbench with the assertion files of `BENCH_ASSERTIONS_FILES` bound in (the tile's) |
+| `make survivor-proofs` | The proofs that mutant survivors change no output, each run after a control change that it must refute, with the Python of `build/proof-venv`, which the target makes on first use from `tests/proofs/requirements.txt` (python-sat from PyPI) |
 | `make model` | The Murphi models of the cache protocol (outside CI) |
 
 `make views` writes the hand-off views of both levels into `build/views/LEVEL/`
-(never committed). They were built from the release build of run 022 and
-last from the clean rebuild of run 024, and both times `make views-check`
-matched sign-off's worst setup at SS and hold at FF in both modes at both
-levels, to 0.1 ps.
+(never committed). For release 1.1 they were built from the release build of
+run 027, and `make views-check` matched sign-off's worst setup at SS and hold
+at FF in both modes at both levels, to 0.1 ps (top +6.4 and +10.9 ps in
+`func`).
 
 | View | Files | Notes |
 |---|---|---|
@@ -146,7 +167,7 @@ The project needs the sign-off command `signoff`, OpenROAD, OpenSTA, KLayout,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts, and the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 `make model` needs Debian's `rumur`. The proofs under `tests/proofs/` need Yosys,
-with python-sat for `survivor_bit42.py` and sby with Yices for
-`survivor_queue_pointer.py`.
+sby with Yices and Icarus Verilog on the PATH, and a proof fails if one is
+missing; `make survivor-proofs` installs python-sat itself.
 
 The specification is in [doc/](doc/index.rst), the run records in [runs/](runs/README.rst).
