@@ -118,8 +118,8 @@ noise cures were off, neither class was large enough to pay for them.
 Unit clock gates and outline
 ----------------------------
 
-The same flow then took the top with the four unit clock gates of branch
-``gating`` (commit 98be6b6), and the outline derived from H's placed area of
+The same flow then took the top with the four unit clock gates (commit
+98be6b6, merged in 208b08a), and the outline derived from H's placed area of
 73,028 um2 at 52% and 1.6:1 (476.28 x 298.62 um against 483.84 x 303.48 um).
 Sign-off's ``slack`` check, or the flow where no sign-off run is named:
 

@@ -32,8 +32,9 @@ and its cell area from 11,801 to 8,987 um2, so the outline derived at 52% and
 are balanced over the ten ports, and both levels take power over the
 workload's all-hit stretch. The RTL is that of release 1.0. The top's unit
 clock gates were designed, reviewed and tested at RTL, but every layout with
-them missed setup on the `zcull_ready` load enables, so they stay on branch
-`gating` and are not in this release (run 025).
+them missed setup on the `zcull_ready` load enables, so they are not in this
+release. Their commits stay in the history (merged in 208b08a, taken out in
+6142e96), see run 025.
 
 Release 1.0 is commit 2a50037 (run 022). To rebuild it, check out that
 commit in a fresh clone with an empty build folder and run `make signoff
@@ -107,7 +108,7 @@ are port buffers and 985 are in the clock tree.
   The aims of at most 20,000 buffers in the top (9,749), a full load of the
   top's own cells under 18.2 mW (14.37 mW) and 90% of flops behind gates
   (97.9%) are met.
-- Unit clock gates of the top (branch `gating`, reviewed as U1 to U4 in the
+- Unit clock gates of the top (merged in 208b08a and taken out in 6142e96, reviewed as U1 to U4 in the
   design review). They saved 0.88 mW at idle in a trial build, but missed
   setup by 1 to 18 ps on the `zcull_ready` load enables in every layout
   tried (run 025). The port registers that stay on the free clock then lead
