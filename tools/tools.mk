@@ -25,6 +25,14 @@ build/%/synth/synth.v: tools/synth.tcl constraints/%.sdc $(RTL_COMMON) $(RTL_TIL
 	@mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $* THREADS=$(THREADS) $(SYNTH_SETTINGS) 2>&1 | tee $(@D)/synth.log
 
+# Synthesis of a level in another folder, such as a patched copy of the sources
+# Arguments: folder, top, output folder, settings
+define synthesis_in
+	@mkdir -p $(3)
+	cd $(1) && $(GATESYN) $(CURDIR)/tools/synth.tcl $(2) OUT=$(CURDIR)/$(3) THREADS=$(THREADS) $(4) \
+	  2>&1 | tee $(CURDIR)/$(3)/synth.log
+endef
+
 # Synthesis of the tile for the lane count study, as build/lanes/zrop_tile-LANES/
 build/lanes/%/summary.txt: tools/synth.tcl constraints/zrop_tile.sdc $(RTL_COMMON) $(RTL_TILE)
 	@mkdir -p $(@D)
@@ -32,18 +40,18 @@ build/lanes/%/summary.txt: tools/synth.tcl constraints/zrop_tile.sdc $(RTL_COMMO
 	    OUT=$(@D) THREADS=$(THREADS) 2>&1 | tee $(@D)/synth.log
 
 # Equivalence of a level's netlist against its RTL
-# Arguments: top, netlist, RTL files, black boxes, clocks. Scan is held off and scan_out is
-# taken off both sides. With two clocks the glitch rule is off, and crossings stay unchecked here.
+# Arguments: top, netlist, RTL files, black boxes, clocks, and the level's build folder where
+# it is not build/TOP. Scan is held off and scan_out is taken off both sides. With two clocks the glitch rule is off, and crossings stay unchecked here.
 comma := ,
 empty :=
 space := $(empty) $(empty)
 define equivalence
-	rm -rf build/$(1)/eqcheck
-	mkdir -p build/$(1)/eqcheck/in
+	rm -rf $(or $(6),build/$(1))/eqcheck
+	mkdir -p $(or $(6),build/$(1))/eqcheck/in
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) $(addprefix --blackbox ,$(4)) \
-	    --remove-port scan_out --findings build/$(1)/eqcheck/in/ref.findings -o build/$(1)/eqcheck/in/ref.v $(3)
-	tclsh tools/drop_port.tcl $(2) build/$(1)/eqcheck/in/net.v scan_out
-	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
+	    --remove-port scan_out --findings $(or $(6),build/$(1))/eqcheck/in/ref.findings -o $(or $(6),build/$(1))/eqcheck/in/ref.v $(3)
+	tclsh tools/drop_port.tcl $(2) $(or $(6),build/$(1))/eqcheck/in/net.v scan_out
+	cp -r $(or $(6),build/$(1))/synth/stages $(or $(6),build/$(1))/eqcheck/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -61,6 +69,6 @@ define equivalence
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: 3600" \
 	    "report_json: report.json" \
-	    "log_file: eqcheck.log" > build/$(1)/eqcheck/job.yaml
-	cd $$(realpath build/$(1)/eqcheck) && $(EQCHECK) --config job.yaml
+	    "log_file: eqcheck.log" > $(or $(6),build/$(1))/eqcheck/job.yaml
+	cd $$(realpath $(or $(6),build/$(1))/eqcheck) && $(EQCHECK) --config job.yaml
 endef
