@@ -404,7 +404,8 @@ returns. While the core is in reset every access ends at once with
      - ``STATUS``
      - RO
      - 0x1
-     - bit 0 ``idle`` (no quad, miss, eviction, fill or command in flight; a
+     - bit 0 ``idle`` (no quad, miss, eviction, fill or command in flight,
+       and every result taken on ``res_`` counted in ``SAMPLES_PASSED``; a
        merged bound not yet reported does not count),
        bit 1 ``flush_busy``, bit 2 ``invalidate_busy``.
    * - 0x08
@@ -444,9 +445,18 @@ returns. While the core is in reset every access ends at once with
      - RO
      - 0
      - dirty lines written back, by misses and flushes.
+   * - 0x24
+     - ``SAMPLES_PASSED``
+     - RO
+     - 0
+     - samples that passed, counted in the results taken on ``res_``,
+       modulo 2^32. Release 1.2 only.
 
-An access to any other offset ends with ``apb_slverr`` = 1. Writes to RO
-registers are ignored without an error.
+An access to any other offset, that is from 0x28 up or not a multiple of 4,
+ends with ``apb_slverr`` = 1. Writes to RO registers are ignored without an
+error, and the register keeps its value. Releases 1.0 and 1.1 map offsets up
+to 0x20 only, so an access to 0x24 there ends with ``apb_slverr`` = 1. You can
+use that error to tell release 1.2 from the earlier ones.
 
 A master that breaks the protocol by starting a second set-up phase before the
 first has reached its access phase gets the answer of the first transfer, which
@@ -461,6 +471,49 @@ when ``STATUS`` shows it no longer busy. A write that sets both bits flushes
 first and then invalidates, so every dirty line is written back before the
 lines are dropped.
 
+Samples passed
+~~~~~~~~~~~~~~
+
+``SAMPLES_PASSED`` counts the samples that passed the depth test, as the result
+link delivers them. At each ``clk`` edge where the result link transfers
+(``res_ready`` = 1 and at least one bit of ``res_valid`` set), it adds the number
+of set bits of ``res_mask`` over the lanes whose ``res_valid`` is 1, so it grows
+by at most 16 in a cycle. A lane without ``res_valid`` adds nothing, whatever its
+mask holds. The count wraps modulo 2^32. Samples count whether or not their plane
+has ``write_enable`` set, and a result that the block holds under backpressure
+counts only when it is taken.
+
+The count lags the port by two edges. A transfer at ``clk`` edge E is in the
+register from edge E+2 on. ``STATUS.idle`` stays 0 until every result taken at
+the port is in the register, so a read that follows a read of ``STATUS`` with
+``idle`` = 1 returns the exact count of every result taken so far, as long as
+no quad is sent in between.
+
+A read in traffic samples the register at one ``clk`` edge, which you see at
+the ports only as a window. Let A be the first ``pclk`` edge at which the block
+samples ``apb_sel`` and ``apb_enable`` both high for the read, and R the
+``pclk`` edge that launches ``apb_ready`` = 1 for it. The value read is the
+count of every transfer at or before some ``clk`` edge T, with T after A and
+before R. So the read
+
+- includes every transfer at a ``clk`` edge at or before A,
+- leaves out every transfer at a ``clk`` edge at or after R,
+- may include or leave out a transfer at a ``clk`` edge strictly between A and
+  R, but includes it only if it also includes every earlier transfer.
+
+The window comes from the crossing. The request passes a two-flop synchronizer
+into ``clk``, and the core loads the response at least four ``clk`` edges after
+A, from the register as it stood the edge before, which holds every transfer up
+to three edges before the load. The acknowledge then passes two ``pclk`` flops
+before R.
+
+To count the samples of an occlusion query, read ``SAMPLES_PASSED`` before and
+after the query's draws and subtract the first value from the second, modulo
+2^32. For an exact count, wait for ``STATUS.idle`` before each read. The
+register counts every passing sample of the block, so the draws between the two
+reads must be those of the query alone. The register has no write path, and
+only a core reset clears it.
+
 Resets
 ------
 
@@ -468,7 +521,7 @@ A core reset alone (``rst_n`` low) empties the pipeline, the queues and the
 tags. Dirty lines are lost. While it lasts, ``quad_ready``, ``res_valid``,
 ``mem_rq_valid``, ``mem_rd_ready``, ``mem_wr_valid`` and ``zcull_valid`` are 0,
 and APB accesses end with an error. The configuration registers return to their
-reset values. The link partners are not reset with it: read beats of requests
+reset values, and the counters, ``SAMPLES_PASSED`` included, to 0. The link partners are not reset with it: read beats of requests
 made before the reset are taken and dropped after the reset ends, and no new
 read is issued until every such beat has arrived. A write cut off by the reset
 is abandoned after the beats already taken. Bounds merged and not yet
@@ -477,8 +530,8 @@ because a core reset does not define what the plane buffer holds. An APB access
 during a core reset ends with the error within two ``pclk`` cycles.
 
 An APB reset alone (``presetn`` low) resets the APB interface only. The core
-keeps running on the configuration it holds, and an access in progress is
-abandoned.
+keeps running on the configuration it holds, the counters keep their values
+and go on counting, and an access in progress is abandoned.
 
 At power-up both resets must be asserted together, because the count of read
 beats owed by the memory controller is cleared only then. An APB access that
