@@ -18,6 +18,13 @@ the 16 tags of its cache, two evaluator lanes (``LANES`` = 2), the compare and
 update stage, and its bound and result registers. The tile contains no macro.
 The ports of both levels are given in the interface specification.
 
+Release 1.2 adds one APB register, ``SAMPLES_PASSED``, which counts the samples
+that pass the depth test so that software can answer occlusion queries. It is
+added to the routed top of release 1.1 by a functional ECO, so the tile, the
+ports, the floorplan and the clock tree of release 1.1 stay as they are. Release
+1.1 lacks the register. Section "Release 1.2: samples-passed ECO" gives the
+change, and the interface specification gives the register.
+
 Data flow
 ---------
 
@@ -65,6 +72,11 @@ sends its pass mask, position and slot to the result collector, which places
 the results of eight tiles into four result lanes, taking any free lane.
 Results of one tile leave in arrival order, and results of different tiles may
 pass each other, because quads at one position always go to one tile.
+
+In release 1.2 the result collector also counts the passing samples of each
+group of results that the result link takes, and sends that count as a
+registered 5-bit value to the APB registers, which add it into
+``SAMPLES_PASSED``.
 
 Cache and memory unit
 ~~~~~~~~~~~~~~~~~~~~~
@@ -289,7 +301,9 @@ nine chains of about 4,120 flops each. Chain 0 holds top flops alone, and chain
 that tile. Chain 1 holds the flops on ``pclk``. After the clock tree is built,
 each chain is reordered so that it visits the flops of one clock leaf together,
 which keeps the skew between leaves off most links. No chain ends on the first
-stage of a synchronizer.
+stage of a synchronizer. The flops that release 1.2 adds are spliced into one
+top chain of ``clk`` at one link, as section "Release 1.2: samples-passed ECO"
+describes.
 
 Floorplan
 ---------
@@ -488,6 +502,10 @@ One tile is the mean of the eight, and the busiest at full load is ``u_tile4``
 at 7.490 mW. The ratios compare standard cells, and the limits apply to the
 whole block.
 
+The ECO'd top of release 1.2 gives ((figure: idle, quarter-rate and full-load
+power of release 1.2, and the two ratios)) (run ((figure: run of release
+1.2's power))).
+
 Verification
 ------------
 
@@ -541,6 +559,14 @@ Run                          Content
                              interface specification
 ===========================  ==================================================
 
+Release 1.2 adds the counter's cases to these runs rather than new runs,
+because sign-off takes the twelve above. ``workload`` and ``random`` read
+``SAMPLES_PASSED`` after ``STATUS.idle`` and compare it with the scoreboard's
+count of passing samples, and read it in traffic, accepting exactly the values
+that the read window allows. A write to the register must leave it unchanged
+without an error, 0x24 leaves the list of unmapped offsets, and ``core_reset``
+and ``apb_reset`` read it in the first cycle after each reset alone.
+
 ``FIGURE samples_per_cycle`` is taken over the all-hit stretch of the workload
 and must be 16. ``FIGURE hit_latency_cycles`` is the longest hit latency, waits
 included, in traffic within the stated bound, with no miss ahead in the tile,
@@ -562,4 +588,139 @@ The RTL was frozen at commit 6f3b251. Every later change to ``rtl/`` needs a
 reason from a sign-off report, a review finding or a failing test, and the
 commit that makes it names that reason. The tile's root clock gate (commit
 eab1e2a) is such a change, made for the power ratios that run 016 found
-failing.
+failing. From release 1.1 on, ``rtl/`` and ``tb/`` hold release 1.1's design,
+and release 1.2 changes it only through the patch in ``eco/``.
+
+Release 1.2: samples-passed ECO
+-------------------------------
+
+Release 1.2 changes the routed top of release 1.1 (commit cf9dd96, run 027) by a
+functional ECO, the way a block is changed once its database is frozen. The RTL,
+testbench, constraints, flow and synthesis script of release 1.1 stay in the
+checkout unchanged, so make still rebuilds release 1.1. The change is a patch in
+``eco/``, which make applies to a copy of the design under ``build/``, and a
+scripted ECO stage on release 1.1's routed top database. The tile is not
+touched, and its GDS and views are those of release 1.1.
+
+Change to the RTL
+~~~~~~~~~~~~~~~~~
+
+The patch changes four modules of the top. It adds 44 flops on ``clk`` and
+none on ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Change
+   * - ``zrop_result_collector`` (``u_results``)
+     - Counts the set mask bits of the valid lanes of its output register, and
+       loads that 5-bit count whenever the register is loaded. A phase bit
+       toggles at each load of a full register, which is a transfer on
+       ``res_``. At the next edge the count of a transfer is registered as
+       ``passed`` (0 otherwise). The collector is idle only once the phase has
+       been seen. 12 new flops.
+   * - ``zrop_registers`` (``u_registers``)
+     - Adds ``passed`` into the 32-bit ``SAMPLES_PASSED`` at the next edge,
+       returns it at index 9 of the read multiplexer, and holds
+       ``STATUS.idle`` low while ``passed`` is not 0. 32 new flops.
+   * - ``zrop_apb`` (``u_apb``)
+     - The decode maps offsets up to 0x24.
+   * - ``zrop``
+     - Connects the five ``passed`` nets.
+
+``res_ready`` still drives only the load enables of the output register and
+the skid entry. The count reaches the counter two edges after the transfer,
+which the interface specification gives with the read window. The counter sits
+beside ``QUADS`` to ``EVICTIONS`` in ``u_registers``, so only the five
+``passed`` nets cross the die, where a counter beside the collector would send
+its 32 read-data bits across it. The register is RO, so the ECO adds no write
+path and no ``pclk`` flop, and ``apb_wdata[10:2]`` stay unread (review finding
+E1).
+
+ECO stage
+~~~~~~~~~
+
+The stage ((figure: make target of the ECO stage)) saves a database after each
+step and starts again from the first step whose inputs changed. Its steps are:
+
+1. Check that the start database's final netlist is byte for byte release
+   1.1's (MD5 ``707bf5ed4467``). The stage stops if it is not.
+2. Synthesize the patched top with the synthesis script of release 1.1.
+3. Copy the fan-in cones of the new and changed registers into the routed
+   database, matching registers by name, and sweep the gates left without a
+   load.
+4. Keep every existing inferred clock gate, and reconnect the enable input of
+   each gate whose enable changed.
+5. Place the new cells next to their loads with every start cell locked, and
+   remove only the fill and decap cells under them.
+6. Connect the counter's clock gate (below).
+7. Swap the new flops for scan flops and splice them into the chain.
+8. Reroute the touched nets incrementally, then fill.
+9. Repair timing only where it fails, naming every resized cell.
+10. Write the DEF, GDS and netlist, a picture of the ECO area, and the list of
+    removed, resized and added clock cells with their reasons for the
+    ``except`` list of sign-off's ``[frozen]`` table.
+
+The new cells sit next to the cells they drive. In release 1.1 the collector's
+output register lies in the spine east of the middle (about x = 360 um, y =
+190 um), and ``QUADS`` to ``EVICTIONS`` with the read multiplexer lie in the
+spine under the pin edge of ``u_tile2`` (about x = 245 um, y = 200 um). The five
+``passed`` nets run between the two, about 115 um. ((figure: where the new
+cells were placed, with the picture of the ECO area))
+
+Clock and scan of the new flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new flop is on ``clk``. Synthesis puts the counter's 32 flops behind one
+inferred gate, enabled while ``passed`` is not 0 or the core reset is
+asserted. A single ICGx1 would give
+about 140 ps of slew into 32 flops at the typical corner against sign-off's
+60 ps, and hanging the flops on an existing leaf would add about 13 ps to every
+sink on it. The gate therefore drives a small buffered subtree of its own,
+taken off a free-running leaf of the existing tree, and its scan enable pin is
+connected to ``scan_en`` like every other gate's (review finding E2). The
+collector's new flops are clocked ((figure: clock of the collector's 12 new
+flops)). The clock cells that the stage adds ((figure: clock cells added)) are
+listed under the ``[frozen]`` exception with their reason.
+
+The new flops become scan flops and are spliced into chain ((figure: chain))
+at one link between two top ``clk`` flops, which gives that chain
+((figure: new length)) flops. The stage fails on a link whose two flops have
+different clocks, because hold between ``clk`` and ``pclk`` is not timed in
+mode ``shift`` (review finding E1). The integration notes give every chain's
+length.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO'd top is signed off as level ``zrop_eco`` in
+``signoff/zrop_eco.toml``, with the top module still ``zrop``. Its limits file
+holds every limit and goal of ``zrop`` and a goal of at most 2,000 added cells.
+Its synthesized netlist is the patched top's, its testbench the patched one,
+and it uses the same tile views, power window, supply bumps, crossings and
+allowances as ``zrop``. Its ``[frozen]`` table takes release 1.1's routed top as
+the start and keeps the ports, the pins and their order, the outline, the
+placement of every start cell and the clock tree, with the stage's list under
+``except``. The ``zrop`` configuration still signs off release 1.1's top.
+
+The table gives the ECO's figures beside those of release 1.1. Run 028 records
+the stage and its sign-off.
+
+=====================================  ==================  ==============================
+Figure                                 Release 1.1         Release 1.2
+=====================================  ==================  ==============================
+cells added (goal at most 2,000)       --                  ((figure: cells added))
+cells removed                          --                  ((figure: cells removed))
+cells resized                          --                  ((figure: cells resized))
+cells moved                            --                  ((figure: cells moved))
+nets rerouted                          --                  ((figure: nets rerouted))
+``except`` entries by class            --                  ((figure: except by class))
+setup at SS, ``func`` / ``shift``      +6.4 / +7,803.9 ps  ((figure: setup at SS))
+hold at FF, ``func`` / ``shift``       +10.9 / +10.9 ps    ((figure: hold at FF))
+flat setup at SS / hold at FF          +12.4 / +6.9 ps     ((figure: flat timing))
+idle / quarter rate of full load       8.1% / 37.7%        ((figure: power ratios))
+static IR drop, VDD / VSS              1.11% / 1.12%       ((figure: IR drop))
+die                                    142,227 um2         the same, kept by ``[frozen]``
+=====================================  ==================  ==============================
