@@ -394,10 +394,20 @@ tile's supply pins.
 Level                  IR drop   Load in the analysis
 =====================  ========  ============================================
 ``zrop_tile``          0.5%      the tile's cells at full load
-``zrop``               2.5%      each cache SRAM 3 mW, each plane-buffer SRAM
-                                 1.5 mW, and each tile instance at the full-load
-                                 power measured in the tile's sign-off run
+``zrop``               2.5%      each SRAM at its own power from its typical
+                                 Liberty plus 3 mW for each cache SRAM and
+                                 1.5 mW for each plane-buffer SRAM, and each
+                                 tile instance at the full-load power measured
+                                 in the tile's sign-off run
 =====================  ========  ============================================
+
+The specification takes 3 mW for each cache SRAM and 1.5 mW for each
+plane-buffer SRAM, 27 mW for the eight and the two. Sign-off adds these figures
+of the locked ``[power]`` table to the power that each SRAM draws by its own
+Liberty, so the analysis of release 1.1 loads the grid with 62.59 mW of SRAMs,
+more than twice the specification's figures. Section "SRAM power" below gives
+the parts. The drop is linear in the load, so the specification's figures
+alone would give a lower drop than the one signed off.
 
 Timing budgets
 --------------
@@ -505,6 +515,61 @@ whole block.
 The ECO'd top of release 1.2 gives ((figure: idle, quarter-rate and full-load
 power of release 1.2, and the two ratios)) (run ((figure: run of release
 1.2's power))).
+
+SRAM power
+~~~~~~~~~~
+
+The ten SRAMs are the eight fakeram_256x128 cache banks (``u_cache0/u_ram`` to
+``u_cache7/u_ram``) and the two fakeram7_128x64 plane-buffer macros
+(``u_plane/u_ram_lo`` and ``u_plane/u_ram_hi``). Both macros have one typical
+Liberty view (0.7 V, 25 C), so every SRAM figure is an estimate. The table
+splits release 1.1's SRAM power (run 026) over the workload's all-hit stretch,
+and over the idle run, as each method takes it.
+
+===================================  ==============  ===================  ===================  =============
+SRAM power, ten macros (mW)          Own check,      Own check,           Sign-off's           Sign-off's
+                                     idle            full load            ``power``            ``ir``
+===================================  ==============  ===================  ===================  =============
+clock pins, 1.345 pJ an edge         30.26           30.26                30.26                30.26
+other input pins                     0.00            0.12                 0.12                 0.12
+leakage, 128.9 uW a macro            1.29            1.29                 1.29                 1.29
+read-data nets                       0.00            0.00                 3.92                 3.92
+specification's figures              --              --                   --                   27.00
+total                                31.55           31.67                35.59                62.59
+===================================  ==============  ===================  ===================  =============
+
+The SRAM clock pins are on the free-running clock. The wrappers
+``zrop_cache_bank`` and ``zrop_plane_buffer`` connect each macro's ``clk`` to
+the top's ``clk``, and in the layout each macro takes its clock through its own
+lead buffer from a leaf of the tree with no clock gate above it. The Liberty
+charges 1.345 pJ at every clock edge, rising and falling, whatever ``ce_in``
+is, so each macro draws 3.03 mW while the clock runs, accessed or not, and
+3.15 mW with its leakage. The SRAMs therefore draw 31.55 mW at idle against
+31.67 mW at full load. This is a known figure of the design. The
+specification's power ratios count standard cells only, so it does not enter
+them.
+
+Sign-off's ``power`` check reads the same Liberty at the same voltage, over the
+same stretch and with the same clock activity, and its internal and leakage
+power of the SRAMs equal the own check's. Its 3.92 mW more is the switching
+power of the 1,152 read-data nets. Sign-off's simulation toggles them 0.41 to
+0.53 times a cycle on the cache banks and 0.14 times a cycle on the plane
+buffer, and the loads from the extracted top wires and the tile's pins are 14
+to 41 fF a net on the cache banks and 20 fF on the plane buffer. Half of C V^2
+times the toggle rate over these nets gives 3.91 mW, within 0.2% of sign-off's
+figure.
+
+The own check counts none of it, for two reasons, either of which is enough.
+The timer that it runs gives no activity of their own to the macros' read-data
+outputs, whose Liberty arc is a rising-edge arc from ``clk``, so their nets
+draw no switching power whatever activity is read in. A run with sign-off's
+toggle rates, written into the activity file or set by command, still gave
+0 mW. And in the four-state netlist run the project's SRAM models drive the
+read data unknown after every cycle without a read, which is every other cycle
+for a cache bank, so every change passes through an unknown value and the run
+records no toggle on any of the 1,152 nets. The own check therefore understates
+the SRAMs by about 3.9 mW at full load, while its standard-cell figures and
+ratios are not affected.
 
 Verification
 ------------
