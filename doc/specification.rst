@@ -402,7 +402,7 @@ Level                  IR drop   Load in the analysis
 =====================  ========  ============================================
 
 The specification takes 3 mW for each cache SRAM and 1.5 mW for each
-plane-buffer SRAM, 27 mW for the eight and the two. Sign-off adds these figures
+plane-buffer SRAM, 27 mW for all ten. Sign-off adds these figures
 of the locked ``[power]`` table to the power that each SRAM draws by its own
 Liberty, so the analysis of release 1.1 loads the grid with 62.59 mW of SRAMs,
 more than twice the specification's figures. Section "SRAM power" below gives
