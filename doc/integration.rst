@@ -80,6 +80,34 @@ no update is reported. The coarse-cull unit drives ``zcull_ready`` and samples
 the other ``zcull_`` outputs through an unregistered route, with 578 ps of the
 period outside the block in each direction.
 
+Samples-passed counter
+----------------------
+
+Release 1.2 adds ``SAMPLES_PASSED`` at APB offset 0x24, the count of samples
+that passed the depth test in the results taken on ``res_``. The interface
+specification gives its timing. What the driver needs is this:
+
+- To measure an occlusion query, wait for ``STATUS.idle``, read the counter,
+  send the query's draws, wait for ``STATUS.idle`` again and read it once more.
+  The query's count is the second value less the first, modulo 2^32.
+- The counter counts every passing sample of the block, so no other draw may
+  run between the two reads if the count is to be the query's alone. It
+  counts samples of planes without ``write_enable`` too.
+- The difference is exact while fewer than 2^32 samples pass between the two
+  reads. At the full rate of 16 samples a cycle that takes at least 2^28
+  cycles, about 0.24 s, so during a longer query read the counter at least
+  that often and add up the differences.
+- A read in traffic is valid but counts only what had left the block by some
+  ``clk`` edge inside the access, so use it for progress, not for a result.
+- A write to the counter is ignored without an error, and only a core reset
+  clears it. An APB reset alone leaves it counting.
+- Releases 1.0 and 1.1 answer an access to 0x24 with ``apb_slverr`` = 1, which
+  tells a driver that the counter is missing.
+
+The result consumer needs no change. The count is taken at the transfer on
+``res_``, so results that the consumer holds back with ``res_ready`` are counted
+when it takes them.
+
 APB clock
 ---------
 
@@ -95,9 +123,11 @@ Scan
 
 The block has two modes. In mode ``func`` you hold ``scan_en`` at 0. In mode
 ``shift`` you hold it at 1 and run both clocks at 10 ns (100 MHz). ``scan_en``
-also enables every clock gate, so each of the ten chains shifts on its own
-clock. The ``clk`` flops are spread over nine chains of nearly equal length,
-so a full load or unload takes 4,126 shift cycles (41.3 us).
+also enables every clock gate, the counter's gate of release 1.2 included, so
+each of the ten chains shifts on its own clock. The ``clk`` flops are spread
+over nine chains of nearly equal length. In release 1.1 a full load or unload
+takes 4,126 shift cycles (41.3 us). Release 1.2 adds 44 ``clk`` flops to one
+chain, so a load takes ((figure: longest chain of release 1.2)) shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -105,26 +135,35 @@ so a full load or unload takes 4,126 shift cycles (41.3 us).
    * - Chain
      - Clock
      - Contents, from ``scan_in`` to ``scan_out``
-     - Flops
+     - Flops, release 1.1
+     - Flops, release 1.2
    * - 0
      - ``clk``
      - Top flops
      - 4,126
+     - ((figure: chain 0 length))
    * - 1
      - ``pclk``
      - Top flops
+     - 108
      - 108
    * - 2+k (k = 0 to 7)
      - ``clk``
      - The 2,934 flops of ``u_tile<k>``, then 1,190 top flops
      - 4,124
+     - ((figure: chain 2 to 9 lengths))
 
-The eight tiles and the top hold 37,118 ``clk`` flops together, 4,124.2 for
-each of the nine chains. Chain 2+k enters ``u_tile<k>`` at its ``scan_in``
-straight from the port, as the RTL wires it, and the top flops follow the
-tile's ``scan_out``. They are chosen by their distance from that pin, so each
-tile's chain stays beside its tile. Chain 0 takes the rest, most of them in
-the middle of the spine and next to the north pins.
+In release 1.1 the eight tiles and the top hold 37,118 ``clk`` flops together,
+4,124.2 for each of the nine chains. The ECO of release 1.2 adds the 44 new
+``clk`` flops at one link between two top ``clk`` flops of chain ((figure:
+chain that takes the new flops)), so only that chain grows, to ((figure: its
+new length)) flops. Every other chain keeps its length and order, and chain 1
+gains no flop because the ECO adds none on ``pclk``. Chain 2+k enters
+``u_tile<k>`` at its ``scan_in`` straight from the port, as the RTL wires it,
+and the top flops follow the tile's ``scan_out``. They are chosen by their
+distance from that pin, so each tile's chain stays beside its tile. Chain 0
+takes the rest, most of them in the middle of the spine and next to the north
+pins.
 
 The chains are stitched after placement, so the RTL drives ``scan_out[0]`` and
 ``scan_out[1]`` low and connects each tile's ``scan_out`` to its port. Only the
@@ -135,12 +174,16 @@ Power
 -----
 
 The block draws 74.2 mW in standard cells and about 31.7 mW in its SRAMs at
-full load, at the typical corner (run 026, release 1.1). The specification's power section
-gives idle and quarter-rate figures for each level. The SRAM figures rest on
-views with a typical corner only, so they are estimates, and the SRAMs draw
-nearly the same power at every load, since their clocks are not gated. A tile
-with no work stops its own clock tree within a cycle and wakes on its first
-quad in the same cycle, so no partner has to announce traffic.
+full load, at the typical corner (run 026, release 1.1). Release 1.2 draws
+((figure: standard-cell power at full load, release 1.2)) in standard cells.
+The specification's power section gives idle and quarter-rate figures for each
+level. The SRAM figures rest on views with a typical corner only, so they are
+estimates, and the SRAMs draw nearly the same power at every load (31.55 mW at
+idle), since their clocks are not gated. The specification's power section also
+explains why sign-off gives the SRAMs 35.6 mW and why its drop analysis loads
+them with 62.6 mW. A tile with no work stops its own clock tree within a cycle
+and wakes on its first quad in the same cycle, so no partner has to announce
+traffic.
 
 Supplies and feed points
 ------------------------
@@ -164,6 +207,8 @@ top, 3% in all. The top's share is judged at these feed points, with every
 tile loaded by the full-load power of its own sign-off run, taken over the
 workload's all-hit stretch (7.528 mW). In release 1.1 (run 026) the tile reads
 0.28% on VDD and 0.27% on VSS, and the top 1.11% on VDD and 1.12% on VSS.
+Release 1.2 keeps the outline, the grid and the feed points, and its top reads
+((figure: IR drop of release 1.2's top, VDD and VSS)).
 ``scripts/bump_sources.py`` prints the feed points for another outline in the
 form that the sign-off configuration takes.
 
