@@ -7,8 +7,10 @@ the revised plan, G1 to G10 from a review of the tile's root clock gate
 (commit eab1e2a), read against the RTL before the tile was built with it,
 P1 to P5 from a review of the plan for release 1.1 before its work began, and
 U1 to U4 from a review of the top's unit clock gates (commit 98be6b6), read
-against the RTL before the top was built with them. Each fix is part of the specification, and each row names the
-testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
+against the RTL before the top was built with them, and E1 to E4 from a review
+of the plan for the samples-passed ECO of release 1.2 before its work began.
+Each fix is part of the specification, and each row names the testbench run of
+``zrop_tb`` or the flow or sign-off run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +316,61 @@ testbench run of ``zrop_tb`` or the flow or sign-off run that covers it.
        missed setup on these paths by 1 to 18 ps, so the gates are not in
        release 1.1.
      - Sign-off's ``slack`` in trial builds I2 and I4 of run 025
+   * - E1
+     - A writable counter needs ``apb_wdata[10:2]``, which release 1.1 never
+       reads, so the ECO would add 18 ``pclk`` flops by the APB pins and nine
+       ``clk`` flops, in the north band where chain 0's ``clk`` flops lie. A
+       splice by distance can put a ``pclk`` flop ahead of a ``clk`` flop. In
+       mode ``shift`` hold between the two clocks is not timed and the
+       zero-delay scan check passes, so on silicon a bit could race through
+       two flops in one shift.
+     - serious
+     - The counter is RO like ``QUADS``, and a query is the difference of two
+       reads, so no write-data flop is added. New flops join a chain of their
+       own clock, and the ECO stage fails on a link between flops of
+       different clocks.
+     - The ECO stage's link check, seen to fail once on a mixed link
+       (``make eco-link-check-fails``), and the scan shift check with the new
+       chain lengths ((figure: chain lengths of release 1.2))
+   * - E2
+     - Synthesis puts the counter's inferred enable on one ICGx1, which drives
+       32 flops with about 140 ps of slew at typical against sign-off's 60 ps.
+       Hanging the flops on an existing leaf instead adds about 13 ps to every
+       sink on it, against margins of +6.4 ps for setup and +10.9 ps for
+       hold. A ``[frozen]`` exception for the sinks and the gate alone leaves
+       no room for a buffer.
+     - serious
+     - The counter's gate drives a small buffered subtree of its own off a
+       free-running leaf, each added clock cell is listed under ``except``
+       with its reason, and the gate's scan enable pin goes to ``scan_en``.
+     - Sign-off's ``clocks`` and ``slack`` checks on the ECO'd top ((figure:
+       worst slew of the counter's subtree, setup and hold at SS and FF)),
+       and the scan shift check through the counter
+   * - E3
+     - Mapping 0x24, the read multiplexer and the ``STATUS.idle`` term
+       rewrite existing logic, so the sweep removes start cells, and the
+       routed start has no free rows, only fill and decap. ``[frozen]``
+       placement then fails on the first removed cell, and a replaced
+       inferred gate fails the clock-tree keep.
+     - serious
+     - Existing inferred gates stay, with their enable inputs reconnected,
+       and the ECO stage lists every removed, resized and added clock cell
+       under ``except`` with its reason.
+     - Sign-off's ``frozen`` check on the ECO'd top, with its figures in run
+       028 ((figure: cells added, removed, resized and moved, nets rerouted,
+       except entries by class))
+   * - E4
+     - An APB access reaches the core at a ``clk`` edge that the ports place
+       only within several cycles. A rule stated for one edge, such as a
+       write that meets a transfer, can be neither arranged nor seen by the
+       testbench, and its mutant survives.
+     - serious
+     - No write path (E1). A read in traffic is specified at the ports as a
+       window, with the count's lag, and the testbench accepts exactly that
+       window. A read after ``STATUS.idle`` is exact.
+     - Reads in traffic in ``+test=workload`` and ``+test=random``, and the
+       read after idle against the scoreboard in both ((figure: reads checked
+       in each run, mutants of the patched top))
 
 Findings R1, R5, S1 and S2 concern the cache protocol, and their cases are also
 states of the Murphi models. Every counterexample that a model gives becomes a
