@@ -21,8 +21,9 @@ The ports of both levels are given in the interface specification.
 Release 1.2 adds one APB register, ``SAMPLES_PASSED``, which counts the samples
 that pass the depth test so that software can answer occlusion queries. It is
 added to the routed top of release 1.1 by a functional ECO, so the tile, the
-ports, the floorplan and the clock tree of release 1.1 stay as they are. Release
-1.1 lacks the register. Section "Release 1.2: samples-passed ECO" gives the
+ports, the outline and the placement of release 1.1 stay as they are, and the
+clock tree only gains a small subtree for the counter. Release 1.1 lacks the
+register. Section "Release 1.2: samples-passed ECO" gives the
 change, and the interface specification gives the register.
 
 Data flow
