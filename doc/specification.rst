@@ -740,16 +740,16 @@ Clock and scan of the new flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every new flop is on ``clk``. Synthesis puts the counter's 32 flops behind one
-inferred gate, enabled while ``passed`` is not 0 or the core reset is
-asserted. A single ICGx1 would give
-about 140 ps of slew into 32 flops at the typical corner against sign-off's
-60 ps, and hanging the flops on an existing leaf would add about 13 ps to every
-sink on it. The gate therefore drives a small buffered subtree of its own,
-taken off a free-running leaf of the existing tree, and its scan enable pin is
-connected to ``scan_en`` like every other gate's (review finding E2). The
-collector's new flops are clocked ((figure: clock of the collector's 12 new
-flops)). The clock cells that the stage adds ((figure: clock cells added)) are
-listed under the ``[frozen]`` exception with their reason.
+inferred gate, enabled while ``passed`` is not 0 or the core reset is asserted.
+A single ICGx1 would give about 140 ps of slew into 32 flops at the typical
+corner against sign-off's 60 ps, and hanging the flops on an existing leaf
+would add about 13 ps to every sink on it. The gate therefore drives a small
+buffered subtree of its own, taken off a free-running leaf of the existing
+tree, and its scan enable pin is connected to ``scan_en`` like every other
+gate's (review finding E2). The collector's new flops are clocked ((figure:
+clock of the collector's 12 new flops)). The clock cells that the stage adds
+((figure: clock cells added)) are listed under the ``[frozen]`` exception with
+their reason.
 
 The new flops become scan flops and are spliced into chain ((figure: chain))
 at one link between two top ``clk`` flops, which gives that chain
