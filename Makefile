@@ -137,9 +137,12 @@ CI_JOBS = 5
 
 ci:
 	$(MAKE) --keep-going -j $(CI_JOBS) --output-sync=target --no-print-directory \
-	  TOP_TILE_VIEWS=$(zrop_tile_PLACE_VIEWS) bench-tile bench-top ci-flow early-tile early-top equiv-tile \
+	  TOP_TILE_VIEWS=$(zrop_tile_PLACE_VIEWS) bench-tile bench-top bench-eco ci-flow early-tile early-top equiv-tile \
 	  bench-assertions survivor-proofs
 
 # Model-check the cache protocol, outside CI
 model:
 	$(MAKE) -C model/murphi
+
+# Release 1.2: the samples-passed ECO on release 1.1's routed top
+include eco/eco.mk
