@@ -92,10 +92,6 @@ eco-link-check-fails: $(ECO_FINAL)/zrop.gds
 	grep "^scan_links: FAIL 1 of [0-9]* links join flops of different clocks" $(ECO_BUILD)/mixed_link.log
 	grep "(pclk) -> .* (clk)" $(ECO_BUILD)/mixed_link.log
 
-# Pictures of the ECO'd top and of the ECO's area
-$(ECO_FINAL)/zrop.png: PICTURE_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(zrop_tile_VIEWS)/zrop_tile.lef
-$(ECO_FINAL)/zrop.png: PICTURE_WIDTH = 3000
 
 # Testbench, coverage and mutants of the patched design, as for the base top
 .PHONY: bench-eco
@@ -173,3 +169,14 @@ signoff:
 	  echo "signoff: $$log"; cat $$log; \
 	done; \
 	exit $$status
+
+# Pictures of the ECO'd top and of each unit's ECO area, the ECO's cells in red
+.PHONY: eco-pictures
+eco-pictures: $(ECO_FINAL)/zrop.gds eco/eco_picture.py
+	cat $(ECO_BUILD)/added.tsv $(ECO_BUILD)/repaired.tsv > $(ECO_BUILD)/eco_cells.tsv
+	python3 eco/eco_picture.py $(ECO_FINAL)/zrop.def $(ECO_BUILD)/eco_cells.tsv $(ECO_FINAL)/eco $(ECO_LEFS)
+
+# Picture of the whole ECO'd top, drawn as the release flow draws its top
+$(ECO_FINAL)/zrop.png: PICTURE_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(zrop_tile_VIEWS)/zrop_tile.lef
+$(ECO_FINAL)/zrop.png: PICTURE_WIDTH = 3000

@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set eco_dir $::env(ECO_DIR)
 set scan_chain_port {scan_out[0]}
+set tap_buffer_master BUFx2_ASAP7_75t_L
 set new_insts {}
+set boundary_nets {}
 set touched_nets {}
 set reconnected {}
 set clock_groups [dict create]
@@ -59,6 +61,9 @@ proc eco_connect {inst_name pin net_name} {
   set net [lookup_net $net_name]
   [[lookup_inst $inst_name] findITerm $pin] connect $net
   touch $net
+  if {![string match eco_net* $net_name]} {
+    lappend ::boundary_nets $net_name
+  }
 }
 
 proc eco_clock {inst_name gate} {
@@ -88,6 +93,42 @@ proc eco_clone_gate {start_gate gate} {
 puts "eco: applying $eco_dir/plan.tcl"
 source $eco_dir/plan.tcl
 puts "eco: [llength $new_insts] cells and registers added, [llength $reconnected] inputs reconnected"
+
+# Buffer the new loads on start registers' outputs
+# The copied cones load outputs of start registers that also feed start
+# paths, so a buffer beside each register takes the new loads off its net.
+set taps {}
+foreach net_name [lsort -unique $boundary_nets] {
+  set net [lookup_net $net_name]
+  set driver NULL
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [lsearch -exact $new_insts $driver] >= 0 \
+      || ![string match SDF* [[$driver getMaster] getName]] || [llength $new_loads] == 0} {
+    continue
+  }
+  set name eco_tap[llength $taps]
+  eco_make_inst $name $tap_buffer_master
+  set tap [lookup_inst $name]
+  set tap_net [odb::dbNet_create $block ${name}_net]
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  touch $tap_net
+  $tap setLocation {*}[$driver getLocation]
+  $tap setPlacementStatus PLACED
+  lappend taps $tap
+}
+puts "eco: [llength $taps] start register outputs buffered for their new loads"
 
 # Name the new clock gates after their registers
 set gate_names [dict create]
@@ -253,8 +294,13 @@ proc legalize_new_cells {} {
   unlock_all
 }
 
-set data_insts [lsearch -all -inline -not -regexp [lmap inst $new_insts {list $inst [[$inst getMaster] getName]}] {ICG}]
-place_by_neighbours [lmap entry $data_insts {lindex $entry 0}] 8
+set data_insts {}
+foreach inst $new_insts {
+  if {![string match ICG* [[$inst getMaster] getName]] && ![string match eco_tap* [$inst getName]]} {
+    lappend data_insts $inst
+  }
+}
+place_by_neighbours $data_insts 8
 legalize_new_cells
 
 # Clock the new registers
@@ -295,7 +341,7 @@ proc centre_of {insts} {
   return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
-proc add_clock_buffer {name master input sinks} {
+proc add_clock_buffer {name master input sinks {place {}}} {
   eco_make_inst $name $master
   set buffer [lookup_inst $name]
   set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
@@ -311,13 +357,18 @@ proc add_clock_buffer {name master input sinks} {
     }
     $clock_pin connect $output
   }
-  lassign [centre_of $sinks] x y
+  if {$place ne {}} {
+    lassign $place x y
+  } else {
+    lassign [centre_of $sinks] x y
+  }
   $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   return $buffer
 }
 
 set clock_buffer_master $early_clock_buffer
+set clone_buffer_master BUFx8_ASAP7_75t_L
 set clock_buffers_added {}
 dict for {gate members} $clock_groups {
   set flops {}
@@ -366,7 +417,18 @@ dict for {gate members} $clock_groups {
   for {set group 0} {$group < $groups} {incr group} {
     set sinks [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set name [$gate_inst getName]_buffer_$group
-    lappend clock_buffers_added [add_clock_buffer $name $clock_buffer_master $gated_net $sinks]
+    if {[dict exists $clone_sources $gate]} {
+      # A copy sits by its original, far from its registers, so a strong
+      # buffer beside it drives the wire to a buffer among them
+      set box [$gate_inst getBBox]
+      set trunk [add_clock_buffer ${name}_trunk $clone_buffer_master $gated_net {} \
+        [list [$box xCenter] [$box yCenter]]]
+      lappend clock_buffers_added $trunk
+      lappend clock_added [list ${name}_trunk "buffer of [$gate_inst getName] that drives the wire to its registers"]
+      lappend clock_buffers_added [add_clock_buffer $name $clock_buffer_master [[$trunk findITerm Y] getNet] $sinks]
+    } else {
+      lappend clock_buffers_added [add_clock_buffer $name $clock_buffer_master $gated_net $sinks]
+    }
     lappend clock_added [list $name "buffer of [$gate_inst getName] for [llength $sinks] registers"]
   }
 }
@@ -514,30 +576,58 @@ if {$best eq "NULL"} {
 set link_net [[$best findITerm SI] getNet]
 set link_source [scan_driver $link_net]
 
-# Order the new flops from the link's source, nearest first
-set ordered {}
-set remaining $scan_flops
+# Order the new flops from the link's source, nearest first, keeping the
+# flops of one clock net together so that only the links between nets see skew
+proc nearest_first {flops x y} {
+  set ordered {}
+  set remaining $flops
+  while {[llength $remaining] > 0} {
+    set best_index 0
+    set best_distance 1e30
+    set index 0
+    foreach flop $remaining {
+      set box [$flop getBBox]
+      set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_index $index
+      }
+      incr index
+    }
+    set flop [lindex $remaining $best_index]
+    lappend ordered $flop
+    set remaining [lreplace $remaining $best_index $best_index]
+    set x [[$flop getBBox] xCenter]
+    set y [[$flop getBBox] yCenter]
+  }
+  return $ordered
+}
+
+set leaves [dict create]
+foreach flop $scan_flops {
+  dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+}
 set here [$link_source getBBox]
 set x [$here xCenter]
 set y [$here yCenter]
-while {[llength $remaining] > 0} {
-  set best_index 0
+set ordered {}
+while {[dict size $leaves] > 0} {
+  set best_leaf ""
   set best_distance 1e30
-  set index 0
-  foreach flop $remaining {
-    set box [$flop getBBox]
+  dict for {leaf members} $leaves {
+    set first [lindex [nearest_first $members $x $y] 0]
+    set box [$first getBBox]
     set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best_index $index
+      set best_leaf $leaf
     }
-    incr index
   }
-  set flop [lindex $remaining $best_index]
-  lappend ordered $flop
-  set remaining [lreplace $remaining $best_index $best_index]
-  set x [[$flop getBBox] xCenter]
-  set y [[$flop getBBox] yCenter]
+  set group [nearest_first [dict get $leaves $best_leaf] $x $y]
+  lappend ordered {*}$group
+  dict unset leaves $best_leaf
+  set x [[[lindex $group end] getBBox] xCenter]
+  set y [[[lindex $group end] getBBox] yCenter]
 }
 set previous_net $link_net
 foreach flop $ordered {

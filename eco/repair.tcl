@@ -45,6 +45,11 @@ if {$hold_cells ne {}} {
   unset_dont_use $hold_cells
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair hold on the new scan links too, which shift mode times
+set_case_analysis 1 [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
 if {$hold_cells ne {}} {
   set_dont_use $hold_cells
 }
