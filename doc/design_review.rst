@@ -331,7 +331,8 @@ Each fix is part of the specification, and each row names the testbench run of
        different clocks.
      - The ECO stage's link check, seen to fail once on a mixed link
        (``make eco-link-check-fails``), and the scan shift check with the new
-       chain lengths ((figure: chain lengths of release 1.2))
+       chain lengths (chain 0 4,177, chain 1 108, chains 2 to 9 4,124 each,
+       all shifted through in run 029)
    * - E2
      - Synthesis puts the counter's inferred enable on one ICGx1, which drives
        32 flops with about 140 ps of slew at typical against sign-off's 60 ps.
@@ -369,8 +370,11 @@ Each fix is part of the specification, and each row names the testbench run of
        window, with the count's lag, and the testbench accepts exactly that
        window. A read after ``STATUS.idle`` is exact.
      - Reads in traffic in ``+test=workload`` and ``+test=random``, and the
-       read after idle against the scoreboard in both ((figure: reads checked
-       in each run, mutants of the patched top))
+       read after idle against the scoreboard in both (79 reads in traffic in
+       ``workload`` and 669 in ``random``, each accepted only at a running
+       total of its window). Sign-off's mutants of the patched top: 31 drawn,
+       1 proved equivalent, 29 of 30 caught, the survivor being release 1.1's
+       known one (run 029)
 
 Findings R1, R5, S1 and S2 concern the cache protocol, and their cases are also
 states of the Murphi models. Every counterexample that a model gives becomes a

@@ -126,8 +126,8 @@ The block has two modes. In mode ``func`` you hold ``scan_en`` at 0. In mode
 also enables every clock gate, the counter's gate of release 1.2 included, so
 each of the ten chains shifts on its own clock. The ``clk`` flops are spread
 over nine chains of nearly equal length. In release 1.1 a full load or unload
-takes 4,126 shift cycles (41.3 us). Release 1.2 adds 44 ``clk`` flops to one
-chain, so a load takes ((figure: longest chain of release 1.2)) shift cycles.
+takes 4,126 shift cycles (41.3 us). Release 1.2 adds 51 ``clk`` flops to
+chain 0, so a load takes 4,177 shift cycles (41.8 us).
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ chain, so a load takes ((figure: longest chain of release 1.2)) shift cycles.
      - ``clk``
      - Top flops
      - 4,126
-     - ((figure: chain 0 length))
+     - 4,177
    * - 1
      - ``pclk``
      - Top flops
@@ -151,13 +151,13 @@ chain, so a load takes ((figure: longest chain of release 1.2)) shift cycles.
      - ``clk``
      - The 2,934 flops of ``u_tile<k>``, then 1,190 top flops
      - 4,124
-     - ((figure: chain 2 to 9 lengths))
+     - 4,124
 
 In release 1.1 the eight tiles and the top hold 37,118 ``clk`` flops together,
-4,124.2 for each of the nine chains. The ECO of release 1.2 adds the 44 new
-``clk`` flops at one link between two top ``clk`` flops of chain ((figure:
-chain that takes the new flops)), so only that chain grows, to ((figure: its
-new length)) flops. Every other chain keeps its length and order, and chain 1
+4,124.2 for each of the nine chains. The ECO of release 1.2 adds the 51 new
+``clk`` flops at one link between two top ``clk`` flops of chain 0, so only
+that chain grows, to 4,177 flops. Chain 0 takes them because the tile chains'
+shares of top flops are fixed. Every other chain keeps its length and order, and chain 1
 gains no flop because the ECO adds none on ``pclk``. Chain 2+k enters
 ``u_tile<k>`` at its ``scan_in`` straight from the port, as the RTL wires it,
 and the top flops follow the tile's ``scan_out``. They are chosen by their

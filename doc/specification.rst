@@ -671,7 +671,7 @@ touched, and its GDS and views are those of release 1.1.
 Change to the RTL
 ~~~~~~~~~~~~~~~~~
 
-The patch changes four modules of the top. It adds 44 flops on ``clk`` and
+The patch changes four modules of the top. It adds 51 flops on ``clk`` and
 none on ``pclk``.
 
 .. list-table::
@@ -681,20 +681,27 @@ none on ``pclk``.
    * - Module
      - Change
    * - ``zrop_result_collector`` (``u_results``)
-     - Counts the set mask bits of the valid lanes of its output register, and
-       loads that 5-bit count whenever the register is loaded. A phase bit
-       toggles at each load of a full register, which is a transfer on
-       ``res_``. At the next edge the count of a transfer is registered as
-       ``passed`` (0 otherwise). The collector is idle only once the phase has
-       been seen. 12 new flops.
+     - Counts the set mask bits of each valid lane of its output register
+       (3 bits a lane) and loads the four lane counts whenever the register
+       is loaded. A phase bit toggles at each load of a full register, which
+       is a transfer on ``res_``. At the next edge the sum of the lane counts
+       of a transfer is registered as ``passed`` (5 bits, 0 otherwise). The
+       collector is idle only once the phase has been seen. 19 new flops.
    * - ``zrop_registers`` (``u_registers``)
      - Adds ``passed`` into the 32-bit ``SAMPLES_PASSED`` at the next edge,
        returns it at index 9 of the read multiplexer, and holds
-       ``STATUS.idle`` low while ``passed`` is not 0. 32 new flops.
+       ``STATUS.idle`` low while ``passed`` is not 0. The low five bits take
+       the sum, and the upper 27 an increment chosen by its carry, so that
+       ``passed`` meets only a five-bit adder after crossing the die. 32 new
+       flops.
    * - ``zrop_apb`` (``u_apb``)
      - The decode maps offsets up to 0x24.
    * - ``zrop``
      - Connects the five ``passed`` nets.
+
+Splitting the count between the two edges keeps each of them short. A single
+16-bit count before ``passed``, and a plain 32-bit adder after it, each missed
+setup by 120 to 440 ps in the first trials of the stage.
 
 ``res_ready`` still drives only the load enables of the output register and
 the skid entry. The count reaches the counter two edges after the transfer,
@@ -708,54 +715,103 @@ E1).
 ECO stage
 ~~~~~~~~~
 
-The stage ((figure: make target of the ECO stage)) saves a database after each
-step and starts again from the first step whose inputs changed. Its steps are:
+The stage (``make eco``) saves a database after each step and starts again
+from the first step whose inputs' content changed. Its steps are:
 
 1. Check that the start database's final netlist is byte for byte release
    1.1's (MD5 ``707bf5ed4467``). The stage stops if it is not.
-2. Synthesize the patched top with the synthesis script of release 1.1.
-3. Copy the fan-in cones of the new and changed registers into the routed
-   database, matching registers by name, and sweep the gates left without a
-   load.
-4. Keep every existing inferred clock gate, and reconnect the enable input of
-   each gate whose enable changed.
+2. Synthesize the patched top with the synthesis script of release 1.1, in the
+   patched copy ``build/eco/tree``.
+3. Find the new and changed registers (``eco/eco_plan.py``). Registers are
+   matched by name. A register counts as changed when its next state, with its
+   clock gate's enable as a hold, differs from release 1.1's synthesis in
+   random simulation, and every other register is proved unchanged by a SAT
+   solver on the two netlists' cones. The patch adds 51 registers and changes
+   99 (``response_data`` of the read multiplexer, ``STATUS.idle``, and the
+   APB unit's registers whose decode or load enable reads the offset), and it
+   changes the enables of two inferred clock gates of the APB unit.
+4. Copy the fan-in cones of the new and changed registers into the routed
+   database (``eco/logic.tcl``), reconnect the changed registers' inputs and
+   the two gates' enables, and sweep the gates left without a load. A buffer
+   beside each start register that the copied cones read takes the new loads
+   off the register's own net.
 5. Place the new cells next to their loads with every start cell locked, and
    remove only the fill and decap cells under them.
-6. Connect the counter's clock gate (below).
-7. Swap the new flops for scan flops and splice them into the chain.
-8. Reroute the touched nets incrementally, then fill.
-9. Repair timing only where it fails, naming every resized cell.
-10. Write the DEF, GDS and netlist, a picture of the ECO area, and the list of
+6. Clock the new flops (below).
+7. Create the new flops as scan flops and splice them into chain 0.
+8. Reroute the touched nets incrementally, then fill (``eco/route.tcl``).
+9. Repair slew, setup and hold on the new cells only, with every start cell
+   held, and route what the repair changed (``eco/repair.tcl``). Any start
+   cell that the repair resized is named in ``build/eco/resized.tsv``.
+10. Write the DEF, GDS and netlist, pictures of the ECO area, and the list of
     removed, resized and added clock cells with their reasons for the
-    ``except`` list of sign-off's ``[frozen]`` table.
+    ``except`` list of sign-off's ``[frozen]`` table
+    (``build/eco/final/frozen_except.toml``, written by
+    ``eco/frozen_except.py``).
+
+``make equiv-eco`` proves the final netlist of the stage equal to the patched
+RTL, beside sign-off's ``equiv`` and ``rtl`` checks.
 
 The new cells sit next to the cells they drive. In release 1.1 the collector's
 output register lies in the spine east of the middle (about x = 360 um, y =
 190 um), and ``QUADS`` to ``EVICTIONS`` with the read multiplexer lie in the
 spine under the pin edge of ``u_tile2`` (about x = 245 um, y = 200 um). The five
-``passed`` nets run between the two, about 115 um. ((figure: where the new
-cells were placed, with the picture of the ECO area))
+``passed`` nets run between the two, about 115 um. In run 028 the counter and
+its copied read multiplexer sit at x = 217 to 245 um, y = 204 to 226 um, and
+the collector's new cells at x = 216 to 370 um, y = 186 to 221 um, drawn in red
+in the pictures below (``make eco-pictures``). A column of copied APB gates runs
+up the channel between ``u_tile1`` and ``u_tile2`` to the APB pins.
+
+.. figure:: images/eco_top.png
+   :width: 100%
+
+   The ECO'd top of release 1.2, run 028, with the ECO's cells in red and the
+   SRAMs and tiles in blue. Fill, taps and wires are left out.
+
+.. figure:: images/eco_u_registers.png
+   :width: 100%
+
+   The ECO area of ``u_registers``: the counter, its gates and the copied read
+   multiplexer, run 028.
+
+.. figure:: images/eco_u_results.png
+   :width: 100%
+
+   The ECO area of ``u_results``: the lane counts, the phase bits and
+   ``passed``, run 028.
 
 Clock and scan of the new flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every new flop is on ``clk``. Synthesis puts the counter's 32 flops behind one
-inferred gate, enabled while ``passed`` is not 0 or the core reset is asserted.
-A single ICGx1 would give about 140 ps of slew into 32 flops at the typical
-corner against sign-off's 60 ps, and hanging the flops on an existing leaf
-would add about 13 ps to every sink on it. The gate therefore drives a small
-buffered subtree of its own, taken off a free-running leaf of the existing
-tree, and its scan enable pin is connected to ``scan_en`` like every other
-gate's (review finding E2). The collector's new flops are clocked ((figure:
-clock of the collector's 12 new flops)). The clock cells that the stage adds
-((figure: clock cells added)) are listed under the ``[frozen]`` exception with
-their reason.
+Every new flop is on ``clk``. Synthesis puts the counter's flops behind two
+inferred gates, the low five bits enabled while ``passed`` is not 0 and the
+upper 27 while the low bits carry. A single ICGx1 would give about 140 ps of
+slew into 32 flops at the typical corner against sign-off's 60 ps, and hanging
+the flops on an existing leaf would add about 13 ps to every sink on it. Each
+gate therefore takes its clock off the free-running leaf nearest to it, the
+low gate drives its five flops directly and the upper gate drives two buffers
+of 14 and 13 flops, and both scan enable pins are connected to ``scan_en``
+like every other gate's (review finding E2).
 
-The new flops become scan flops and are spliced into chain ((figure: chain))
-at one link between two top ``clk`` flops, which gives that chain
-((figure: new length)) flops. The stage fails on a link whose two flops have
-different clocks, because hold between ``clk`` and ``pclk`` is not timed in
-mode ``shift`` (review finding E1). The integration notes give every chain's
+In the collector, the phase bit and the twelve lane-count bits share the
+inferred gate of the output register (``clockgate$_315``), whose flops are
+port registers. The stage gives them a copy of that gate, placed beside it on
+the same leaf with the same enable, and a trunk buffer beside the copy drives
+the wire to a buffer among the 13 flops, so the port registers' clock net keeps
+its load. The six free-running flops (``counted_phase`` and ``passed``) take
+one buffer off their nearest free leaf (``clknet_leaf_63_clk``), so that leaf
+gains one pin. The stage adds eight clock cells, all listed under the
+``[frozen]`` exception with their reason.
+
+The new flops are created as scan flops and spliced into chain 0 at one link
+between two top ``clk`` flops (in run 028, between ``u_read.miss_tag[21]`` and
+``u_read.miss_tag[20]``), in order of their clock nets, so that only the links
+between nets see skew. Chain 0 takes them because the tile chains' shares of
+top flops are fixed. It grows from 4,126 to 4,177 flops. The stage fails on a
+link whose two flops have different clocks, because hold between ``clk`` and
+``pclk`` is not timed in mode ``shift`` (review finding E1), and ``make
+eco-link-check-fails`` shows the check failing on a netlist with one link from
+a ``pclk`` flop into a ``clk`` flop. The integration notes give every chain's
 length.
 
 Sign-off of the ECO

@@ -50,7 +50,7 @@ $(ECO_BUILD)/plan.tcl: $(ECO_BUILD)/synth/synth.v $(zrop_BUILD)/synth/synth.v $(
 	  --scan-map $(ECO_SCAN_MAP) --tcl $@ --report $(ECO_BUILD)/plan.txt
 
 # Stages: logic, placement, clock and scan; routing; timing repair
-ECO_COMMON = eco/fill.tcl $(FLOW_COMMON) flow/zrop/setup.tcl $(zrop_SDC) $(wildcard $(FLOW_HOOKS)/zrop.tcl)
+ECO_COMMON = eco/stage.tcl $(FLOW_COMMON) flow/zrop/setup.tcl $(zrop_SDC) $(wildcard $(FLOW_HOOKS)/zrop.tcl)
 ECO_INPUTS_logic = $(ECO_BUILD)/start.odb $(ECO_BUILD)/plan.tcl
 ECO_INPUTS_route = $(ECO_BUILD)/eco_logic.odb
 ECO_INPUTS_repair = $(ECO_BUILD)/eco_route.odb
@@ -72,9 +72,10 @@ $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
 
 # Hand-off of the ECO'd top, with the list of frozen exceptions for sign-off
 $(ECO_FINAL)/zrop.gds: $(ECO_BUILD)/eco_repair.odb $(zrop_tile_BUILD)/final/zrop_tile.gds \
-  $(zrop_tile_VIEWS)/zrop_tile.lef scripts/def_to_gds.py eco/scan_links.py eco/frozen_except.py
+  $(zrop_tile_VIEWS)/zrop_tile.lef scripts/def_to_gds.py eco/scan_links.py eco/frozen_except.py eco/spef_opens.py
 	@mkdir -p $(@D)
 	$(PROOF_PYTHON) eco/scan_links.py $(ECO_BUILD)/eco_repair.v --lef $(ECO_LEFS)
+	python3 eco/spef_opens.py $(ECO_BUILD)/eco_repair.spef
 	python3 eco/frozen_except.py $(ECO_BUILD) > $(@D)/frozen_except.toml
 	cp $(ECO_BUILD)/eco_repair.def $(@D)/zrop.def
 	cp $(ECO_BUILD)/eco_repair.v $(@D)/zrop.v

@@ -5,7 +5,7 @@ set previous_stage start
 set stage_corners {slow fast}
 set ::clock_tree_built 1
 source flow/zrop/setup.tcl
-source eco/fill.tcl
+source eco/stage.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

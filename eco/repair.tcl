@@ -5,7 +5,7 @@ set previous_stage eco_route
 set stage_corners {slow fast}
 set ::clock_tree_built 1
 source flow/zrop/setup.tcl
-source eco/fill.tcl
+source eco/stage.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -88,22 +88,14 @@ if {[llength $shifted] > 0} {
 lassign [put_back_fill [lmap inst [concat $movable [lmap name [dict keys $added] {$block findInst $name}]] {$inst getBBox}]] fill_removed fill_added
 puts "eco: repair added [llength $repaired] cells and resized [llength $resized]"
 
-# Reroute every net of the new and repaired cells
-set cleared 0
-foreach inst [concat $repaired [lmap name [dict keys $added] {$block findInst $name}]] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-}
-puts "eco: wires of $cleared nets taken off"
+# Route what the repair changed
+# Repair takes the wires off every net that it changes, and incremental
+# global routing guides those nets again.
 global_route -end_incremental
 global_connect
 detailed_route -output_drc $report_dir/eco_repair_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+check_routed_nets
 
 # Record the repair
 set file [open $eco_dir/repaired.tsv w]

@@ -1,4 +1,4 @@
-# Fill handling for the ECO
+# ECO stage procedures
 
 # Take out every fill and decap cell, and keep a record to put them back
 proc take_out_fill {} {
@@ -75,4 +75,24 @@ proc put_back_fill {boxes} {
   puts "eco: $restored fill and decap cells put back, [llength $removed] removed under new cells, $added added"
   global_connect
   return [list $removed $added]
+}
+
+# Fail on any signal net with two pins or more and no wire
+proc check_routed_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    error "eco: [llength $unrouted] nets have no wire, e.g. [lrange $unrouted 0 4]"
+  }
+  puts "eco: every signal net is wired"
 }
