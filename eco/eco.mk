@@ -181,3 +181,8 @@ eco-pictures: $(ECO_FINAL)/zrop.gds eco/eco_picture.py
 $(ECO_FINAL)/zrop.png: PICTURE_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(zrop_tile_VIEWS)/zrop_tile.lef
 $(ECO_FINAL)/zrop.png: PICTURE_WIDTH = 3000
+
+# README picture of the routed ECO'd top, scaled down from the full picture
+.PHONY: readme-picture-eco
+readme-picture-eco: $(ECO_FINAL)/zrop.png
+	convert $< -resize 800x -colors 256 doc/images/zrop_eco_routed.png

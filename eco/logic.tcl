@@ -24,8 +24,17 @@ set removed {}
 set resized {}
 set clock_added {}
 
+# Name a cell as the database names those read from the netlist, with its
+# brackets escaped, so that the DEF, the netlist and the parasitics agree
+proc database_name {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc lookup_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [database_name $name]]
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -54,7 +63,7 @@ proc eco_make_inst {name master_name} {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  lappend ::new_insts [odb::dbInst_create [ord::get_db_block] $master $name]
+  lappend ::new_insts [odb::dbInst_create [ord::get_db_block] $master [database_name $name]]
 }
 
 proc eco_connect {inst_name pin net_name} {
@@ -135,7 +144,7 @@ set gate_names [dict create]
 foreach entry $new_gates {
   lassign $entry gate master enable
   set first [lindex [dict get $clock_groups $gate] 0]
-  regsub {\[\d+\]\$.*$|\$.*$} $first {} base
+  regsub {(\[|\\\[|\$).*$} $first {} base
   set name ${base}_clock_gate
   for {set suffix 1} {[$block findInst $name] ne "NULL"} {incr suffix} {
     set name ${base}_clock_gate_$suffix
@@ -151,7 +160,7 @@ foreach entry $cloned_gates {
   lassign $entry start_gate gate
   dict set clone_sources $gate $start_gate
   set first [lindex [dict get $clock_groups $gate] 0]
-  regsub {\[\d+\]\$.*$|\$.*$} $first {} base
+  regsub {(\[|\\\[|\$).*$} $first {} base
   set name ${base}_clock_gate
   dict set gate_names $gate $name
   set original [lookup_inst $start_gate]

@@ -16,6 +16,23 @@ zrop,setup_slack_ns,0.006391
 zrop,synth_cells,36000
 zrop,timed_endpoints,64294
 zrop,wire_length_um,1.29937e+06
+zrop_eco,bench_hit_latency_cycles,14
+zrop_eco,bench_load_end_ns,5720.27
+zrop_eco,bench_load_start_ns,2990.15
+zrop_eco,bench_samples_per_cycle,16
+zrop_eco,cell_area_um2,9059.92
+zrop_eco,core_area_um2,140558
+zrop_eco,die_area_um2,142227
+zrop_eco,excepted_endpoints,280
+zrop_eco,exceptions,10
+zrop_eco,hold_slack_ns,0.011969
+zrop_eco,max_delays_ns,10.889
+zrop_eco,period_ns,0.889
+zrop_eco,power_mw,138.565
+zrop_eco,setup_slack_ns,0.006929
+zrop_eco,synth_cells,36349
+zrop_eco,timed_endpoints,64504
+zrop_eco,wire_length_um,1.3118e+06
 zrop_tile,bench_hit_latency_cycles,14
 zrop_tile,bench_load_end_ns,5720.27
 zrop_tile,bench_load_start_ns,2990.15

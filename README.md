@@ -11,35 +11,36 @@ merger and the APB registers over eight copies of one hardened tile,
 and update stage. Each tile's clock stops at its root while the tile has
 nothing to do.
 
-![Routed top level: eight tiles in two rows, the cache SRAMs in the spine](doc/images/zrop_routed.png)
+![Routed top level of release 1.2: eight tiles in two rows, the cache SRAMs in the spine](doc/images/zrop_eco_routed.png)
 
-The picture is the routed top of release 1.1 (run 026), drawn by `make
-readme-picture` (it draws `build/zrop/final/zrop.png` with
-`scripts/layout_picture.tcl` and scales it down).
+The picture is the routed top of release 1.2 (run 029), drawn by `make
+readme-picture-eco`. The ECO's cells are drawn in red in
+[doc/images/eco_top.png](doc/images/eco_top.png) and, at a finer scale, in the
+pictures of the specification's section on the ECO (`make eco-pictures`).
 
-**Status: release 1.1 at commit cf9dd96, signed off at both levels.** From a
-fresh clone of cf9dd96 with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and ended SIGNOFF PASS at
-both with the release bars, and every own check, the assertion bench and the
-survivor proofs passed (run 027). The figures below come from the record run
-of run 026 (commit bfa1cc7, the same RTL, constraints and flow), which the
-release run matched within sign-off's record bar. Nothing stands in
-`signoff/pending`.
+**Status: release 1.2 at commit ((release commit)), signed off at the tile and
+at the ECO'd top.** ((release verdict)) The figures below come from the record
+run of commit ((record commit)) (run 029), which the release run matched.
+Nothing stands in `signoff/pending`.
 
-Release 1.1 recovers the top's area. Its buffers fell from 42,038 to 9,749
-and its cell area from 11,801 to 8,987 um2, so the outline derived at 52% and
-1.6:1 shrank from 146,836 to 142,227 um2 (runs 025 and 026). The scan chains
-are balanced over the ten ports, and both levels take power over the
-workload's all-hit stretch. The RTL is that of release 1.0. The top's unit
-clock gates were designed, reviewed and tested at RTL, but every layout with
-them missed setup on the `zcull_ready` load enables, so they are not in this
-release. Their commits stay in the history (merged in 208b08a, taken out in
-6142e96), see run 025.
+Release 1.2 adds `SAMPLES_PASSED` (APB offset 0x24), the number of samples
+that passed the depth test, for occlusion queries. It is added by a functional
+ECO on the routed top of release 1.1, as a chip team changes a block whose
+database is frozen. The RTL, testbench, constraints and flow of release 1.1
+stay in the checkout unchanged. The change is the patch
+`eco/samples_passed.patch` (RTL, model and testbench), which make applies to a
+copy in `build/eco/tree`, and the scripted stage `make eco`, which copies the
+changed logic into release 1.1's routed database with every start cell
+locked. The tile is not touched. The specification's section "Release 1.2:
+samples-passed ECO" and run 028 describe the stage.
 
-Release 1.0 is commit 2a50037 (run 022). To rebuild it, check out that
-commit in a fresh clone with an empty build folder and run `make signoff
-SIGNOFF_FLAGS=--release`; its own `runs/signoff.csv` holds the figures that
-the release bars compare with.
+Release 1.1 is commit cf9dd96 (run 027) and release 1.0 commit 2a50037 (run
+022). To rebuild either, check out its commit in a fresh clone with an empty
+build folder and run `make signoff SIGNOFF_FLAGS=--release`; each commit's own
+`runs/signoff.csv` holds the figures that its release bars compare with. In
+this checkout, `make zrop-final` still builds release 1.1's top, and `signoff
+run signoff/zrop.toml --out build/signoff-top` signs it off after `make
+signoff` has run the tile's sign-off.
 
 ## Targets and results
 
