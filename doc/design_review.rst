@@ -344,9 +344,12 @@ Each fix is part of the specification, and each row names the testbench run of
      - The counter's gate drives a small buffered subtree of its own off a
        free-running leaf, each added clock cell is listed under ``except``
        with its reason, and the gate's scan enable pin goes to ``scan_en``.
-     - Sign-off's ``clocks`` and ``slack`` checks on the ECO'd top ((figure:
-       worst slew of the counter's subtree, setup and hold at SS and FF)),
-       and the scan shift check through the counter
+     - Sign-off's ``clocks`` and ``slack`` checks on the ECO'd top (both
+       pass in run 030; setup +6.9 ps at SS and hold +12.0 ps at FF, run
+       029), and the scan shift check through the counter in chain 0. The
+       first trials of run 028 failed ``electrical`` (347 ps of slew from a
+       copied ICGx1) and ``clocks`` (88.7 ps at TT) and were mended with
+       buffers
    * - E3
      - Mapping 0x24, the read multiplexer and the ``STATUS.idle`` term
        rewrite existing logic, so the sweep removes start cells, and the
@@ -358,8 +361,9 @@ Each fix is part of the specification, and each row names the testbench run of
        and the ECO stage lists every removed, resized and added clock cell
        under ``except`` with its reason.
      - Sign-off's ``frozen`` check on the ECO'd top, with its figures in run
-       028 ((figure: cells added, removed, resized and moved, nets rerouted,
-       except entries by class))
+       028: 1,013 cells added, 242 removed, none resized or moved, 2,189
+       nets rerouted, and 301 ``except`` entries (242 swept gates, 8 clock
+       cells, 51 new sinks)
    * - E4
      - An APB access reaches the core at a ``clk`` edge that the ports place
        only within several cycles. A rule stated for one edge, such as a

@@ -208,7 +208,7 @@ tile loaded by the full-load power of its own sign-off run, taken over the
 workload's all-hit stretch (7.528 mW). In release 1.1 (run 026) the tile reads
 0.28% on VDD and 0.27% on VSS, and the top 1.11% on VDD and 1.12% on VSS.
 Release 1.2 keeps the outline, the grid and the feed points, and its top reads
-((figure: IR drop of release 1.2's top, VDD and VSS)).
+1.11% on VDD and 1.12% on VSS (run 029).
 ``scripts/bump_sources.py`` prints the feed points for another outline in the
 form that the sign-off configuration takes.
 

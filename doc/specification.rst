@@ -828,21 +828,21 @@ placement of every start cell and the clock tree, with the stage's list under
 ``except``. The ``zrop`` configuration still signs off release 1.1's top.
 
 The table gives the ECO's figures beside those of release 1.1. Run 028 records
-the stage and its sign-off.
+the stage, run 029 the sign-off record of release 1.2 and run 030 its release.
 
 =====================================  ==================  ==============================
 Figure                                 Release 1.1         Release 1.2
 =====================================  ==================  ==============================
-cells added (goal at most 2,000)       --                  ((figure: cells added))
-cells removed                          --                  ((figure: cells removed))
-cells resized                          --                  ((figure: cells resized))
-cells moved                            --                  ((figure: cells moved))
-nets rerouted                          --                  ((figure: nets rerouted))
-``except`` entries by class            --                  ((figure: except by class))
-setup at SS, ``func`` / ``shift``      +6.4 / +7,803.9 ps  ((figure: setup at SS))
-hold at FF, ``func`` / ``shift``       +10.9 / +10.9 ps    ((figure: hold at FF))
+cells added (goal at most 2,000)       --                  1,013
+cells removed                          --                  242 (swept)
+cells resized                          --                  0
+cells moved                            --                  0
+nets rerouted                          --                  2,189
+``except`` entries by class            --                  301: 242 swept, 8 clock, 51 sinks
+setup at SS, ``func`` / ``shift``      +6.4 / +7,803.9 ps  +6.9 / +7,799.9 ps
+hold at FF, ``func`` / ``shift``       +10.9 / +10.9 ps    +12.0 / +12.0 ps
 flat setup at SS / hold at FF          +12.4 / +6.9 ps     ((figure: flat timing))
 idle / quarter rate of full load       8.1% / 37.7%        ((figure: power ratios))
-static IR drop, VDD / VSS              1.11% / 1.12%       ((figure: IR drop))
+static IR drop, VDD / VSS              1.11% / 1.12%       1.11% / 1.12%
 die                                    142,227 um2         the same, kept by ``[frozen]``
 =====================================  ==================  ==============================

@@ -8,7 +8,7 @@ and judged each version of it with sign-off's ``frozen``, ``slack``,
 signoff/zrop_eco.toml --only ...``), on 2026-12-22 and 23. The start is the
 ECO stage of release 1.1 rebuilt from commit 5040da1, whose final netlist has
 MD5 ``707bf5ed4467``, release 1.1's. The figures at the end are those of
-commit d0bd75e, which run 029 signs off.
+commit 43bc3ce, whose sign-off record is run 029.
 
 Plan of the change
 ------------------
@@ -60,9 +60,22 @@ D      C with a BUFx8 beside the copied gate         -4.6 / +12.2    ``clocks`` 
 E      D with a trunk buffer and a buffer among the  -6.3 / +12.2    all four pass, setup +4.0 ps: ``quads[0]`` now
        flops, scan flops spliced by clock net, hold                  also drives the copied read multiplexer
        repair in mode ``shift`` too
-F      E with a buffer beside each start register    +2.3 / +12.2    all four pass, setup +5.8 ps, hold +12.0 ps
-       that the copied cones read
+F      E with a buffer beside each start register    +2.3 / +12.2    all four pass, setup +5.8 ps, hold +12.0 ps.
+       that the copied cones read                                    The full run then failed ``parasitics`` on 109
+                                                                     nets and stopped ``power`` and ``ir``
+G      F with a whole global route after the logic   +2.5 / +12.2    every check of the record run passes, setup
+       step, and the new registers named with                        +6.9 ps, hold +12.0 ps (run 029)
+       escaped brackets
 =====  ============================================  ==============  =============================================
+
+Trial F had two faults that the four checks did not show. Global routing
+begun in the session after the logic step gave the edited nets no guides,
+and the router left 109 of them without wires and without a message; the
+routing step now runs a whole global route, and every step stops on a signal
+net without wire. The new registers were also created with bare brackets in
+their names, where the database escapes those of the netlist that it read,
+so sign-off's extraction and power could not match them; they now take the
+escaped form.
 
 In one version the repair step shifted a start cell, ``hold82926``, by one
 site, and ``frozen`` failed on it. The repair now holds every start cell and
@@ -71,53 +84,57 @@ gaps refilled, but sign-off's ``frozen`` check does not judge fill, so its
 first list of exceptions named 1,124 fill cells that matched no change. The
 list now holds only what the check judges.
 
-Figures of the stage (trial F)
+Figures of the stage (trial G)
 ------------------------------
 
 Sign-off's ``frozen`` check against release 1.1's routed top:
 
 =========================  =====
-cells added                1,016 (goal at most 2,000)
+cells added                1,013 (goal at most 2,000)
 cells removed              242
 cells resized              0
 cells moved                0
-nets rerouted              2,355
+nets rerouted              2,189
 =========================  =====
 
 The added cells are 522 copied gates, 51 scan flops, 355 buffers on start
-register outputs and 8 clock cells from the logic step (936), and 80 buffers
-from the repair step (5 for slew and 75 for hold; setup was met by resizing 25
-new cells, 24 of them to another threshold). The stage also removed 1,129 fill and decap cells under new cells and
-added 1,618 to fill the gaps, which the check does not count.
+register outputs and 8 clock cells from the logic step (936), and 77 buffers
+from the repair step (4 for slew and 73 for hold). Its setup repair, which
+aims 35 ps past zero, added no buffer and moved 20 new cells to another
+threshold. The stage also removed 1,123 fill and decap
+cells under new cells and added 1,617 to fill the gaps, which the check does
+not count.
 
 The ``except`` list of ``[frozen]`` (``build/eco/final/frozen_except.toml``)
 holds 301 names: 242 gates swept as dead, 8 clock gates and buffers, and the
 51 new flops, which are new sinks of the clock tree. No start cell was
 resized.
 
-Timing at sign-off, before (release 1.1, run 026) and after (trial F):
+Timing at sign-off, before (release 1.1, run 026) and after (trial G, run
+029):
 
 ==========================  ==============  ==============
 check                       release 1.1     release 1.2
 ==========================  ==============  ==============
-setup, ``func``, SS         +6.4 ps         +5.8 ps
-setup, ``func``, FF         +124.0 ps       +123.6 ps
+setup, ``func``, SS         +6.4 ps         +6.9 ps
+setup, ``func``, FF         +124.0 ps       +123.8 ps
 hold, ``func``, SS          +29.3 ps        +29.5 ps
 hold, ``func``, FF          +10.9 ps        +12.0 ps
 setup, ``shift``, SS        +7,803.9 ps     +7,799.9 ps
-setup, ``shift``, FF        +7,888.7 ps     +7,888.7 ps
+setup, ``shift``, FF        +7,888.7 ps     +7,888.8 ps
 hold, ``shift``, SS         +29.3 ps        +29.5 ps
 hold, ``shift``, FF         +10.9 ps        +12.0 ps
 ==========================  ==============  ==============
 
-The worst setup path is still release 1.1's ``quads`` to ``hits`` path in
-``u_registers``, whose start cells the ECO does not resize. The ECO's own
-paths have more slack. The new flops are spliced into chain 0 between
+The worst setup path is again a ``zcull_ready`` path of release 1.1. The
+buffers on the start registers took the new read multiplexer's load off
+``quads``, whose path to ``hits`` had fallen to +4.0 ps in trial E. The ECO's
+own paths have more slack. The new flops are spliced into chain 0 between
 ``u_read.miss_tag[21]`` and ``u_read.miss_tag[20]``, which grows from 4,126
-to 4,177 flops. ``make equiv-eco`` proved the final netlist equal to the
-patched RTL (``EQUIVALENT``), and the link check passed on all 13,803 links
-and failed, as it must, on a copy with one ``pclk`` flop feeding a ``clk``
-flop.
+to 4,177 flops. ``make equiv-eco`` proved the final netlist of trial F equal to
+the patched RTL (``EQUIVALENT``), and the link check passed on all 13,803
+links and failed, as it must, on a copy with one ``pclk`` flop feeding a
+``clk`` flop. Both run again in the release run.
 
 Not checked here
 ----------------

@@ -44,26 +44,31 @@ signoff` has run the tile's sign-off.
 
 ## Targets and results
 
-| Target | Specification | Release 1.0 (run 022) | Release 1.1 (run 026) |
+Release 1.2 keeps the tile and the outline of release 1.1, so the tile's
+figures and the die are unchanged. Its top's figures come from the ECO'd
+top.
+
+| Target | Specification | Release 1.1 (run 026) | Release 1.2 (runs 029 and 030) |
 |---|---|---|---|
 | Throughput on hits | 16 samples per cycle | 16.0 | 16.0 |
 | Hit latency | at most 16 cycles | 13 to 15 cycles, the longest of each run | 13 to 15 cycles |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty, mode `func` | met | tile +26.9 ps, top +6.7 ps | tile +26.9 ps, top +6.4 ps |
-| Setup at SS, mode `shift` (10 ns) | met | tile +9,137.9 ps, top +7,798.8 ps | tile +9,137.9 ps, top +7,803.9 ps |
-| Hold at FF, 8 ps uncertainty, both modes | met | tile +8.4 ps, top +9.4 ps | tile +8.4 ps, top +10.9 ps |
-| Flat timing across both levels | met | setup +7.0 ps at SS, hold +2.7 ps at FF | setup +12.4 ps at SS, hold +6.9 ps at FF, both modes |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty, mode `func` | met | tile +26.9 ps, top +6.4 ps | tile +26.9 ps, top +6.9 ps |
+| Setup at SS, mode `shift` (10 ns) | met | tile +9,137.9 ps, top +7,803.9 ps | tile +9,137.9 ps, top +7,799.9 ps |
+| Hold at FF, 8 ps uncertainty, both modes | met | tile +8.4 ps, top +10.9 ps | tile +8.4 ps, top +12.0 ps |
+| Flat timing across both levels | met | setup +12.4 ps at SS, hold +6.9 ps at FF, both modes | ((flat)) |
 | Tile outline at 58% | 6,300 to 6,650 um2 | 95.04 x 68.04 um (6,466.5 um2), 58.0% routed | the same |
-| Top outline about 1.6:1 at 52% | 140,000 to 149,500 um2 | 483.84 x 303.48 um (146,836 um2), 52.3% routed | 476.28 x 298.62 um (142,227 um2, 1.59:1), 52.0% routed |
+| Top outline about 1.6:1 at 52% | 140,000 to 149,500 um2 | 476.28 x 298.62 um (142,227 um2, 1.59:1), 52.0% routed | the same outline, kept by `[frozen]`, 52.1% routed |
+| Cells added by the ECO | at most 2,000 | -- | 1,013 (242 removed, none resized or moved, 2,189 nets rerouted) |
 | Channels between tiles | at most 10 um | 8.64 um | 8.64 um |
 | Layers | tile M1 to M6, top signals to M7, power M8 and M9 | as specified | as specified |
-| SLVT share | at most 28% | 12.9% over both levels | 13.0% over both levels |
-| Flops behind clock gates | at least 90% | 97.9% | 97.9% |
-| Idle power | at most 15% of full load | 7.6% | 8.1% |
-| Quarter-rate power | at most 40% of full load | 37.2% | 37.7% |
-| Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.150% / 0.201%, top 1.075% / 1.078% (VDD / VSS), tiles loaded with 4.06 mW | tile 0.28% / 0.27%, top 1.11% / 1.12%, tiles loaded with their full-load 7.528 mW |
-| Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.7% and 99.6% | the same |
+| SLVT share | at most 28% | 13.0% over both levels | ((slvt)) |
+| Flops behind clock gates | at least 90% | 97.9% | ((gated)) |
+| Idle power | at most 15% of full load | 8.1% | ((idle)) |
+| Quarter-rate power | at most 40% of full load | 37.7% | ((quarter)) |
+| Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.28% / 0.27%, top 1.11% / 1.12% (VDD / VSS) | tile the same, top 1.11% / 1.12% |
+| Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.7% and 99.6% | top 99.8% and 99.6% |
 | Mutants | 26 of 30, and 14 of 20 in control | tile 29 and 16, top 29 and 20 | tile 29 and 16, top 29 and 20 |
-| Longest scan chain | | 13,646 flops (top chain 0) | 4,126 flops |
+| Longest scan chain | | 4,126 flops | 4,177 flops (chain 0) |
 
 Power and IR figures come from both levels' final netlists with extracted
 wires. Setup and hold are sign-off's, flat timing, SLVT, gating and the power
@@ -101,49 +106,61 @@ are port buffers and 985 are in the clock tree.
 
 ## Open items
 
-- Release 1.1 misses four of the aims set for it, while every limit of the
-  specification holds. Idle power is 8.1% of full load against 5%, quarter
-  rate 37.7% against 35%, and both rose from release 1.0 because the clock
-  power at idle stayed while full load fell. Hold repair leaves 3,306 buffers
-  against 3,000. Top setup at SS is +6.4 ps against release 1.0's +6.7 ps.
-  The aims of at most 20,000 buffers in the top (9,749), a full load of the
-  top's own cells under 18.2 mW (14.37 mW) and 90% of flops behind gates
-  (97.9%) are met.
-- Unit clock gates of the top (merged in 208b08a and taken out in 6142e96, reviewed as U1 to U4 in the
-  design review). They saved 0.88 mW at idle in a trial build, but missed
-  setup by 1 to 18 ps on the `zcull_ready` load enables in every layout
-  tried (run 025). The port registers that stay on the free clock then lead
-  the mean arrival that their budgets count from. Review finding U1 (the
-  `mem_` port stages keep synthesis' gates enabled from ready and valid
-  inputs) stands as it was in release 1.0.
-- Mutant survivors. Tile: 27 (proved unobservable by
-  `tests/proofs/survivor_lzc_count.py`, whose control change is the same
-  fault in the lane's sum normalizer, since no change of the fraction count
-  of b can reach an output), 94 (proved by
-  `tests/proofs/survivor_queue_pointer.py`; sign-off's own proof is
-  undecided), 96, 101 and 106 (a clock gate's enable held at 1, caught by
-  `make bench-assertions`). Top: 1 (proved by `tests/proofs/survivor_bit42.py`).
-  Sign-off's bench may not reach inside the design, so these remain survivors
-  in its draw. The assertion bench and the proofs now run in `make ci` and
-  `make signoff`. The proof of 27 suggests that the fraction counts of a and
-  c are dead as well; that is not proved.
-- Fourteen of the root gate's busy terms are redundant with `ctl_idle`
-  (review finding G8).
-- The two SRAM power figures differ by a factor of two (sign-off 62.6 mW, own
-  check 31.7 mW) and rest on typical-only views, so they are estimates; the
-  grid was judged with the higher one.
-- `make ci` passed in 9.4 minutes (564 s) for commit 7062f5d in a clean clone
-  with an empty HOME, beside the record run of run 026. The CI run of the
-  landing gives the figure for the commit at hand.
+- Release 1.2 is an ECO on release 1.1, so the aims that release 1.1 missed
+  stand as they were, while every limit of the specification holds. Idle
+  power is ((idle)) of full load against the aim of 5%, quarter rate
+  ((quarter)) against 35%, and hold repair of release 1.1 left 3,306 buffers
+  against 3,000. The top's unit clock gates (merged in 208b08a and taken out
+  in 6142e96, review findings U1 to U4) missed setup on the `zcull_ready`
+  load enables in every layout tried (run 025). U1, the `mem_` port stages'
+  gates enabled from ready and valid inputs, stands as in release 1.0.
+- The SRAMs draw 31.7 mW by the project's own power check and 35.6 mW by
+  sign-off's. The 3.9 mW difference is switching on their 1,152 read-data
+  nets, which only sign-off counts: the own check's timer leaves those pins
+  at no activity, and its simulation records them as unknown. The drop
+  analysis then adds the specification's 27 mW on top, so it loads the grid
+  with 62.6 mW of SRAMs, more than twice the specification's figures, and the
+  drop was signed off with that higher load. The SRAMs' clocks run at idle
+  (31.55 mW against 31.67 mW at full load); the specification's ratios count
+  standard cells only. All SRAM figures rest on typical-only views and are
+  estimates.
+- Mutant survivors in sign-off's draw, as in release 1.1: tile 27 and 94
+  (proved unobservable by `tests/proofs/`), 96, 101 and 106 (caught by `make
+  bench-assertions`), top 1 (proved by `tests/proofs/survivor_bit42.py`).
+  None lies in the ECO's logic. A draw with another seed put two mutants in
+  the new logic: `passed != 0` held at 1 on the counter's enable, which only
+  adds zero and was left undecided by sign-off's proof, and `out_enable` held
+  at 1 on the lane counts, proved equivalent. The same draw left nine
+  survivors in release 1.1's logic, which were not taken further. The
+  fraction counts of a and c may be dead (not proved), and fourteen of the
+  root gate's busy terms are redundant with `ctl_idle` (G8).
+- Weaknesses of release 1.1's testbench, found while writing the counter's
+  cases and left as they were, since that testbench is frozen: the hit
+  latency check fails on some seeds of `apb_reset` (13, 15, 16) and `random`
+  (2, 4, 10), where the bound port sent more reports than the specification's
+  count allows while tiles waited for credit, and `core_reset` mishandles
+  resets of 2 to 4 cycles, which its random draw allows (seeds 3 and 5). The
+  twelve runs that sign-off takes use seed 1 and pass.
+- Two of the counter's faults are invisible at the ports: without the
+  `passed` term, `STATUS.idle` still rises no earlier than the count, and
+  without the collector's phase term it rises one edge early, which no APB
+  access can see. Bits 16 to 31 of the counter are never set by the
+  testbench (the largest count is 40,269).
+- CI: ((ci)).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels, synthesis of both levels, the tile's placement, the floorplan check and its failing case, early sign-off of both levels, the tile's equivalence proof, the assertion bench and the survivor proofs, each step starting once its inputs exist. The top is synthesized and judged early against views of the placed tile |
-| `make signoff` | Rebuilds both levels to GDS and runs `signoff run` at both levels and the project's own checks, the tile's sign-off beside the top's flow and the own checks beside the top's sign-off. The assertion bench and the survivor proofs need only the RTL, so they start at once beside the tile's flow; the target fails if any step fails. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that file |
-| `make views` | The hand-off views of both levels into `build/views/` |
-| `make views-check` | Reads each stand-alone SDC with the delivered netlist and SPEF and compares worst setup and hold with the sign-off run's |
+| `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels and of the patched top, synthesis of both levels, the tile's placement, the floorplan check and its failing case, early sign-off of both levels, the tile's equivalence proof, the assertion bench and the survivor proofs, each step starting once its inputs exist. The top is synthesized and judged early against views of the placed tile |
+| `make signoff` | Release 1.2's sign-off. Rebuilds the tile and release 1.1's top to GDS, runs the ECO stage, and runs `signoff run` on `zrop_tile` and `zrop_eco`, with the project's own checks, the assertion bench and the survivor proofs on the patched copy, and the ECO's equivalence proof and link check beside them; the target fails if any step fails. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that file. This recipe replaces the frozen flow's, so make warns that it overrides it |
+| `make eco` | The ECO stage: patches a copy of the sources (`make eco-tree`), synthesizes it, plans the edits, and runs the logic, routing and repair steps on release 1.1's routed top into `build/eco/final/` |
+| `make equiv-eco` | Proves the ECO's final netlist equal to the patched RTL |
+| `make eco-link-check-fails` | Shows the ECO's scan link check failing on a netlist with one link from a `pclk` flop into a `clk` flop |
+| `make bench-eco` | Testbench, coverage and mutants of the patched top |
+| `make eco-pictures`, `make readme-picture-eco` | Pictures of the ECO'd top with the ECO's cells in red, and the README's picture |
+| `make views` | The hand-off views of the tile and the ECO'd top into `build/views/`, after `make signoff`, called alone |
+| `make views-check` | Reads each stand-alone SDC with the delivered netlist and SPEF and compares worst setup and hold with the sign-off run's, called alone |
 | `make own-checks` | Vt mix and gating, power ratios, four-state reset check, scan shift and flat timing |
 | `make bench-lockstep` | The testbench with the tiles' root clock gates as built and held open, compared port by port in every cycle |
 | `make bench-assertions` | The testbench with the assertion files of `BENCH_ASSERTIONS_FILES` bound in (the tile's) |
