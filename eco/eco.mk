@@ -95,9 +95,14 @@ eco-link-check-fails: $(ECO_FINAL)/zrop.gds
 
 
 # Testbench, coverage and mutants of the patched design, as for the base top
+# The configuration includes the ECO's list of frozen exceptions, which these
+# checks don't read, so an empty list stands in where the ECO has not run.
 .PHONY: bench-eco
 bench-eco: $(ECO_TREE)/patched.txt
-	@mkdir -p build
+	@mkdir -p build $(ECO_FINAL)
+	@[ -f $(ECO_FINAL)/frozen_except.toml ] || \
+	  echo "# Written by make bench-eco ahead of the ECO stage, which replaces it: no exception yet" \
+	  > $(ECO_FINAL)/frozen_except.toml
 	status=0; \
 	signoff run signoff/zrop_eco.toml -j $(TOP_BENCH_CORES) --only $(BENCH_CHECKS) --out build/signoff-eco-bench \
 	  > build/signoff-eco-bench.log 2>&1 || status=1; \
