@@ -175,7 +175,7 @@ Power
 
 The block draws 74.2 mW in standard cells and about 31.7 mW in its SRAMs at
 full load, at the typical corner (run 026, release 1.1). Release 1.2 draws
-((figure: standard-cell power at full load, release 1.2)) in standard cells.
+74.4 mW in standard cells (run 030).
 The specification's power section gives idle and quarter-rate figures for each
 level. The SRAM figures rest on views with a typical corner only, so they are
 estimates, and the SRAMs draw nearly the same power at every load (31.55 mW at

@@ -513,9 +513,10 @@ One tile is the mean of the eight, and the busiest at full load is ``u_tile4``
 at 7.490 mW. The ratios compare standard cells, and the limits apply to the
 whole block.
 
-The ECO'd top of release 1.2 gives ((figure: idle, quarter-rate and full-load
-power of release 1.2, and the two ratios)) (run ((figure: run of release
-1.2's power))).
+The ECO'd top of release 1.2 gives 6.098 mW at idle, 28.078 mW at quarter
+rate and 74.430 mW at full load in standard cells, 8.2% and 37.7% of full
+load (run 030). Its own cells draw 14.639 mW at full load, 0.27 mW more than
+release 1.1's top.
 
 SRAM power
 ~~~~~~~~~~
@@ -841,8 +842,8 @@ nets rerouted                          --                  2,189
 ``except`` entries by class            --                  301: 242 swept, 8 clock, 51 sinks
 setup at SS, ``func`` / ``shift``      +6.4 / +7,803.9 ps  +6.9 / +7,799.9 ps
 hold at FF, ``func`` / ``shift``       +10.9 / +10.9 ps    +12.0 / +12.0 ps
-flat setup at SS / hold at FF          +12.4 / +6.9 ps     ((figure: flat timing))
-idle / quarter rate of full load       8.1% / 37.7%        ((figure: power ratios))
+flat setup at SS / hold at FF          +12.4 / +6.9 ps     +12.3 / +6.9 ps
+idle / quarter rate of full load       8.1% / 37.7%        8.2% / 37.7%
 static IR drop, VDD / VSS              1.11% / 1.12%       1.11% / 1.12%
 die                                    142,227 um2         the same, kept by ``[frozen]``
 =====================================  ==================  ==============================

@@ -73,10 +73,14 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 026b   2026-12-22  bfa1cc7          top sign-off        +6 ps    0          +11   0         0          8,986.9
 027a   2026-12-22  cf9dd96          tile sign-off       +27 ps   0          +8    0         0          3,517.3
 027b   2026-12-22  cf9dd96          top sign-off        +6 ps    0          +11   0         0          8,986.9
+028    2026-12-23  d0bd75e + tree   ECO'd top sign-off  +6 ps    0          +12   --        --         --
+029    2026-12-23  43bc3ce          ECO'd top sign-off  +7 ps    0          +12   0         0          9,059.9
+030a   2026-12-23  43bc3ce          tile sign-off       +27 ps   0          +8    0         0          3,517.3
+030b   2026-12-23  43bc3ce          ECO'd top sign-off  +7 ps    0          +12   0         0          9,059.9
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
-008a, 008b, 010, 014, 015, 017, 020a, 020c, 021a, 021b, 022a, 022b, 024a, 024b, 025b, 026a, 026b, 027a and 027b give sign-off's own figures (008b and 025b from ``--only``), and 007d
+008a, 008b, 010, 014, 015, 017, 020a, 020c, 021a, 021b, 022a, 022b, 024a, 024b, 025b, 026a, 026b, 027a, 027b, 028, 029, 030a and 030b give sign-off's own figures (008b, 025b, 028 and 029 from ``--only``), and 007d
 stopped in global routing with its placement's figures.
 
 The lane count study (``make lanes``) writes its own table to ``lanes.rst``.
