@@ -18,14 +18,16 @@ readme-picture-eco`. The ECO's cells are drawn in red in
 [doc/images/eco_top.png](doc/images/eco_top.png) and, at a finer scale, in the
 pictures of the specification's section on the ECO (`make eco-pictures`).
 
-**Status: release 1.2 at commit 43bc3ce, signed off at the tile and
-at the ECO'd top.** From a fresh clone of 43bc3ce with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt the tile and release 1.1's top, ran the ECO
+**Status: release 1.2 at commit 43bc3ce, signed off at the tile and at the
+ECO'd top.** From a fresh clone of 43bc3ce with an empty build folder, `make
+signoff SIGNOFF_FLAGS=--release` rebuilt the tile and release 1.1's top, ran the ECO
 and ended SIGNOFF PASS for `zrop_tile` (28 checks) and `zrop_eco` (31 checks)
 with the release bars, and every own check, the ECO's equivalence proof and
-link check, the assertion bench and the survivor proofs passed (run 030). The figures below come from the record
-run of the same build (run 029), which the release run matched.
-Nothing stands in `signoff/pending`.
+link check, the assertion bench and the survivor proofs passed (run 030). The
+figures below come from the record run of the same build (run 029) and from
+the release run. Commits after 43bc3ce add records and documents, and 4f64ff8
+mends `make bench-eco` for CI (see Open items). Nothing stands in
+`signoff/pending`.
 
 Release 1.2 adds `SAMPLES_PASSED` (APB offset 0x24), the number of samples
 that passed the depth test, for occlusion queries. It is added by a functional
