@@ -10,20 +10,6 @@ RTL_TOP = $(sort $(wildcard rtl/top/*.sv))
 
 include tools/tools.mk
 
-# The hand-off views of release 1.2 are the tile's and the ECO'd top's
-# make views and make views-check then take the top from the ECO's build
-# folder, so they must be called without other goals, after make signoff.
-VIEWS_GOALS = views views-check views-check-fails
-ifneq ($(filter $(VIEWS_GOALS),$(MAKECMDGOALS)),)
-ifneq ($(filter-out $(VIEWS_GOALS),$(MAKECMDGOALS)),)
-$(error call $(VIEWS_GOALS) without other goals)
-endif
-VIEWS_OF_ECO = 1
-zrop_BUILD = build/eco
-zrop_FINAL_STAGE = eco_repair
-zrop_SIGNOFF_OUT = build/signoff-eco
-endif
-
 .PHONY: synth-tile synth-top equiv-tile equiv-top early early-tile early-top bench bench-tile bench-top lanes ci model
 
 # Synthesis
@@ -151,14 +137,9 @@ CI_JOBS = 5
 
 ci:
 	$(MAKE) --keep-going -j $(CI_JOBS) --output-sync=target --no-print-directory \
-	  TOP_TILE_VIEWS=$(zrop_tile_PLACE_VIEWS) bench-tile bench-top bench-eco ci-flow early-tile early-top equiv-tile \
+	  TOP_TILE_VIEWS=$(zrop_tile_PLACE_VIEWS) bench-tile bench-top ci-flow early-tile early-top equiv-tile \
 	  bench-assertions survivor-proofs
 
 # Model-check the cache protocol, outside CI
 model:
 	$(MAKE) -C model/murphi
-
-# Release 1.2: the samples-passed ECO on release 1.1's routed top
-ifndef VIEWS_OF_ECO
-include eco/eco.mk
-endif

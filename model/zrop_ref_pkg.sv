@@ -238,6 +238,18 @@ package zrop_ref_pkg;
     endcase
   endfunction
 
+  // Samples that passed in one result beat, over the valid lanes
+  function automatic int beat_samples_passed(input logic [3:0] valid, input logic [15:0] mask);
+    int count;
+    count = 0;
+    for (int l = 0; l < 4; l++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (valid[l] && mask[4*l + b]) count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic void word_bounds(input logic [127:0] word, output logic [31:0] zmin,
                                       output logic [31:0] zmax);
     zmin = word[31:0];

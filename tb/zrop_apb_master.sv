@@ -21,11 +21,17 @@ module zrop_apb_master (
   int reset_low_edges;
   bit reset_seen;
 
+  // Edges of the last transfer, in ps: the first to sample the access phase, and the one that raised apb_ready
+  longint access_edge_ps;
+  longint ready_edge_ps;
+
   initial begin
     busy = 1'b0;
     abandon = 1'b0;
     reset_low_edges = 0;
     reset_seen = 1'b0;
+    access_edge_ps = 0;
+    ready_edge_ps = 0;
     apb_addr = '0;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
@@ -47,6 +53,7 @@ module zrop_apb_master (
   task automatic transfer(input bit write, input logic [7:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit slverr, output int cycles,
                           output bit abandoned);
+    longint previous_ps;
     wait (reset_seen && !busy);
     busy = 1'b1;
     abandoned = 1'b0;
@@ -65,18 +72,22 @@ module zrop_apb_master (
 
     // Access phase until ready
     @(posedge pclk);
+    previous_ps = now_ps();
     #100ps;
     apb_enable = 1'b1;
     forever begin
       @(posedge pclk);
       cycles++;
+      if (cycles == 1) access_edge_ps = now_ps();
       if (apb_ready === 1'b1) begin
         rdata = apb_rdata;
         slverr = apb_slverr;
+        ready_edge_ps = previous_ps;
         if (apb_slverr !== 1'b0 && apb_slverr !== 1'b1)
           bench_error($sformatf("apb_slverr unknown at the end of an access to %h", address));
         break;
       end
+      previous_ps = now_ps();
       if (abandon) begin
         abandoned = 1'b1;
         break;

@@ -82,6 +82,13 @@ package zrop_scoreboard_pkg;
 
     // Counts since the last core reset
     longint quads_taken;
+    longint samples_passed;
+
+    // Running count at each clk edge that moved it, while a read is watched
+    bit passed_watch;
+    longint passed_watch_base;
+    longint passed_edge_ps[$];
+    longint passed_edge_total[$];
 
     // Statistics
     longint results_seen;
@@ -119,6 +126,7 @@ package zrop_scoreboard_pkg;
       command_end_edge = -1;
       res_ready_low_edge = -100;
       bound_ready_low_edge = -100;
+      passed_watch = 1'b0;
       for (int t = 0; t < 8; t++) begin
         reads_outstanding[t] = 0;
         tile_hits_within_bound[t] = 0;
@@ -138,6 +146,10 @@ package zrop_scoreboard_pkg;
       blocks.delete();
       model.clear_lines();
       quads_taken = 0;
+      samples_passed = 0;
+      passed_watch_base = 0;
+      passed_edge_ps.delete();
+      passed_edge_total.delete();
     endfunction
 
     function int outstanding();
@@ -301,6 +313,69 @@ package zrop_scoreboard_pkg;
           if (expected[t].size() > 0) void'(expected[t].pop_front());
         end
       end
+    endfunction
+
+    // Samples passed in one result beat taken at the clk edge at_ps
+    function void count_passed(input logic [3:0] valid, input logic [15:0] res_mask, input longint at_ps);
+      int count;
+      if (!reset_seen) return;
+      count = beat_samples_passed(valid, res_mask);
+      if (count == 0) return;
+      samples_passed += longint'(count);
+      if (passed_watch) begin
+        passed_edge_ps.push_back(at_ps);
+        passed_edge_total.push_back(samples_passed);
+      end
+    endfunction
+
+    function void watch_passed();
+      passed_watch = 1'b1;
+      passed_watch_base = samples_passed;
+      passed_edge_ps.delete();
+      passed_edge_total.delete();
+    endfunction
+
+    // Running count over the transfers at clk edges up to and including at_ps
+    function longint passed_total_at(input longint at_ps);
+      longint total;
+      total = passed_watch_base;
+      foreach (passed_edge_ps[i]) begin
+        if (passed_edge_ps[i] <= at_ps) total = passed_edge_total[i];
+      end
+      return total;
+    endfunction
+
+    // Judge a read of SAMPLES_PASSED by its window
+    // The value must be the running count at one clk edge from the access edge, where the interface
+    // first sampled the access phase, up to but not including the edge that raised apb_ready.
+    function string judge_passed_read(input logic [31:0] value, input longint access_ps, input longint ready_ps,
+                                      output bit moved, output bit later);
+      longint low;
+      longint high;
+      longint offset;
+      bit found;
+      low = passed_total_at(access_ps);
+      high = passed_total_at(ready_ps - 1);
+      moved = high != low;
+      later = 1'b0;
+      passed_watch = 1'b0;
+      offset = longint'($signed(value - 32'(low)));
+      if (offset < 0)
+        return $sformatf("SAMPLES_PASSED reads %0d, below the count %0d at the access edge %0d ps", value, low, access_ps);
+      if (offset > high - low)
+        return $sformatf("SAMPLES_PASSED reads %0d, above the count %0d just before the ready edge %0d ps", value, high,
+                         ready_ps);
+      found = offset == 0;
+      foreach (passed_edge_ps[i]) begin
+        if (passed_edge_ps[i] > access_ps && passed_edge_ps[i] < ready_ps && passed_edge_total[i] == low + offset) begin
+          found = 1'b1;
+          later = 1'b1;
+        end
+      end
+      if (!found)
+        return $sformatf("SAMPLES_PASSED reads %0d, which is no clk edge's count between %0d at %0d ps and %0d before %0d ps",
+                         value, low, access_ps, high, ready_ps);
+      return "";
     endfunction
 
     // Bound report: exactly the extremes of a set of this block's unreported updates

@@ -223,6 +223,17 @@ module zrop_tb;
   bit gate_watch;
   int gates_watched;
 
+  // Reads of SAMPLES_PASSED judged by their window
+  int window_reads;
+  int window_moved;
+  int window_later;
+  int window_refused;
+
+  // Last read of SAMPLES_PASSED after idle since the last core reset
+  bit query_open;
+  logic [31:0] query_value;
+  longint query_count;
+
   // Clocks
 
   task automatic wait_ps(input int amount);
@@ -322,6 +333,13 @@ module zrop_tb;
     resets_since_request = 0;
     gate_watch = 1'b0;
     gates_watched = 0;
+    window_reads = 0;
+    window_moved = 0;
+    window_later = 0;
+    window_refused = 0;
+    query_open = 1'b0;
+    query_value = '0;
+    query_count = 0;
     cfg_base = '0;
     cfg_pitch = '0;
     for (int i = 0; i < 4; i++) begin
@@ -402,6 +420,7 @@ module zrop_tb;
         result_beats++;
         result_lanes += longint'(popcount4(valid));
         sb.take_results(valid, res_qx, res_qy, res_slot, res_mask, lane_shown);
+        sb.count_passed(valid, res_mask, now_ps());
         for (int i = 0; i < 4; i++) begin
           if (valid[i]) lane_fresh[i] = 1'b1;
         end
@@ -662,6 +681,7 @@ module zrop_tb;
     requests_base = u_memory.requests;
     lines_base = u_memory.lines_written;
     resets_since_request++;
+    query_open = 1'b0;
   endfunction
 
   task automatic core_reset(input int low_cycles);
@@ -812,6 +832,7 @@ module zrop_tb;
     logic [31:0] hits;
     logic [31:0] misses;
     logic [31:0] evictions;
+    logic [31:0] samples;
     register_read(REG_QUADS, quads);
     register_read(REG_HITS, hits);
     register_read(REG_MISSES, misses);
@@ -825,6 +846,75 @@ module zrop_tb;
       bench_error($sformatf("EVICTIONS reads %0d, %0d lines were written", evictions, u_memory.lines_written - lines_base));
     if (hits != quads - misses)
       bench_error($sformatf("HITS reads %0d with %0d quads and %0d misses", hits, quads, misses));
+    register_read(REG_SAMPLES_PASSED, samples);
+    progress($sformatf("counters: %0d samples passed", samples));
+    if (samples != 32'(sb.samples_passed))
+      bench_error($sformatf("SAMPLES_PASSED reads %0d, %0d samples passed at the result port", samples,
+                            sb.samples_passed));
+    if (window_reads + window_refused > 0)
+      progress($sformatf("SAMPLES_PASSED read %0d times in traffic (%0d refused at a core reset), %0d windows saw the count move, %0d reads took a count from after the access edge",
+               window_reads, window_refused, window_moved, window_later));
+  endtask
+
+  // Read SAMPLES_PASSED while results flow, and hold the value to the read's window
+  task automatic samples_in_traffic(input string phase, input bit refusal_allowed, input bit report = 1'b0);
+    logic [31:0] value;
+    bit slverr;
+    int cycles;
+    bit moved;
+    bit later;
+    string problem;
+    sb.watch_passed();
+    register_access(1'b0, REG_SAMPLES_PASSED, 32'd0, value, slverr, cycles);
+    if (slverr) begin
+      sb.passed_watch = 1'b0;
+      window_refused++;
+      if (report) progress($sformatf("%s: read of SAMPLES_PASSED refused", phase));
+      if (!refusal_allowed) bench_error($sformatf("%s: APB read of SAMPLES_PASSED ended with slverr", phase));
+      return;
+    end
+    if ($isunknown(value)) bench_error($sformatf("%s: SAMPLES_PASSED reads unknown bits", phase));
+    if (report)
+      progress($sformatf("%s: SAMPLES_PASSED reads %0d, counts %0d to %0d in its window", phase, value,
+                         sb.passed_total_at(u_apb.access_edge_ps), sb.passed_total_at(u_apb.ready_edge_ps - 1)));
+    problem = sb.judge_passed_read(value, u_apb.access_edge_ps, u_apb.ready_edge_ps, moved, later);
+    if (problem != "") bench_error($sformatf("%s: %s", phase, problem));
+    window_reads++;
+    if (moved) window_moved++;
+    if (later) window_later++;
+  endtask
+
+  // Read SAMPLES_PASSED once STATUS.idle is set, which gives the count exactly
+  task automatic samples_after_idle(input string phase, input bit try_write);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    wait_results(phase);
+    wait_status(32'h1, 32'h1, phase);
+    register_read(REG_SAMPLES_PASSED, value);
+    progress($sformatf("%s: SAMPLES_PASSED reads %0d after idle", phase, value));
+    if (value != 32'(sb.samples_passed))
+      bench_error($sformatf("%s: SAMPLES_PASSED reads %0d after idle, %0d samples passed at the result port", phase,
+                            value, sb.samples_passed));
+
+    // Take the traffic since the last read after idle as one query
+    if (query_open) begin
+      progress($sformatf("%s: %0d samples passed since the last read after idle", phase, value - query_value));
+      if (value - query_value != 32'(sb.samples_passed - query_count))
+        bench_error($sformatf("%s: SAMPLES_PASSED rose by %0d, %0d samples passed at the result port", phase,
+                              value - query_value, sb.samples_passed - query_count));
+    end
+    query_open = 1'b1;
+    query_value = value;
+    query_count = sb.samples_passed;
+
+    // Write the inverse, which the register ignores
+    if (try_write) begin
+      register_access(1'b1, REG_SAMPLES_PASSED, ~value, rdata, slverr, cycles);
+      if (slverr !== 1'b0) bench_error($sformatf("%s: APB write to SAMPLES_PASSED ended with slverr", phase));
+      register_expect(REG_SAMPLES_PASSED, value);
+    end
   endtask
 
   task automatic all_ready();
@@ -1129,6 +1219,9 @@ module zrop_tb;
     void'(traffic.walk(SHAPE_4X1, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b1));
     void'(traffic.walk(SHAPE_1X4, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b0));
     traffic.measure = 1'b0;
+
+    // Read the count while the stretch runs
+    while (traffic.beats.size() != 0 || offering) samples_in_traffic("stretch", 1'b0);
     wait_results("stretch");
 
     cycles = sb.measure_last_edge - sb.measure_first_edge + 1;
@@ -1139,6 +1232,8 @@ module zrop_tb;
     $display("FIGURE samples_per_cycle %0.3f", samples_per_cycle);
     print_window();
     require_latency_checks(1000, "workload");
+    progress($sformatf("workload: SAMPLES_PASSED read %0d times in the stretch", window_reads));
+    samples_after_idle("stretch", 1'b1);
   endtask
 
   task automatic test_quarter();
@@ -1432,7 +1527,7 @@ module zrop_tb;
     logic [31:0] rdata;
     bit slverr;
     int cycles;
-    logic [7:0] unmapped[10] = '{8'h24, 8'h28, 8'h3C, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h06, 8'h13};
+    logic [7:0] unmapped[10] = '{8'h28, 8'h2C, 8'h3C, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h06, 8'h13};
 
     progress("apb: reset values");
     register_expect(REG_CONTROL, 32'h1);
@@ -1444,6 +1539,7 @@ module zrop_tb;
     register_expect(REG_HITS, 32'h0);
     register_expect(REG_MISSES, 32'h0);
     register_expect(REG_EVICTIONS, 32'h0);
+    register_expect(REG_SAMPLES_PASSED, 32'h0);
 
     progress("apb: read and write");
     register_write(REG_BASE, 32'hFFFF_FFFF);
@@ -1467,11 +1563,13 @@ module zrop_tb;
     register_write(REG_HITS, 32'h0000_5555);
     register_write(REG_MISSES, 32'h0000_5555);
     register_write(REG_EVICTIONS, 32'h0000_5555);
+    register_write(REG_SAMPLES_PASSED, 32'h0000_5555);
     register_expect(REG_STATUS, 32'h1);
     register_expect(REG_QUADS, 32'h0);
     register_expect(REG_HITS, 32'h0);
     register_expect(REG_MISSES, 32'h0);
     register_expect(REG_EVICTIONS, 32'h0);
+    register_expect(REG_SAMPLES_PASSED, 32'h0);
 
     // The transfer set up first is carried out and answered, the one set up over it is not
     progress("apb: a second set-up phase before the access phase");
@@ -1572,11 +1670,16 @@ module zrop_tb;
     @(negedge clk);
   endtask
 
-  // Access in the first pclk cycle after a core reset: refused, or served with reset values
-  task automatic apb_after_core_reset();
+  // Access in the first pclk cycle after a core reset: refused, or served with reset values.
+  // SAMPLES_PASSED counts from zero at the release, and results taken since fall in its window.
+  task automatic apb_after_core_reset(input bit samples = 1'b0);
     logic [31:0] rdata;
     bit slverr;
     int cycles;
+    if (samples) begin
+      samples_in_traffic("after a core reset", 1'b1, 1'b1);
+      return;
+    end
     register_access(1'b0, REG_CONTROL, 32'd0, rdata, slverr, cycles);
     if (!slverr && rdata !== 32'h1) bench_error($sformatf("CONTROL reads %h right after a core reset", rdata));
   endtask
@@ -1596,12 +1699,48 @@ module zrop_tb;
   task automatic test_core_reset();
     /* verilator no_inline_task */
     longint requests;
+    longint results;
+    int x;
+    int y;
+    beat_t beat;
     configure(32'h0, 32'h0010_0000);
     traffic.load_every_beat = 1'b1;
     traffic.write_percent = 100;
     traffic.func_policy = FUNC_UNIFORM;
     u_memory.latency_min = 10;
     u_memory.latency_max = 60;
+
+    // Reset while results stream
+    // Every sample of a warm area passes at full rate, so that the reset meets counts still on their
+    // way to SAMPLES_PASSED. The planes write nothing, because the reset clears PITCH and rows then share lines.
+    progress("core_reset: reset while every sample passes at full rate");
+    warm_area(AREA_X, AREA_Y);
+    wait_results("warm-up");
+    for (int i = 0; i < 128; i++) begin
+      x = AREA_X + 2 * (i % 32);
+      y = AREA_Y + 2 * (i / 32);
+      beat = traffic.custom_beat(traffic.take_slot(), 3'd7, 1'b1, traffic.make_plane(2 * x, 2 * y, 1'b0));
+      for (int q = 0; q < 4; q++) traffic.set_quad(beat, q, x + q % 2, y + q / 2, 4'hF);
+      traffic.push(beat);
+    end
+    results = sb.results_seen;
+    while (sb.results_seen < results + 100) @(negedge clk);
+
+    // Use fixed phases, which leave the random draws of the resets below as they are
+    @(negedge clk);
+    #263ps;
+    rst_n = 1'b0;
+    progress("core reset for 12 cycles, result port held from the third");
+    repeat (3) @(negedge clk);
+    result_ready.set(READY_NEVER);
+    repeat (9) @(negedge clk);
+    #113ps;
+    rst_n = 1'b1;
+    core_reset_released();
+    apb_after_core_reset(1'b1);
+    register_expect(REG_SAMPLES_PASSED, 32'h0);
+    result_ready.set(READY_ALWAYS);
+    wait_results("stream reset");
 
     // One row of regions, so that the pitch a reset clears does not matter
     start_background(0, 0, 320, 8);
@@ -1610,7 +1749,7 @@ module zrop_tb;
     for (int i = 0; i < 4; i++) begin
       repeat (random.range(300, 700)) @(negedge clk);
       core_reset(random.range(2, 30));
-      apb_after_core_reset();
+      apb_after_core_reset(i[0]);
       register_expect(REG_PITCH, 32'h0);
     end
 
@@ -1621,12 +1760,17 @@ module zrop_tb;
     rst_n = 1'b0;
     repeat (30) @(negedge clk);
     apb_during_core_reset();
+
+    // Hold the result port through the release, so that SAMPLES_PASSED must read zero
+    result_ready.set(READY_NEVER);
     repeat (5) @(negedge clk);
     clock_phase();
     rst_n = 1'b1;
     core_reset_released();
     apb_after_core_reset();
     register_expect(REG_BASE, 32'h0);
+    register_expect(REG_SAMPLES_PASSED, 32'h0);
+    result_ready.set(READY_ALWAYS);
 
     progress("core_reset: reset between a read request and its first beat");
     u_memory.latency_min = 150;
@@ -1635,7 +1779,7 @@ module zrop_tb;
     requests = u_memory.requests;
     while (u_memory.requests == requests) @(negedge clk);
     core_reset(10);
-    apb_after_core_reset();
+    apb_after_core_reset(1'b1);
     repeat (600) @(negedge clk);
 
     progress("core_reset: reset in the middle of a write");
@@ -1658,7 +1802,7 @@ module zrop_tb;
     core_reset(6);
     repeat (20) @(negedge clk);
     core_reset(6);
-    apb_after_core_reset();
+    apb_after_core_reset(1'b1);
     u_memory.latency_min = 10;
     u_memory.latency_max = 60;
     repeat (1200) @(negedge clk);
@@ -1697,7 +1841,8 @@ module zrop_tb;
       apb_phase();
       presetn = 1'b1;
 
-      // First cycle after the reset: the core kept its configuration
+      // First cycle after the reset: the core kept its configuration and its count
+      if (i == 1) samples_in_traffic("after an APB reset", 1'b0, 1'b1);
       register_expect(REG_BASE, cfg_base);
       register_expect(REG_PITCH, cfg_pitch);
       register_expect(REG_CONTROL, 32'h1, 32'h1);
@@ -1943,9 +2088,11 @@ module zrop_tb;
         end
         7: begin
           flush_and_compare("random");
+          samples_after_idle("random", 1'b1);
         end
         8: begin
           invalidate("random");
+          samples_after_idle("random", 1'b0);
         end
         default: begin
           progress("random: repeated stamps");
@@ -1955,7 +2102,8 @@ module zrop_tb;
           end
         end
       endcase
-      while (traffic.beats.size() > 50) @(negedge clk);
+      samples_in_traffic("random", 1'b0);
+      while (traffic.beats.size() > 50) samples_in_traffic("random", 1'b0);
     end
     wait_results("random");
   endtask

@@ -13,6 +13,7 @@ package zrop_tb_pkg;
   localparam logic [7:0] REG_HITS = 8'h18;
   localparam logic [7:0] REG_MISSES = 8'h1C;
   localparam logic [7:0] REG_EVICTIONS = 8'h20;
+  localparam logic [7:0] REG_SAMPLES_PASSED = 8'h24;
 
   // Edges a reset must be low at its port before every flop of its domain has loaded its reset value
   // rst_n passes the two flops of u_core_sync, then tile_rst_n and the tile's own input register, so the
@@ -199,6 +200,10 @@ package zrop_tb_pkg;
       end
     end
     return beat;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
   endfunction
 
   function automatic int popcount4(input logic [3:0] value);

@@ -131,6 +131,7 @@ module zrop (
   logic          missed;
   logic          read_idle;
   logic          collector_idle;
+  logic [4:0]    samples_passed;
   logic          merger_idle;
 
   logic         bound_enable;
@@ -741,6 +742,7 @@ module zrop (
     .res_qy    (res_qy),
     .res_slot  (res_slot),
     .res_ready (res_ready),
+    .passed    (samples_passed),
     .idle      (collector_idle)
   );
 
@@ -810,7 +812,8 @@ module zrop (
     .memory_idle    (evict_idle & read_idle),
     .quads_taken    (quads_taken),
     .missed         (missed),
-    .evicted        (evicted)
+    .evicted        (evicted),
+    .passed         (samples_passed)
   );
 
   // Leave the scan outputs to the stitching after placement

@@ -96,7 +96,7 @@ module zrop_apb (
   end
 
   // Decode the offset
-  assign mapped = (addr_seen[1:0] == 2'b00) & (addr_seen[7:2] <= 6'd8);
+  assign mapped = (addr_seen[1:0] == 2'b00) & (addr_seen[7:2] <= 6'd9);
 
   // Run the four-phase request
   // A request rises only while the acknowledge of the one before is low, so a reset on either side

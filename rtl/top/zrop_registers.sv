@@ -25,7 +25,8 @@ module zrop_registers (
   input  logic        memory_idle,
   input  logic [2:0]  quads_taken,
   input  logic        missed,
-  input  logic        evicted
+  input  logic        evicted,
+  input  logic [4:0]  passed
 );
 
   localparam logic [3:0] CONTROL   = 4'd0;
@@ -37,6 +38,7 @@ module zrop_registers (
   localparam logic [3:0] HITS      = 4'd6;
   localparam logic [3:0] MISSES    = 4'd7;
   localparam logic [3:0] EVICTIONS = 4'd8;
+  localparam logic [3:0] SAMPLES_PASSED = 4'd9;
 
   logic        request_sync;
   logic        armed;
@@ -61,6 +63,9 @@ module zrop_registers (
   logic [31:0]  misses;
   logic [31:0]  hits;
   logic [31:0]  evictions;
+  logic [31:0]  samples_passed;
+  logic [5:0]   passed_low;
+  logic [26:0]  passed_high;
 
   // Synchronize the request
   // The synchronizer sees no core reset, so it shows the APB side at once after one.
@@ -145,6 +150,7 @@ module zrop_registers (
       HITS: read_data = hits;
       MISSES: read_data = misses;
       EVICTIONS: read_data = evictions;
+      SAMPLES_PASSED: read_data = samples_passed;
       default: read_data = '0;
     endcase
   end
@@ -189,7 +195,7 @@ module zrop_registers (
       end else if (settled && command_guard == 3'd0) begin
         invalidate_busy <= 1'b0;
       end
-      status_idle <= settled & top_idle & (send_guard == 3'd0) & ~flush_busy & ~invalidate_busy;
+      status_idle <= settled & top_idle & (passed == 5'd0) & (send_guard == 3'd0) & ~flush_busy & ~invalidate_busy;
     end
   end
 
@@ -209,6 +215,20 @@ module zrop_registers (
       misses <= misses + {31'b0, missed};
       hits <= quads - misses;
       evictions <= evictions + {31'b0, evicted};
+    end
+  end
+
+  // Count samples that passed
+  // The upper bits take an increment chosen by the carry of the low five, so that the count
+  // from the collector, which crosses the die, meets only a five-bit adder.
+  assign passed_low = {1'b0, samples_passed[4:0]} + {1'b0, passed};
+  assign passed_high = samples_passed[31:5] + 27'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      samples_passed <= '0;
+    end else if (passed != 5'd0) begin
+      samples_passed <= {passed_low[5] ? passed_high : samples_passed[31:5], passed_low[4:0]};
     end
   end
 

@@ -18,6 +18,7 @@ module zrop_result_collector (
   output logic [27:0]        res_slot,
   input  logic               res_ready,
 
+  output logic [4:0]         passed,
   output logic               idle
 );
 
@@ -50,6 +51,11 @@ module zrop_result_collector (
   logic [3:0][WIDTH-1:0]             skid_data;
   logic [3:0]                        next_lanes;
   logic [3:0][WIDTH-1:0]             next_data;
+  logic [3:0][2:0]                   lane_passed;
+  logic [3:0][2:0]                   sent_lanes;
+  logic [4:0]                        sent_total;
+  logic                              sent_phase;
+  logic                              counted_phase;
 
   // Offer one result per tile
   always_comb begin
@@ -194,6 +200,44 @@ module zrop_result_collector (
     end
   end
 
-  assign idle = ~|first_valid & ~skid_valid & ~out_full;
+  // Count the samples that leave
+  // Each lane's count is loaded with the output register, and a phase bit that toggles on each
+  // load of a full register tells the next edge that a transfer happened, so res_ready still
+  // drives only load enables. The lane counts are summed at that next edge, which splits the
+  // count between the two edges.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_passed[l] = '0;
+      for (int b = 0; b < 4; b++) begin
+        lane_passed[l] = lane_passed[l] + {2'b00, res_valid[l] & res_mask[4*l + b]};
+      end
+    end
+    sent_total = '0;
+    for (int l = 0; l < 4; l++) begin
+      sent_total = sent_total + {2'b00, sent_lanes[l]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_phase <= 1'b0;
+      sent_lanes <= '0;
+    end else if (out_enable) begin
+      sent_phase <= sent_phase ^ out_full;
+      sent_lanes <= lane_passed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted_phase <= 1'b0;
+      passed <= '0;
+    end else begin
+      counted_phase <= sent_phase;
+      passed <= (sent_phase != counted_phase) ? sent_total : 5'd0;
+    end
+  end
+
+  assign idle = ~|first_valid & ~skid_valid & ~out_full & (sent_phase == counted_phase);
 
 endmodule
