@@ -137,10 +137,11 @@ $(PROOF_VENV)/packages.txt: tests/proofs/requirements.txt
 	$(PROOF_PYTHON) -m pip install --quiet --disable-pip-version-check -r $<
 	$(PROOF_PYTHON) -m pip freeze --disable-pip-version-check > $@
 
-# Mutant survivor proofs
-# Each proof fails unless it first refutes a control change beside its survivor. Yosys, sby and
-# Yices come from the machine, and a proof that can't find one fails.
-SURVIVOR_PROOFS ?= tests/proofs/survivor_bit42.py tests/proofs/survivor_queue_pointer.py tests/proofs/survivor_lzc_count.py
+# Mutant survivor proofs and the samples-passed proofs
+# Each proof fails unless it first refutes its planted control changes. Yosys, sby and Yices come
+# from the machine, and a proof that can't find one fails.
+SURVIVOR_PROOFS ?= tests/proofs/survivor_bit42.py tests/proofs/survivor_queue_pointer.py tests/proofs/survivor_lzc_count.py \
+  tests/proofs/samples_passed_count.py tests/proofs/samples_passed_idle.py
 
 survivor-proofs: $(PROOF_VENV)/packages.txt
 	@status=0; \
