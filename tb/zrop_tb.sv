@@ -1192,6 +1192,55 @@ module zrop_tb;
     wait_results(phase);
   endtask
 
+  // Window placement in both lanes of every tile. Each plane is given with the offset of the
+  // lane's own sample, in whole pixels past the plane origin.
+  typedef struct {
+    int          delta_x;
+    int          delta_y;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+  } window_plane_t;
+
+  task automatic window_corners(input string phase);
+    window_plane_t planes[$];
+    int index;
+    int exponent;
+    progress($sformatf("%s: window anchors, cut terms and sign fill in every tile", phase));
+
+    // c of 8 anchors while the other large term cancels all but 1/16 of it, so the small term
+    // is placed against c (2^-10 at 0.5 pixel, the other at 63.5 pixels)
+    planes.push_back('{0, 63, 32'h3A80_0000, 32'hBDFF_FFFF, 32'h4100_0000});
+    planes.push_back('{63, 0, 32'hBDFF_FFFF, 32'h3A80_0000, 32'h4100_0000});
+
+    // Terms above 2^30 whose bounds differ by 4 binades, so only the larger may anchor
+    planes.push_back('{0, 0, 32'h5380_0000, 32'h5180_0000, 32'h0000_0000});
+    planes.push_back('{0, 0, 32'h5380_0000, 32'h0000_0000, 32'h5180_0000});
+    planes.push_back('{0, 0, 32'h0000_0000, 32'h5380_0000, 32'h5180_0000});
+
+    // Two terms cancel exactly and the cut one below them is the result, for a, b and c
+    planes.push_back('{0, 0, 32'h0080_0000, 32'hC180_0000, 32'h4100_0000});
+    planes.push_back('{0, 0, 32'hC180_0000, 32'h0080_0000, 32'h4100_0000});
+    planes.push_back('{0, 0, 32'h4480_0000, 32'hC480_0000, 32'h0000_0100});
+
+    // Negative terms of 2^(e-128) under a depth of 2^(e-81) with no anchor, so the sign fill
+    // above each term reaches bits of the result, at shifts of 3 to 75 bits in steps of 8
+    for (exponent = 3; exponent < 80; exponent += 8) begin
+      planes.push_back('{0, 0, {1'b1, 8'(exponent), 23'd0}, 32'd0, {1'b0, 8'(exponent + 46), 23'd0}});
+      planes.push_back('{0, 0, 32'd0, {1'b1, 8'(exponent), 23'd0}, {1'b0, 8'(exponent + 46), 23'd0}});
+    end
+
+    // Play each plane in both lanes of every tile
+    for (int tile = 0; tile < 8; tile++) begin
+      index = 0;
+      for (int lane = 0; lane < 2; lane++)
+        foreach (planes[p])
+          corner_beat(tile, 320, 100, index, planes[p].delta_x - lane, planes[p].delta_y,
+                      planes[p].a, planes[p].b, planes[p].c);
+    end
+    wait_results(phase);
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -1519,6 +1568,7 @@ module zrop_tb;
 
     corner_planes(0, 200, 100, "corners");
     survivor_corners("survivors");
+    window_corners("window");
   endtask
 
   task automatic test_apb();
