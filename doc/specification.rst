@@ -606,11 +606,13 @@ Run                          Content
 ``+test=idle``               clock running without traffic, for power
 ``+test=misses``             dirty evictions, a victim hit by an older quad in
                              flight, fill then lowering update then read back,
-                             same-line read after eviction
+                             same-line read after eviction, a flush while
+                             misses wait for the eviction buffer
 ``+test=functions``          all eight functions with forwarding one, two and
                              three quads apart, fill just after an update
 ``+test=planes``             plane reloads and load-only beats
-``+test=apb``                registers, errors, flush and invalidate
+``+test=apb``                registers, errors, flush and invalidate, both
+                             in one write
 ``+test=core_reset``         ``rst_n`` alone at random phases in mid-traffic,
                              between a request and its first beat, in
                              mid-write, twice before a slow read returns, and

@@ -1100,6 +1100,67 @@ module zrop_tb;
                             tile, victim[1], victim[0]));
   endtask
 
+  // A flush that arrives while misses wait for the eviction buffer, in every tile. Each miss still
+  // fills the victim it named, so both victims named behind the held write link miss again.
+  task automatic flush_behind_eviction(input int region_x, input int region_y, input string phase);
+    int victim[8];
+    int qx;
+    int qy;
+    longint requests_before;
+    logic [31:0] address;
+
+    // Fill sixteen dirty lines in each tile and miss once, which names the first victim
+    invalidate(phase);
+    for (int t = 0; t < 8; t++) begin
+      written_line[t] = '1;
+      for (int j = 0; j < 17; j++) begin
+        quad_at(t, region_x + j, region_y, 0, qx, qy);
+        traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(traffic.unit_depth(), 1'b1)));
+      end
+    end
+    wait_quiet(phase);
+    for (int t = 0; t < 8; t++) begin
+      victim[t] = -1;
+      for (int j = 0; j < 16; j++) begin
+        address = line_address(cfg_base, cfg_pitch, {3'(t), 9'(region_x + j), 10'(region_y)});
+        if (address[31:8] == written_line[t]) victim[t] = j;
+      end
+      if (victim[t] < 0) bench_error($sformatf("%s: tile %0d wrote back none of its lines", phase, t));
+    end
+
+    // Hold the write link, so that one eviction fills the buffer and the next misses wait for it
+    progress($sformatf("%s: two misses in every tile behind a held write link, then a flush", phase));
+    u_memory.write_ready.set(READY_NEVER);
+    for (int round = 17; round < 19; round++) begin
+      for (int t = 0; t < 8; t++) begin
+        quad_at(t, region_x + round, region_y, 0, qx, qy);
+        traffic.push(single_beat(qx, qy, 4'hF, 3'd7, traffic.flat_plane(traffic.unit_depth(), 1'b1)));
+      end
+    end
+    repeat (300) @(negedge clk);
+    start_command(32'h1);
+    repeat (20) @(negedge clk);
+    u_memory.write_ready.set(READY_ALWAYS);
+    end_command(phase);
+    wait_quiet(phase);
+
+    // Look up both victims again, which must miss
+    for (int t = 0; t < 8; t++) begin
+      if (victim[t] < 0) continue;
+      requests_before = u_memory.requests;
+      for (int k = 1; k <= 2; k++) begin
+        quad_at(t, region_x + (victim[t] + k) % 16, region_y, 0, qx, qy);
+        traffic.push(single_beat(qx, qy, 4'hF, 3'd0, traffic.flat_plane(traffic.unit_depth(), 1'b0)));
+      end
+      wait_results(phase);
+      if (u_memory.requests - requests_before != 2)
+        bench_error($sformatf("%s: tile %0d read %0d lines for fills %0d and %0d, which the misses behind the flush replaced",
+                              phase, t, u_memory.requests - requests_before, (victim[t] + 1) % 16,
+                              (victim[t] + 2) % 16));
+    end
+    progress($sformatf("%s: every tile filled the victims it named before the flush", phase));
+  endtask
+
   // Next free word of a row of lines, sample 0 delta_x and delta_y pixels past the plane origin
   function automatic void corner_beat(input int tile, input int region_x, input int region_y, inout int index,
                                       input int delta_x, input int delta_y, input logic [31:0] a,
@@ -1306,6 +1367,7 @@ module zrop_tb;
     flush_and_compare("hit before miss");
 
     victim_order(0, 500, 230, "victim order");
+    flush_behind_eviction(440, 250, "flush behind eviction");
 
     progress("misses: fill, lower, read back");
     for (int t = 0; t < 8; t++) begin
@@ -1617,6 +1679,21 @@ module zrop_tb;
     end_command("flush");
     wait_quiet("flush");
     compare_memory("flush");
+
+    // The invalidate of a write that sets both bits waits for the flush, so both show busy
+    progress("apb: flush and invalidate in one write");
+    void'(traffic.walk(SHAPE_2X2, AREA_X, AREA_Y, AREA_WIDTH, AREA_HEIGHT, 1'b0));
+    wait_quiet("dirty lines again");
+    u_memory.write_ready.set(READY_RANDOM, 3);
+    start_command(32'h3);
+    register_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b110)
+      bench_error($sformatf("STATUS reads %h while a flush runs ahead of its invalidate", status));
+    u_memory.write_ready.set(READY_ALWAYS);
+    end_command("flush and invalidate");
+    wait_quiet("flush and invalidate");
+    compare_memory("flush and invalidate");
+    sb.model.clear_lines();
 
     progress("apb: bound reports off");
     set_bound_enable(1'b0);
