@@ -931,6 +931,14 @@ module zrop_tb;
     link_noise = 1'b0;
     flush_and_compare("final");
     sb.check_bounds_covered();
+
+    // Watch every clock gate again once the run's traffic has settled
+    gates_watched = 0;
+    repeat (200) @(negedge clk);
+    gate_watch = 1'b1;
+    repeat (100) @(negedge clk);
+    gate_watch = 1'b0;
+    if (gates_watched > 0) progress($sformatf("final: %0d clock gates stayed closed after the traffic", gates_watched));
     check_counters();
     progress($sformatf("%0d beats, %0d results, %0d bound reports, %0d hit latencies checked (%0d within the bound, %0d beyond, %0d of them set aside for a bound-port wait)",
              beats_taken, sb.results_seen, sb.reports_seen, sb.latency_checked, sb.latency_within_bound,

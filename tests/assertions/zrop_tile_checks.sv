@@ -197,7 +197,8 @@ bind zrop_tile_context zrop_tile_context_checks u_checks (
 // Clock gates at idle
 // The checks sit on the kit's gate cell, which every gate wrapper instantiates, so that they
 // also follow a flattened tile that keeps the cells. The testbench raises gate_watch through
-// its idle run, after every tile has settled.
+// its idle run, after every tile has settled, and at the end of every run once its traffic has
+// settled, which also finds an enable that stays high only after the tile has worked.
 module zrop_clock_gate_checks (
   input  logic enable
 );
