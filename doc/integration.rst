@@ -56,10 +56,13 @@ Power-up
 
 Both clocks must run while either reset is asserted, because the resets are
 synchronous behind their synchronizers. At power-up you assert ``rst_n`` and
-``presetn`` together, so that the count of owed beats is cleared. Hold each
-reset low for at least four cycles of its own clock, which covers the two
-synchronizer flops and the first register stage, and keep both low together for
-at least four ``pclk`` cycles at power-up.
+``presetn`` together, so that the count of owed beats is cleared. Hold
+``rst_n`` low for at least two ``clk`` cycles, so that the synchronizer samples
+it cleanly at any phase, and ``presetn`` for at least four ``pclk`` cycles.
+Keep both low together for at least four ``pclk`` cycles at power-up. The block
+takes a core reset a few edges after ``rst_n`` falls, and the interface
+specification (section Resets) gives those edges, which hold for a short reset
+as well.
 
 Coarse-cull bound reports
 -------------------------

@@ -518,7 +518,7 @@ Resets
 ------
 
 A core reset alone (``rst_n`` low) empties the pipeline, the queues and the
-tags. Dirty lines are lost. While it lasts, ``quad_ready``, ``res_valid``,
+tags. Dirty lines are lost. While it acts, ``quad_ready``, ``res_valid``,
 ``mem_rq_valid``, ``mem_rd_ready``, ``mem_wr_valid`` and ``zcull_valid`` are 0,
 and APB accesses end with an error. The configuration registers return to their
 reset values, and the counters, ``SAMPLES_PASSED`` included, to 0. The link partners are not reset with it: read beats of requests
@@ -528,6 +528,35 @@ is abandoned after the beats already taken. Bounds merged and not yet
 reported are lost, and every plane slot must be loaded again before it is used,
 because a core reset does not define what the plane buffer holds. An APB access
 during a core reset ends with the error within two ``pclk`` cycles.
+
+The core reset passes the two synchronizer flops and one register stage before
+it acts, so the block follows ``rst_n`` a few edges late on both sides. Number
+the rising edges of ``clk`` from the first at which ``rst_n`` is low (edge 1),
+and let L be the number of edges at which it is low. The core ports then behave
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - Core ports
+   * - 1 to 4
+     - Transfers go on as before the reset, and an offer stands until it is
+       taken. A result or bound report taken at these edges is one from before
+       the reset. The block empties at edge 4, so a quad it takes at these edges
+       is lost with the others in flight.
+   * - 5 to L + 6
+     - Every port listed above is idle. An offer not taken by edge 4 is
+       withdrawn at edge 5.
+   * - from L + 7
+     - The block runs from its reset state.
+
+This holds for any L of 1 or more. A reset shorter than four edges therefore
+ends before the block has emptied, and the block still takes it whole. Hold
+``rst_n`` low for at least two ``clk`` cycles, so that some edge samples it
+with setup and hold met at any phase. A shorter pulse is either taken whole or
+ignored, never in part, because every register of the core sees the reset only
+through the synchronizer.
 
 An APB reset alone (``presetn`` low) resets the APB interface only. The core
 keeps running on the configuration it holds, the counters keep their values
