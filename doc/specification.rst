@@ -612,9 +612,10 @@ Run                          Content
 ``+test=planes``             plane reloads and load-only beats
 ``+test=apb``                registers, errors, flush and invalidate
 ``+test=core_reset``         ``rst_n`` alone at random phases in mid-traffic,
-                             between a request and its first beat, in
-                             mid-write, twice before a slow read returns, and
-                             an access in the first cycle after
+                             low at one to four edges only, between a request
+                             and its first beat, in mid-write, twice before a
+                             slow read returns, and an access in the first
+                             cycle after
 ``+test=apb_reset``          ``presetn`` alone in mid-traffic, with an access
                              in the first cycle after
 ``+test=backpressure``       random stalls, one-cycle pulses and long highs on

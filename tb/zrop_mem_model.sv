@@ -69,8 +69,8 @@ module zrop_mem_model (
     return line;
   endfunction
 
-  // A core reset ends: reads made before it are stale, cut-off writes are abandoned
-  function automatic void core_reset_released();
+  // The block dropped its state: reads made before are stale, cut-off writes are abandoned
+  function automatic void core_reset_taken();
     generation++;
     write_progress.delete();
   endfunction

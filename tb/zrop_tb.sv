@@ -179,6 +179,8 @@ module zrop_tb;
   // Monitor state
   longint edge_number;
   int core_low_edges;
+  int core_high_edges;
+  int core_reset_age;
   int apb_low_edges;
   bit core_reset_seen;
   bit monitors_on;
@@ -300,6 +302,8 @@ module zrop_tb;
     zcull_ready = 1'b1;
     edge_number = 0;
     core_low_edges = 0;
+    core_high_edges = 0;
+    core_reset_age = 0;
     apb_low_edges = 0;
     core_reset_seen = 1'b0;
     monitors_on = 1'b0;
@@ -389,12 +393,12 @@ module zrop_tb;
     if (zcull_valid !== 1'b0) bench_error("zcull_valid is not 0 while the core is in reset");
   endfunction
 
-  function automatic void monitor_results(input bit in_reset);
+  function automatic void monitor_results(input bit withdrawn);
     logic [3:0] valid;
     valid = res_valid;
 
     // Offered lanes are held until taken
-    if (!in_reset) begin
+    if (!withdrawn) begin
       for (int i = 0; i < 4; i++) begin
         if (held_res_valid[i] && (valid[i] !== 1'b1 || res_qx[13*i +: 13] !== held_res_qx[13*i +: 13] ||
                                   res_qy[13*i +: 13] !== held_res_qy[13*i +: 13] ||
@@ -436,8 +440,8 @@ module zrop_tb;
     end
   endfunction
 
-  function automatic void monitor_bounds(input bit in_reset);
-    if (!in_reset && held_zcull && (zcull_valid !== 1'b1 || {zcull_bx, zcull_by, zcull_zmin, zcull_zmax} !== held_zcull_data))
+  function automatic void monitor_bounds(input bit withdrawn);
+    if (!withdrawn && held_zcull && (zcull_valid !== 1'b1 || {zcull_bx, zcull_by, zcull_zmin, zcull_zmax} !== held_zcull_data))
       bench_error("bound report changed before it was taken");
     held_zcull = 1'b0;
     if (zcull_valid === 1'b1) begin
@@ -453,13 +457,13 @@ module zrop_tb;
     if (!zcull_ready) sb.bound_ready_low_edge = edge_number;
   endfunction
 
-  function automatic void monitor_memory(input bit in_reset);
+  function automatic void monitor_memory(input bit withdrawn);
     logic [2:0] tile;
 
     // Requests and writes are held until taken
-    if (!in_reset && held_request && (mem_rq_valid !== 1'b1 || {mem_rq_addr, mem_rq_id} !== held_request_data))
+    if (!withdrawn && held_request && (mem_rq_valid !== 1'b1 || {mem_rq_addr, mem_rq_id} !== held_request_data))
       bench_error("read request changed before it was taken");
-    if (!in_reset && held_write && (mem_wr_valid !== 1'b1 || {mem_wr_addr, mem_wr_data} !== held_write_data))
+    if (!withdrawn && held_write && (mem_wr_valid !== 1'b1 || {mem_wr_addr, mem_wr_data} !== held_write_data))
       bench_error("write beat changed before it was taken");
     held_request = mem_rq_valid === 1'b1 && !mem_rq_ready;
     held_request_data = {mem_rq_addr, mem_rq_id};
@@ -503,7 +507,7 @@ module zrop_tb;
   always @(posedge clk) begin
     int previous_low;
     bit reset_quiet;
-    bit in_reset;
+    bit withdrawn;
     logic [31:0] noise;
     logic [31:0] noise_x;
     logic [31:0] noise_y;
@@ -511,13 +515,26 @@ module zrop_tb;
 
     edge_number++;
 
-    // Ports idle once the synchronized core reset has acted
+    // Count the edges of a core reset from the first that samples rst_n low
     previous_low = core_low_edges;
-    if (rst_n === 1'b0) core_low_edges++;
-    else core_low_edges = 0;
-    reset_quiet = core_low_edges >= CORE_RESET_EDGES ||
-                  (core_low_edges == 0 && previous_low >= CORE_RESET_EDGES);
-    in_reset = core_low_edges > 0 || previous_low > 0;
+    if (rst_n === 1'b0) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges <= CORE_IDLE_AFTER_EDGES) core_high_edges++;
+    end
+    if (core_low_edges == 1) core_reset_age = 1;
+    else if (core_reset_age > 0 && core_reset_age <= CORE_RESET_EDGES) core_reset_age++;
+
+    // Forget the block's state at the edge after the one at which it dropped it
+    // Transfers up to the fourth edge still come from before the reset, however short the reset was,
+    // and this edge has none, so the order against the memory model's own edge does not matter.
+    if (core_reset_age == CORE_RESET_EDGES) core_reset_taken();
+
+    // Ports idle from the fifth edge until the release has passed the synchronizer and core_rst_n
+    reset_quiet = core_reset_age >= CORE_RESET_EDGES && core_high_edges <= CORE_IDLE_AFTER_EDGES;
+    withdrawn = core_reset_age == CORE_RESET_EDGES;
     if (reset_quiet) check_reset_quiet();
 
     // Judge the core's links only after a whole reset, because the start state means nothing
@@ -538,9 +555,9 @@ module zrop_tb;
         quad_stalls++;
       end
 
-      monitor_results(in_reset);
-      monitor_bounds(in_reset);
-      monitor_memory(in_reset);
+      monitor_results(withdrawn);
+      monitor_bounds(withdrawn);
+      monitor_memory(withdrawn);
     end
 
     // Offer the next beat after its gap
@@ -667,15 +684,16 @@ module zrop_tb;
     endcase
   endtask
 
-  function automatic void core_reset_released();
+  // The block dropped its state at the last edge, which ended the transfers from before the reset
+  function automatic void core_reset_taken();
     if (monitors_on)
-      progress($sformatf("core reset released with %0d line writes cut off and %0d reads outstanding",
-                         u_memory.write_progress.num(), u_memory.pending_reads()));
+      progress($sformatf("core reset taken with %0d results, %0d line writes cut off and %0d reads outstanding",
+                         sb.outstanding(), u_memory.write_progress.num(), u_memory.pending_reads()));
     sb.clear();
     sb.bound_enable = 1'b1;
     sb.model.forget_planes();
     traffic.end_primitive();
-    u_memory.core_reset_released();
+    u_memory.core_reset_taken();
     cfg_base = '0;
     cfg_pitch = '0;
     requests_base = u_memory.requests;
@@ -692,7 +710,19 @@ module zrop_tb;
     repeat (low_cycles) @(negedge clk);
     clock_phase();
     rst_n = 1'b1;
-    core_reset_released();
+  endtask
+
+  // Hold rst_n low at exactly low_edges rising edges, from early or late in a cycle
+  task automatic core_reset_edges(input int low_edges, input bit late);
+    @(negedge clk);
+    if (late) #655ps;
+    else #37ps;
+    rst_n = 1'b0;
+    progress($sformatf("core reset at %0d edges", low_edges));
+    repeat (low_edges) @(negedge clk);
+    if (late) #655ps;
+    else #37ps;
+    rst_n = 1'b1;
   endtask
 
   task automatic power_on_reset();
@@ -704,7 +734,6 @@ module zrop_tb;
     repeat (30) @(negedge clk);
     clock_phase();
     rst_n = 1'b1;
-    core_reset_released();
     resets_since_request = 0;
     monitors_on = 1'b1;
     u_memory.checks_enabled = 1'b1;
@@ -1671,7 +1700,7 @@ module zrop_tb;
   endtask
 
   // Access in the first pclk cycle after a core reset: refused, or served with reset values.
-  // SAMPLES_PASSED counts from zero at the release, and results taken since fall in its window.
+  // SAMPLES_PASSED counts from zero once the reset is taken, and results taken since fall in its window.
   task automatic apb_after_core_reset(input bit samples = 1'b0);
     logic [31:0] rdata;
     bit slverr;
@@ -1696,24 +1725,12 @@ module zrop_tb;
       bench_error($sformatf("APB write during core reset: slverr %b after %0d cycles", slverr, cycles));
   endtask
 
-  task automatic test_core_reset();
-    /* verilator no_inline_task */
-    longint requests;
+  // Stream 128 beats over a warm area, in which every sample passes, until 100 results are out
+  task automatic stream_warm_area();
     longint results;
     int x;
     int y;
     beat_t beat;
-    configure(32'h0, 32'h0010_0000);
-    traffic.load_every_beat = 1'b1;
-    traffic.write_percent = 100;
-    traffic.func_policy = FUNC_UNIFORM;
-    u_memory.latency_min = 10;
-    u_memory.latency_max = 60;
-
-    // Reset while results stream
-    // Every sample of a warm area passes at full rate, so that the reset meets counts still on their
-    // way to SAMPLES_PASSED. The planes write nothing, because the reset clears PITCH and rows then share lines.
-    progress("core_reset: reset while every sample passes at full rate");
     warm_area(AREA_X, AREA_Y);
     wait_results("warm-up");
     for (int i = 0; i < 128; i++) begin
@@ -1725,6 +1742,23 @@ module zrop_tb;
     end
     results = sb.results_seen;
     while (sb.results_seen < results + 100) @(negedge clk);
+  endtask
+
+  task automatic test_core_reset();
+    /* verilator no_inline_task */
+    longint requests;
+    configure(32'h0, 32'h0010_0000);
+    traffic.load_every_beat = 1'b1;
+    traffic.write_percent = 100;
+    traffic.func_policy = FUNC_UNIFORM;
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 60;
+
+    // Reset while results stream
+    // Every sample of a warm area passes at full rate, so that the reset meets counts still on their
+    // way to SAMPLES_PASSED. The planes write nothing, because the reset clears PITCH and rows then share lines.
+    progress("core_reset: reset while every sample passes at full rate");
+    stream_warm_area();
 
     // Use fixed phases, which leave the random draws of the resets below as they are
     @(negedge clk);
@@ -1736,11 +1770,24 @@ module zrop_tb;
     repeat (9) @(negedge clk);
     #113ps;
     rst_n = 1'b1;
-    core_reset_released();
     apb_after_core_reset(1'b1);
     register_expect(REG_SAMPLES_PASSED, 32'h0);
     result_ready.set(READY_ALWAYS);
     wait_results("stream reset");
+
+    // Resets that end before the block takes them, which it must still take whole
+    // Every tile holds quads at each of them, so that a tile left out of a short reset shows. The
+    // result port is held for the even lengths, so that its offers must stand up to the fourth edge.
+    progress("core_reset: resets low at one to four edges at full rate");
+    for (int edges = 1; edges <= 4; edges++) begin
+      configure(32'h0, 32'h0010_0000);
+      stream_warm_area();
+      if (!edges[0]) result_ready.set(READY_NEVER);
+      core_reset_edges(edges, edges[0]);
+      apb_after_core_reset(1'b1);
+      result_ready.set(READY_ALWAYS);
+      wait_results("short reset");
+    end
 
     // One row of regions, so that the pitch a reset clears does not matter
     start_background(0, 0, 320, 8);
@@ -1750,6 +1797,15 @@ module zrop_tb;
       repeat (random.range(300, 700)) @(negedge clk);
       core_reset(random.range(2, 30));
       apb_after_core_reset(i[0]);
+      register_expect(REG_PITCH, 32'h0);
+    end
+
+    // Short resets in mid-traffic, with reads and writes in flight
+    progress("core_reset: resets low at one to four edges in mid-traffic");
+    for (int edges = 1; edges <= 4; edges++) begin
+      repeat (200) @(negedge clk);
+      core_reset_edges(edges, edges[0]);
+      apb_after_core_reset(1'b1);
       register_expect(REG_PITCH, 32'h0);
     end
 
@@ -1766,7 +1822,6 @@ module zrop_tb;
     repeat (5) @(negedge clk);
     clock_phase();
     rst_n = 1'b1;
-    core_reset_released();
     apb_after_core_reset();
     register_expect(REG_BASE, 32'h0);
     register_expect(REG_SAMPLES_PASSED, 32'h0);

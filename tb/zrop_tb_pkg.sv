@@ -15,13 +15,20 @@ package zrop_tb_pkg;
   localparam logic [7:0] REG_EVICTIONS = 8'h20;
   localparam logic [7:0] REG_SAMPLES_PASSED = 8'h24;
 
-  // Edges a reset must be low at its port before every flop of its domain has loaded its reset value
+  // Edges from the first that samples a reset low to the one at which every flop of its domain has
+  // loaded its reset value
   // rst_n passes the two flops of u_core_sync, then tile_rst_n and the tile's own input register, so the
-  // tile's flops load at the fifth clk edge (the top's, behind core_rst_n, at the fourth). presetn passes
-  // the two flops of u_apb_sync, so the APB flops load at the third pclk edge. The testbench judges no
-  // output of a domain until its reset has been low this long and has then been released.
+  // tile's flops load at the fifth clk edge (the top's, behind core_rst_n, at the fourth) however short
+  // the reset is. The core ports still make transfers from the state before the reset up to the fourth
+  // edge and are idle from the fifth. presetn passes the two flops of u_apb_sync, so the APB flops load
+  // at the third pclk edge. The testbench judges no output of a domain before a first reset this long.
   localparam int CORE_RESET_EDGES = 5;
   localparam int APB_RESET_EDGES = 3;
+
+  // Edges that sample rst_n high again through which every core port is still idle
+  // core_rst_n rises three edges after the synchronizer output, so the top's flops load their reset
+  // value up to the fifth of these edges and the ports show nothing before the seventh.
+  localparam int CORE_IDLE_AFTER_EDGES = 6;
 
   // One beat of the quad link, with the idle cycles the driver leaves ahead of it
   typedef struct packed {
