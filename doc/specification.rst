@@ -658,24 +658,29 @@ The RTL was frozen at commit 6f3b251. Every later change to ``rtl/`` needs a
 reason from a sign-off report, a review finding or a failing test, and the
 commit that makes it names that reason. The tile's root clock gate (commit
 eab1e2a) is such a change, made for the power ratios that run 016 found
-failing. From release 1.1 on, ``rtl/`` and ``tb/`` hold release 1.1's design,
-and release 1.2 changes it only through the patch in ``eco/``.
+failing. Release 1.1 (commit cf9dd96) kept release 1.0's RTL, and release 1.2
+(commit 43bc3ce) changed it only through a patch applied by its ECO stage.
+From commit 17b52f6 on, ``rtl/``, ``model/`` and ``tb/`` hold release 1.2's
+design, with that patch folded in, and the ECO stage has left the checkout.
 
 Release 1.2: samples-passed ECO
 -------------------------------
 
-Release 1.2 changes the routed top of release 1.1 (commit cf9dd96, run 027) by a
-functional ECO, the way a block is changed once its database is frozen. The RTL,
-testbench, constraints, flow and synthesis script of release 1.1 stay in the
-checkout unchanged, so make still rebuilds release 1.1. The change is a patch in
-``eco/``, which make applies to a copy of the design under ``build/``, and a
-scripted ECO stage on release 1.1's routed top database. The tile is not
-touched, and its GDS and views are those of release 1.1.
+Release 1.2 (commit 43bc3ce, run 030) changed the routed top of release 1.1
+(commit cf9dd96, run 027) by a functional ECO, the way a block is changed once
+its database is frozen. At that commit the RTL, testbench, constraints, flow and
+synthesis script of release 1.1 stayed unchanged, the change was a patch in
+``eco/`` that make applied to a copy of the design under ``build/``, and a
+scripted ECO stage worked on release 1.1's routed top database. The tile was not
+touched, and its GDS and views are those of release 1.1. This section describes
+that release as built. The patch now stands in the sources, and the ECO's
+scripts and its configuration ``zrop_eco`` are found only at commit 43bc3ce,
+from which release 1.2 rebuilds.
 
 Change to the RTL
 ~~~~~~~~~~~~~~~~~
 
-The patch changes four modules of the top. It adds 51 flops on ``clk`` and
+The patch changed four modules of the top. It added 51 flops on ``clk`` and
 none on ``pclk``.
 
 .. list-table::
@@ -719,8 +724,9 @@ E1).
 ECO stage
 ~~~~~~~~~
 
-The stage (``make eco``) saves a database after each step and starts again
-from the first step whose inputs' content changed. Its steps are:
+The stage (``make eco`` at commit 43bc3ce) saved a database after each step and
+started again from the first step whose inputs' content changed. Its steps
+were:
 
 1. Check that the start database's final netlist is byte for byte release
    1.1's (MD5 ``707bf5ed4467``). The stage stops if it is not.
@@ -753,8 +759,15 @@ from the first step whose inputs' content changed. Its steps are:
     (``build/eco/final/frozen_except.toml``, written by
     ``eco/frozen_except.py``).
 
-``make equiv-eco`` proves the final netlist of the stage equal to the patched
+``make equiv-eco`` proved the final netlist of the stage equal to the patched
 RTL, beside sign-off's ``equiv`` and ``rtl`` checks.
+
+The stage copied the whole fan-in cone of each of the 99 changed registers,
+522 gates, and put 355 buffers on the start registers that those cones read,
+although the function changed only one leg of the read multiplexer, the APB
+decode and the ``STATUS.idle`` term. It met its goal of at most 2,000 added
+cells with 1,013, but it is not a minimal patch. A metal-only change was not
+open to it either, because no release has spare cells (review of release 1.2).
 
 The new cells sit next to the cells they drive. In release 1.1 the collector's
 output register lies in the spine east of the middle (about x = 360 um, y =
@@ -821,15 +834,16 @@ length.
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
-The ECO'd top is signed off as level ``zrop_eco`` in
+The ECO'd top was signed off as level ``zrop_eco`` in
 ``signoff/zrop_eco.toml``, with the top module still ``zrop``. Its limits file
-holds every limit and goal of ``zrop`` and a goal of at most 2,000 added cells.
-Its synthesized netlist is the patched top's, its testbench the patched one,
-and it uses the same tile views, power window, supply bumps, crossings and
-allowances as ``zrop``. Its ``[frozen]`` table takes release 1.1's routed top as
-the start and keeps the ports, the pins and their order, the outline, the
+held every limit and goal of ``zrop`` and a goal of at most 2,000 added cells.
+Its synthesized netlist was the patched top's, its testbench the patched one,
+and it used the same tile views, power window, supply bumps, crossings and
+allowances as ``zrop``. Its ``[frozen]`` table took release 1.1's routed top as
+the start and kept the ports, the pins and their order, the outline, the
 placement of every start cell and the clock tree, with the stage's list under
-``except``. The ``zrop`` configuration still signs off release 1.1's top.
+``except``. From commit 17b52f6 on, ``zrop`` signs off the sources, which are
+release 1.2's design, through the project's own flow.
 
 The table gives the ECO's figures beside those of release 1.1. Run 028 records
 the stage, run 029 the sign-off record of release 1.2 and run 030 its release.
