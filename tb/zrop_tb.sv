@@ -1299,6 +1299,23 @@ module zrop_tb;
       planes.push_back('{0, 0, 32'd0, {1'b1, 8'(exponent), 23'd0}, {1'b0, 8'(exponent + 46), 23'd0}});
     end
 
+    // Bound of a word whose lower row is 2^-40 under an upper row of 2^-20 + 2^-40, so the
+    // exponent bit 4 of sample 3 is set where the maximum's is clear. Both words of the block
+    // take it, so a merged report keeps the same maximum.
+    planes.push_back('{0, 0, 32'd0, 32'hB580_0000, 32'h35C0_0008});
+    planes.push_back('{0, 0, 32'd0, 32'hB580_0000, 32'h35C0_0008});
+
+    // Negative c of -0.25 under 0.5 from a, which every bit of c's significand reaches
+    planes.push_back('{0, 0, 32'h3F80_0000, 32'd0, 32'hBE80_0000});
+
+    // c of 1024 anchors above the top of a window placed at the floor, where it would be lost
+    planes.push_back('{0, 0, 32'h3F00_0000, 32'd0, 32'h4480_0000});
+    planes.push_back('{0, 0, 32'd0, 32'h3F00_0000, 32'h4480_0000});
+
+    // Cut a of 2^-126 * (1 + 2^-14), left alone when b cancels c, with a product bit below
+    // its leading one by 14
+    planes.push_back('{0, 0, 32'h0080_0200, 32'hC180_0000, 32'h4100_0000});
+
     // Play each plane in both lanes of every tile
     for (int tile = 0; tile < 8; tile++) begin
       index = 0;
