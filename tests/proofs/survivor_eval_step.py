@@ -18,6 +18,7 @@ except ImportError:
     print("survivor_eval_step: FAIL")
     sys.exit(1)
 
+NAME = "survivor_eval_step"
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 TILE = os.path.join(ROOT, "rtl", "tile")
 CLOCK_GATE = os.path.join(ROOT, "rtl", "common", "zrop_clock_gate.sv")
@@ -84,13 +85,13 @@ SOLVER = "glucose4"
 
 
 def say(text):
-    print(f"survivor_eval_step: {text}", flush=True)
+    print(f"{NAME}: {text}", flush=True)
 
 
 def module_header(text, module):
     header = re.search(rf"^module {module} (\(|#\()", text, flags=re.M)
     if not header:
-        raise SystemExit(f"survivor_eval_step: no module {module}")
+        raise SystemExit(f"{NAME}: no module {module}")
     return text.replace(header.group(0), f"module {module}_changed {header.group(1)}")
 
 
@@ -99,7 +100,7 @@ def retarget(text, module, instance, holder):
     text, made = re.subn(rf"\n  {module} ((#\(\n(?:    [^\n]*\n)*?  \) )?{instance} \()",
                          rf"\n  {module}_changed \1", text)
     if made != 1:
-        raise SystemExit(f"survivor_eval_step: {holder} has no {module} {instance}")
+        raise SystemExit(f"{NAME}: {holder} has no {module} {instance}")
     return text
 
 
@@ -117,7 +118,7 @@ def changed_sources(folder, change):
             holder_text = module_header(source.read(), child)
         holder = child
     if holder != module or holder_text.count(line + "\n") != 1:
-        raise SystemExit(f"survivor_eval_step: {change}: the line to change is not where it was in {module}")
+        raise SystemExit(f"{NAME}: {change}: the line to change is not where it was in {module}")
     texts.insert(0, holder_text.replace(line, replacement))
 
     # Keep the lane last, since the depth search splits the file at its title
@@ -131,10 +132,10 @@ def run(command, what):
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
     except subprocess.TimeoutExpired:
-        raise SystemExit(f"survivor_eval_step: {what} did not end within {TIMEOUT} s")
+        raise SystemExit(f"{NAME}: {what} did not end within {TIMEOUT} s")
     if result.returncode != 0:
         print(result.stdout[-3000:], result.stderr[-3000:])
-        raise SystemExit(f"survivor_eval_step: {what} failed")
+        raise SystemExit(f"{NAME}: {what} failed")
     return result.stdout
 
 
@@ -185,10 +186,10 @@ def read_aiger(path):
     with open(path) as aiger:
         header = aiger.readline().split()
         if header[0] != "aag":
-            raise SystemExit("survivor_eval_step: not an ASCII AIGER file")
+            raise SystemExit(f"{NAME}: not an ASCII AIGER file")
         _, inputs, latches, outputs, ands = (int(field) for field in header[1:6])
         if latches:
-            raise SystemExit(f"survivor_eval_step: {path} has {latches} latches left")
+            raise SystemExit(f"{NAME}: {path} has {latches} latches left")
         input_literals = [int(aiger.readline()) for _ in range(inputs)]
         output_literals = [int(aiger.readline()) for _ in range(outputs)]
         gates = [tuple(int(field) for field in aiger.readline().split()) for _ in range(ands)]
@@ -224,7 +225,7 @@ def differences(outputs, clauses, wanted):
             continue
         changed = outputs.get("gate_" + name[5:])
         if changed is None:
-            raise SystemExit(f"survivor_eval_step: the miter has no twin of {name}")
+            raise SystemExit(f"{NAME}: the miter has no twin of {name}")
         top += 1
         clauses.extend([[-top, gold, changed], [-top, -gold, -changed], [top, -gold, changed], [top, gold, -changed]])
         found[name[5:]] = top
@@ -242,7 +243,7 @@ def solve(clauses, assumptions):
         model = set(value for value in solver.get_model() if value > 0) if found else None
     seconds = time.time() - start
     if found is None:
-        raise SystemExit(f"survivor_eval_step: the solver gave no answer within {TIMEOUT} s")
+        raise SystemExit(f"{NAME}: the solver gave no answer within {TIMEOUT} s")
     return model, seconds
 
 
@@ -268,7 +269,7 @@ def check(change, work):
     clauses, outputs, inputs, ands = read_aiger(step_miter(folder, changed, signal))
     unexpected = [name for name in inputs if not name.startswith("in_")]
     if unexpected:
-        raise SystemExit(f"survivor_eval_step: the miter has free signals that are not inputs: {unexpected[:5]}")
+        raise SystemExit(f"{NAME}: the miter has free signals that are not inputs: {unexpected[:5]}")
     registers = set(re.sub(r"\.d(\[\d+\])?$", "", name) for name in outputs if re.search(r"^gold_.*\.d(\[\d+\])?$", name))
     say(f"{change}: step miter of {ands} AND gates over {len(registers)} registers")
 
@@ -276,7 +277,7 @@ def check(change, work):
     site = differences(outputs, clauses, lambda name: re.sub(r"\[\d+\]$", "", name) == signal)
     rest = differences(outputs, clauses, lambda name: re.sub(r"\[\d+\]$", "", name) != signal)
     if not site or not rest:
-        raise SystemExit(f"survivor_eval_step: the miter lacks {signal} or the lane's own signals")
+        raise SystemExit(f"{NAME}: the miter lacks {signal} or the lane's own signals")
     selector_site = fresh(clauses)
     clauses.append([-selector_site] + list(site.values()))
     selector_rest = fresh(clauses)
@@ -284,7 +285,7 @@ def check(change, work):
 
     model, seconds = solve(clauses, [selector_site])
     if model is None:
-        raise SystemExit(f"survivor_eval_step: {change}: {signal} never differs (UNSAT in {seconds:.2f} s),"
+        raise SystemExit(f"{NAME}: {change}: {signal} never differs (UNSAT in {seconds:.2f} s),"
                          " so the change was not made")
     say(f"{change}: {signal} differs (SAT in {seconds:.2f} s)")
 
@@ -303,7 +304,7 @@ def check(change, work):
 def combinational(text, name):
     """The lane with its stage registers as wires, for a search at out_depth"""
     if text.count("always_ff @(posedge gated_clk) begin") != 6:
-        raise SystemExit("survivor_eval_step: the lane does not have its 6 register blocks")
+        raise SystemExit(f"{NAME}: the lane does not have its 6 register blocks")
     text = text.replace("always_ff @(posedge gated_clk) begin", "always_comb begin")
     text = re.sub(r"if \((in|operand|stage1|stage2|stage3)_valid\) begin", "if (1'b1) begin", text)
     text = text.replace("<=", "=")
@@ -353,7 +354,7 @@ write_aiger -ascii -symbols {aiger}
     clauses, outputs, inputs, ands = read_aiger(aiger)
     bits = differences(outputs, clauses, lambda name: re.fullmatch(r"out_depth\[\d+\]", name) is not None)
     if len(bits) != 32:
-        raise SystemExit("survivor_eval_step: the depth search lacks out_depth")
+        raise SystemExit(f"{NAME}: the depth search lacks out_depth")
     selector = fresh(clauses)
     clauses.append([-selector] + list(bits.values()))
     model, seconds = solve(clauses, [selector])
@@ -383,7 +384,7 @@ def replay(work, change, operands):
     match = re.search(r"replay gold ([0-9a-fxz]+) changed ([0-9a-fxz]+)", output)
     if not match:
         print(output[-2000:])
-        raise SystemExit("survivor_eval_step: the replay gave no depths")
+        raise SystemExit(f"{NAME}: the replay gave no depths")
     text = ", ".join(f"{name} {value:#x}" for name, value in operands.items())
     say(f"{change}: simulator on {text}: out_depth {match.group(1)} as written, {match.group(2)} changed")
     return match.group(1), match.group(2)
@@ -479,16 +480,19 @@ def main():
             say(f"{tool} is not on PATH")
             say("FAIL")
             return 1
-    work = args.work or tempfile.mkdtemp(prefix="survivor_eval_step_")
+    work = args.work or tempfile.mkdtemp(prefix=f"{NAME}_")
     os.makedirs(work, exist_ok=True)
     start = time.time()
     failed = []
+    refuted = {}
     for change in args.change or list(SURVIVORS):
         control = SURVIVORS[change]
         try:
-            # Control first
-            say(f"control {control}: {CHANGES[control][5]}")
-            if refute_control(work, control):
+            # Control first, once for every survivor that it stands beside
+            if control not in refuted:
+                say(f"control {control}: {CHANGES[control][5]}")
+                refuted[control] = refute_control(work, control)
+            if refuted[control]:
                 say(f"{control} reaches out_depth, as a control must")
             else:
                 say(f"{control} was not shown at out_depth, so the miter proves nothing for {change}")
