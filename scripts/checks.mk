@@ -142,8 +142,8 @@ $(PROOF_VENV)/packages.txt: tests/proofs/requirements.txt
 # from the machine, and a proof that can't find one fails.
 SURVIVOR_PROOFS ?= tests/proofs/survivor_bit42.py tests/proofs/survivor_queue_pointer.py tests/proofs/survivor_lzc_count.py \
   tests/proofs/survivor_eval_step.py tests/proofs/survivor_evict_word.py tests/proofs/survivor_read_data.py \
-  tests/proofs/survivor_passed_enable.py tests/proofs/survivor_apb_slverr.py \
-  tests/proofs/samples_passed_count.py tests/proofs/samples_passed_idle.py
+  tests/proofs/survivor_passed_enable.py tests/proofs/survivor_apb_slverr.py tests/proofs/survivor_root_enable.py \
+  tests/proofs/survivor_evict_grant.py tests/proofs/samples_passed_count.py tests/proofs/samples_passed_idle.py
 
 survivor-proofs: $(PROOF_VENV)/packages.txt
 	@status=0; \
