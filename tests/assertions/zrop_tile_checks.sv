@@ -200,13 +200,28 @@ bind zrop_tile_context zrop_tile_context_checks u_checks (
 // its idle run, after every tile has settled, and at the end of every run once its traffic has
 // settled, which also finds an enable that stays high only after the tile has worked.
 module zrop_clock_gate_checks (
-  input  logic enable
+  input  logic clk,
+  input  logic enable,
+  input  logic gated_clk
 );
 
-  bit counted;
+  bit       counted;
+  bit [1:0] edges;
+  logic     enabled;
 
   closed_at_idle: assert property (@(posedge zrop_tb.clk)
     zrop_tb.gate_watch |-> enable === 1'b0);
+
+  // Keep the enable that the gate took at each edge
+  // A test enable held high passes pulses with the enable low, and a lane gate sees no clock at
+  // idle while the root gate is closed, so every pulse is checked against the enable, in every run.
+  always @(posedge clk) begin
+    enabled <= enable;
+    if (edges != 2'd3) edges <= edges + 2'd1;
+  end
+
+  pulse_when_enabled: assert property (@(negedge clk)
+    edges == 2'd3 && zrop_tb.scan_en === 1'b0 && gated_clk |-> enabled === 1'b1);
 
   // Count each gate once for each watch
   always @(posedge zrop_tb.clk) begin
@@ -217,5 +232,7 @@ module zrop_clock_gate_checks (
 endmodule
 
 bind ICGx1_ASAP7_75t_L zrop_clock_gate_checks u_checks (
-  .enable (ENA)
+  .clk       (CLK),
+  .enable    (ENA),
+  .gated_clk (GCLK)
 );
