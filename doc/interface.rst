@@ -267,18 +267,30 @@ cache hit it is at most 16 when all of the following hold:
 - no miss, flush or invalidate is ahead of the quad in its own tile,
 - ``res_ready`` and ``zcull_ready`` have been high since the beat was taken,
 - the bound port has no reports waiting when the beat is taken, as counted
-  below (traffic whose updating quads lie in one 8x8-pixel block for each beat
-  never builds a wait, and every aligned 2x2, 4x1 and 1x4 stamp does this).
+  below (a walk of aligned 2x2, 4x1 or 1x4 stamps with ``zcull_ready`` high
+  never builds a wait).
 
 The bound port carries one report a cycle, and every update is reported. For
-the last condition, count the port as a queue served at one report a cycle: a
-beat taken at edge E adds one report for each 8x8-pixel block that its
-updating quads reach, and the wait at E is the number of reports that earlier
-beats added and that the port could not yet have sent by E. Traffic that builds
-a wait fills the bound buffers, and the tiles then hold their quads for bound
-credits. Such quads are beyond the bound, and so is every quad taken until the
-wait has fallen back to zero, which needs cycles in which beats bring fewer
-blocks than the port sends.
+the last condition, count the port as a queue that sends one report at each
+edge where ``zcull_ready`` is high. A beat taken at edge E adds one report for
+each 8x8-pixel block that its updating quads reach, and the wait at E is the
+number of reports that earlier beats added and that the port has not sent by
+E. The bound merger merges only the updates of a block that reach it together,
+so the following updating quads add one report each instead:
+
+- a quad that its tile, serving one quad every two cycles, comes to more than
+  two edges after E (a quad beyond the bound, as below), because its update
+  reaches the merger after those of the other quads of its beat,
+- every updating quad of a beat taken while the wait is not zero, because the
+  tiles may then hold quads for bound credits, and the quads of one beat then
+  reach the merger at different times.
+
+Traffic that builds a wait fills the bound buffers, and the tiles then hold
+their quads for bound credits. Such quads are beyond the bound, and so is every
+quad taken until the wait has been zero for 16 edges. That covers the path from
+the quad link to the merger, which the count leaves out, and the queues of the
+tiles that were held. The wait falls back to zero only in cycles in which beats
+bring fewer reports than the port sends.
 
 Traffic that gives one tile more is served at that tile's rate, one quad every
 two cycles: each quad ahead of it in its tile beyond the bound adds two cycles.
