@@ -9,8 +9,11 @@ package zrop_scoreboard_pkg;
   // Quads accepted this soon after their tile's last fill beat may still wait for the fill
   localparam int FILL_MARGIN = 48;
 
-  // Quads accepted this soon after a low ready may still queue behind results held by it
+  // Quads accepted this soon after a low res_ready may still queue behind results held by it
   localparam int READY_MARGIN = 32;
+
+  // Edges after the bound port's wait has fallen to zero in which quads are still beyond the bound
+  localparam int BOUND_TAIL = 16;
 
   typedef struct packed {
     logic [12:0] qx;
@@ -72,8 +75,9 @@ package zrop_scoreboard_pkg;
     longint tile_activity[8];
     int reads_outstanding[8];
 
-    // Edge from which the bound port is free again, served at one report a cycle
-    longint bound_virtual;
+    // Bound reports counted and not yet sent, one sent at each edge with zcull_ready high
+    longint bound_pending;
+    longint bound_busy_edge;
 
     longint res_ready_low_edge;
     longint bound_ready_low_edge;
@@ -142,7 +146,8 @@ package zrop_scoreboard_pkg;
         tile_virtual[t] = -100;
         tile_activity[t] = -1;
       end
-      bound_virtual = -100;
+      bound_pending = 0;
+      bound_busy_edge = -100;
       blocks.delete();
       model.clear_lines();
       quads_taken = 0;
@@ -171,6 +176,7 @@ package zrop_scoreboard_pkg;
       longint start;
       longint waiting;
       longint bound_wait;
+      longint own_reports;
       bit reached[logic [21:0]];
 
       if (!reset_seen) return;
@@ -181,8 +187,9 @@ package zrop_scoreboard_pkg;
         measure_beats++;
       end
 
-      // Count the reports of earlier beats that the bound port cannot have sent yet
-      bound_wait = (bound_virtual > at_edge) ? bound_virtual - at_edge : 0;
+      // Count the reports of earlier beats that the bound port has not sent yet
+      bound_wait = bound_pending;
+      own_reports = 0;
 
       for (int i = 0; i < 4; i++) begin
         coverage = beat.cov[4*i +: 4];
@@ -205,6 +212,7 @@ package zrop_scoreboard_pkg;
         entry.accept_edge = 32'(at_edge);
         entry.excess = (waiting <= 2) ? 16'd0 : 16'((waiting - 1) / 2);
         entry.bound_wait = (bound_wait > 65535) ? 16'hFFFF : 16'(bound_wait);
+        if (at_edge - bound_busy_edge <= longint'(BOUND_TAIL)) entry.bound_wait = 16'hFFFF;
         entry.measured = beat.measure;
         expected[tile].push_back(entry);
         quads_taken++;
@@ -214,12 +222,21 @@ package zrop_scoreboard_pkg;
           block = block_key_of(qx, qy);
           if (!blocks.exists(block)) blocks[block] = new();
           blocks[block].add(outcome.zmin, outcome.zmax);
-          reached[block] = 1'b1;
+
+          // A quad served late, or taken while reports wait, reaches the merger apart from its beat
+          if (bound_wait != 0 || waiting > 2) own_reports++;
+          else reached[block] = 1'b1;
         end
       end
 
-      // Queue one report for each block that the beat's updates reach
-      bound_virtual = ((bound_virtual > at_edge) ? bound_virtual : at_edge) + longint'(reached.size());
+      // Queue one report for each block that the beat's other updates reach
+      bound_pending += longint'(reached.size()) + own_reports;
+    endfunction
+
+    // Bound port edge, after the beat of that edge
+    function void serve_bound(input longint at_edge, input bit ready);
+      if (ready && bound_pending > 0) bound_pending--;
+      if (bound_pending > 0) bound_busy_edge = at_edge;
     endfunction
 
     // Latency of one result against the rule for hits
@@ -230,13 +247,13 @@ package zrop_scoreboard_pkg;
       if (tile_activity[tile] >= longint'(entry.accept_edge)) return;
       if (reads_outstanding[tile] != 0) return;
       if (res_ready_low_edge + longint'(READY_MARGIN) >= longint'(entry.accept_edge)) return;
-      if (bound_ready_low_edge + longint'(READY_MARGIN) >= longint'(entry.accept_edge)) return;
+      if (bound_ready_low_edge >= longint'(entry.accept_edge)) return;
       if (command_active || command_end_edge >= longint'(entry.accept_edge)) return;
 
       latency_checked++;
       if (int'(latency) > max_latency_checked) max_latency_checked = int'(latency);
 
-      // Set aside quads taken while bound reports waited, because the tiles may hold them for bound credits
+      // Set aside quads taken while bound reports waited or soon after, because the tiles may hold them for bound credits
       if (entry.bound_wait != 0) begin
         latency_bound_wait++;
         return;

@@ -451,6 +451,7 @@ module zrop_tb;
       end
     end
     if (!zcull_ready) sb.bound_ready_low_edge = edge_number;
+    sb.serve_bound(edge_number, zcull_ready);
   endfunction
 
   function automatic void monitor_memory(input bit in_reset);
@@ -2281,21 +2282,22 @@ module zrop_tb;
         3: begin
           // Results wait for credits while res_ready is held low
           progress($sformatf("%s: result port held for %0d cycles", phase, WAKE_IDLE));
-          result_ready.set(READY_NEVER);
         end
         4: begin
           // Updates wait for bound credits while zcull_ready is held low
           progress($sformatf("%s: bound port held for %0d cycles", phase, WAKE_IDLE));
-          bound_ready.set(READY_NEVER);
         end
         default: progress($sformatf("%s: hit after the ports are free again", phase));
       endcase
 
       // Hold the port with more quads behind it than the tile has credits for
+      // The quads are offered ahead of the busy traffic in the cycle the port is held, because a held
+      // result port stops the busy tiles within a few cycles, and the quad link with them.
       if (step == 3 || step == 4) begin
-        repeat (8) @(negedge clk);
         for (int i = 0; i < ((step == 3) ? 10 : 24); i++)
           offer_quad(tile, wake_resident_x - i % 4, region_y, step == 4, 1'b0, phase);
+        if (step == 3) result_ready.set(READY_NEVER);
+        else bound_ready.set(READY_NEVER);
         repeat (WAKE_IDLE) @(negedge clk);
         progress($sformatf("%s: %0d results owed, %0d beats unsent, zcull_valid %b at the release", phase,
                            sb.expected[tile].size(), traffic.beats.size(), zcull_valid));
