@@ -1878,23 +1878,35 @@ module zrop_tb;
       bench_error($sformatf("APB write during core reset: slverr %b after %0d cycles", slverr, cycles));
   endtask
 
+  // Queue a 2x2 stamp whose samples all pass and write nothing
+  function automatic void push_passing_stamp(input int x, input int y);
+    beat_t beat;
+    beat = traffic.custom_beat(traffic.take_slot(), 3'd7, 1'b1, traffic.make_plane(2 * x, 2 * y, 1'b0));
+    for (int q = 0; q < 4; q++) traffic.set_quad(beat, q, x + q % 2, y + q / 2, 4'hF);
+    traffic.push(beat);
+  endfunction
+
   // Stream 128 beats over a warm area, in which every sample passes, until 100 results are out
   task automatic stream_warm_area();
     longint results;
-    int x;
-    int y;
-    beat_t beat;
     warm_area(AREA_X, AREA_Y);
     wait_results("warm-up");
-    for (int i = 0; i < 128; i++) begin
-      x = AREA_X + 2 * (i % 32);
-      y = AREA_Y + 2 * (i / 32);
-      beat = traffic.custom_beat(traffic.take_slot(), 3'd7, 1'b1, traffic.make_plane(2 * x, 2 * y, 1'b0));
-      for (int q = 0; q < 4; q++) traffic.set_quad(beat, q, x + q % 2, y + q / 2, 4'hF);
-      traffic.push(beat);
-    end
+    for (int i = 0; i < 128; i++) push_passing_stamp(AREA_X + 2 * (i % 32), AREA_Y + 2 * (i / 32));
     results = sb.results_seen;
     while (sb.results_seen < results + 100) @(negedge clk);
+  endtask
+
+  // Stream over the first eight rows of the area with only its four lines per tile warmed
+  // A 4x4 block of quads reaches all eight tiles, so one block per region fills every line the stream
+  // uses, and the stream keeps every tile issuing at each read edge. Nothing is written, so the rows
+  // need no PITCH and a reset leaves no dirty line behind.
+  task automatic stream_warm_row(input int beats, input longint results_out);
+    longint results;
+    for (int i = 0; i < 16; i++) push_passing_stamp(AREA_X + 16 * (i / 4) + 2 * (i % 2), AREA_Y + 2 * ((i / 2) % 2));
+    wait_results("row warm-up");
+    for (int i = 0; i < beats; i++) push_passing_stamp(AREA_X + 2 * (i % 32), AREA_Y + 2 * ((i / 32) % 4));
+    results = sb.results_seen;
+    while (sb.results_seen < results + results_out) @(negedge clk);
   endtask
 
   task automatic test_core_reset();
@@ -1940,6 +1952,22 @@ module zrop_tb;
       apb_after_core_reset(1'b1);
       result_ready.set(READY_ALWAYS);
       wait_results("short reset");
+    end
+
+    // Sweep one- and two-edge resets over consecutive edges of a steady stream
+    // A tile sees a one-edge reset as a single edge of its own reset, which meets an issue step at
+    // one parity and a second step at the other, and the sweep takes both in every tile. The traffic
+    // after each reset misses in every tile and fills its queue, so a stray credit or queue pop shows
+    // in the results, and the read after idle checks SAMPLES_PASSED.
+    progress("core_reset: one- and two-edge resets swept over a steady stream");
+    for (int edges = 1; edges <= 2; edges++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        stream_warm_row(96, 60);
+        repeat (offset) @(negedge clk);
+        core_reset_edges(edges, edges == 2);
+        apb_after_core_reset(1'b1);
+        samples_after_idle("swept reset", 1'b0);
+      end
     end
 
     // One row of regions, so that the pitch a reset clears does not matter
