@@ -25,14 +25,6 @@ build/%/synth/synth.v: tools/synth.tcl constraints/%.sdc $(RTL_COMMON) $(RTL_TIL
 	@mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $* THREADS=$(THREADS) $(SYNTH_SETTINGS) 2>&1 | tee $(@D)/synth.log
 
-# Synthesis of a level in another folder, such as a patched copy of the sources
-# Arguments: folder, top, output folder, settings
-define synthesis_in
-	@mkdir -p $(3)
-	cd $(1) && $(GATESYN) $(CURDIR)/tools/synth.tcl $(2) OUT=$(CURDIR)/$(3) THREADS=$(THREADS) $(4) \
-	  2>&1 | tee $(CURDIR)/$(3)/synth.log
-endef
-
 # Synthesis of the tile for the lane count study, as build/lanes/zrop_tile-LANES/
 build/lanes/%/summary.txt: tools/synth.tcl constraints/zrop_tile.sdc $(RTL_COMMON) $(RTL_TILE)
 	@mkdir -p $(@D)
