@@ -7,8 +7,10 @@ the revised plan, G1 to G10 from a review of the tile's root clock gate
 (commit eab1e2a), read against the RTL before the tile was built with it,
 P1 to P5 from a review of the plan for release 1.1 before its work began, and
 U1 to U4 from a review of the top's unit clock gates (commit 98be6b6), read
-against the RTL before the top was built with them, and E1 to E4 from a review
-of the plan for the samples-passed ECO of release 1.2 before its work began.
+against the RTL before the top was built with them, E1 to E4 from a review
+of the plan for the samples-passed ECO of release 1.2 before its work began,
+E5 from the review of release 1.2 as built, and F1 to F5 from a review of the
+plan for release 2.0, the 1.25 GHz grade, before its work began.
 Each fix is part of the specification, and each row names the testbench run of
 ``zrop_tb`` or the flow or sign-off run that covers it.
 
@@ -379,6 +381,58 @@ Each fix is part of the specification, and each row names the testbench run of
        total of its window). Sign-off's mutants of the patched top: 31 drawn,
        1 proved equivalent, 29 of 30 caught, the survivor being release 1.1's
        known one (run 029)
+   * - E5
+     - The ECO copied the whole fan-in cones of the 99 changed registers (522
+       gates) and put 355 buffers on the start registers that they read,
+       where the function changed one leg of the read multiplexer, the APB
+       decode and the ``STATUS.idle`` term. It met its goal of 2,000 added
+       cells with 1,013, but it is not a minimal patch, and no release has
+       spare cells for a metal-only change.
+     - minor
+     - None for release 1.2, which is signed off as built. The README's open
+       items and the specification's section on the ECO say so.
+     - Run 028 (the stage's cell counts)
+   * - F1
+     - The compare runs only on read edges, so a fifth evaluator stage moves
+       it two cycles, and the quad that takes 15 cycles would take 17 against
+       16. Moving the compare to write edges puts three updates in flight
+       where forwarding holds two.
+     - serious
+     - The evaluator stays at four stages, and work leaves the stages for the
+       queue entry.
+     - Not yet run: release 2.0's work. The testbench's ``FIGURE
+       hit_latency_cycles`` and the forwarding cases of ``functions`` are its
+       test, and run 031 made that testbench sound at 800 ps
+   * - F2
+     - Port delays scaled with the period give the block 36 to 58 ps more
+       inside than the requirements' absolute delays, and the bound port's
+       redesign was sized for 24 ps where it misses by 82 ps.
+     - serious
+     - Port delays stay in picoseconds, and the bound port is redesigned for
+       90 ps and shown on a trial layout first.
+     - Not yet run: release 2.0's work (sign-off's ``sdc`` and ``slack``
+       checks on the ``zcull_`` paths)
+   * - F3
+     - At 800 ps the root gate's enable from ``fd_valid``, the issue cycle to
+       ``operand_dx`` and the stage gate enable ``clockgate$_52`` fail by 9
+       to 18 ps, which a shorter top trunk does not help.
+     - serious
+     - The tile's tree below the root gate is cut, and the issue cycle keeps
+       only the entry select, the tag compare and the issue.
+     - Not yet run: release 2.0's work (the tile's sign-off slack and the
+       gating share)
+   * - F4
+     - The forwarding loop has no decode to move out.
+     - minor
+     - It closes by SLVT and sizing alone.
+     - Not yet run: release 2.0's work
+   * - F5
+     - A ``clk`` pin at the middle of the north or south edge shortens the
+       longest trunk from 400 to about 311 um, not by half.
+     - minor
+     - The insertion aim is derived from that length and the gate levels
+       removed.
+     - Not yet run: release 2.0's work
 
 Findings R1, R5, S1 and S2 concern the cache protocol, and their cases are also
 states of the Murphi models. Every counterexample that a model gives becomes a

@@ -130,7 +130,9 @@ also enables every clock gate, the counter's gate of release 1.2 included, so
 each of the ten chains shifts on its own clock. The ``clk`` flops are spread
 over nine chains of nearly equal length. In release 1.1 a full load or unload
 takes 4,126 shift cycles (41.3 us). Release 1.2 adds 51 ``clk`` flops to
-chain 0, so a load takes 4,177 shift cycles (41.8 us).
+chain 0, so a load takes 4,177 shift cycles (41.8 us). A top built by the
+project's flow from the sources after release 1.2 spreads those flops over its
+chains by the flow's own rule, so its chain lengths can differ from the table.
 
 .. list-table::
    :header-rows: 1

@@ -13,40 +13,40 @@ nothing to do.
 
 ![Routed top level of release 1.2: eight tiles in two rows, the cache SRAMs in the spine](doc/images/zrop_eco_routed.png)
 
-The picture is the routed top of release 1.2 (run 029), drawn by `make
-readme-picture-eco`. The ECO's cells are drawn in red in
-[doc/images/eco_top.png](doc/images/eco_top.png) and, at a finer scale, in the
-pictures of the specification's section on the ECO (`make eco-pictures`).
+The picture is the routed top of release 1.2 (run 029), drawn at commit
+43bc3ce. The ECO's cells are drawn in red in
+[doc/images/eco_top.png](doc/images/eco_top.png) and in the pictures of the
+specification's section on the ECO.
 
-**Status: release 1.2 at commit 43bc3ce, signed off at the tile and at the
-ECO'd top.** From a fresh clone of 43bc3ce with an empty build folder, `make
-signoff SIGNOFF_FLAGS=--release` rebuilt the tile and release 1.1's top, ran the ECO
-and ended SIGNOFF PASS for `zrop_tile` (28 checks) and `zrop_eco` (31 checks)
-with the release bars, and every own check, the ECO's equivalence proof and
-link check, the assertion bench and the survivor proofs passed (run 030). The
-figures below come from the record run of the same build (run 029) and from
-the release run. Commits after 43bc3ce add records and documents, and 4f64ff8
-mends `make bench-eco` for CI (see Open items). Nothing stands in
-`signoff/pending`.
+**Status: between releases 1.2 and 2.0.** Release 1.2 is commit 43bc3ce,
+signed off at the tile and at the ECO'd top: from a fresh clone with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release` ended SIGNOFF PASS for
+`zrop_tile` (28 checks) and `zrop_eco` (31 checks) with the release bars, and
+every own check passed (run 030). Release 1.1 is commit cf9dd96 (run 027) and
+release 1.0 commit 2a50037 (run 022). To rebuild any of them, clone its commit
+beside the lock with an empty build folder and run `make signoff
+SIGNOFF_FLAGS=--release`; each commit's `runs/signoff.csv` holds the figures
+that its release bars compare with. The figures below are release 1.2's.
 
-Release 1.2 adds `SAMPLES_PASSED` (APB offset 0x24), the number of samples
-that passed the depth test, for occlusion queries. It is added by a functional
-ECO on the routed top of release 1.1, as a chip team changes a block whose
-database is frozen. The RTL, testbench, constraints and flow of release 1.1
-stay in the checkout unchanged. The change is the patch
-`eco/samples_passed.patch` (RTL, model and testbench), which make applies to a
-copy in `build/eco/tree`, and the scripted stage `make eco`, which copies the
-changed logic into release 1.1's routed database with every start cell
-locked. The tile is not touched. The specification's section "Release 1.2:
-samples-passed ECO" and run 028 describe the stage.
+Release 1.2 added `SAMPLES_PASSED` (APB offset 0x24), the number of samples
+that passed the depth test, for occlusion queries, as a functional ECO on the
+routed top of release 1.1. From commit 17b52f6 on, the sources hold release
+1.2's design: the ECO's patch stands in `rtl/`, `model/` and `tb/`, and the ECO
+stage, its configuration `zrop_eco` and their make targets have left the
+checkout. `make signoff` signs off both levels from these sources through the
+project's own flow at 889 ps. It has not been run on them, so this checkout
+has no sign-off figures of its own, and the top that it builds is not the
+ECO'd top of release 1.2 (its placement, clock tree and scan order are the
+flow's). Nothing stands in `signoff/pending`.
 
-Release 1.1 is commit cf9dd96 (run 027) and release 1.0 commit 2a50037 (run
-022). To rebuild either, check out its commit in a fresh clone with an empty
-build folder and run `make signoff SIGNOFF_FLAGS=--release`; each commit's own
-`runs/signoff.csv` holds the figures that its release bars compare with. In
-this checkout, `make zrop-final` still builds release 1.1's top, and `signoff
-run signoff/zrop.toml --out build/signoff-top` signs it off after `make
-signoff` has run the tile's sign-off.
+The next release, 2.0, is the block at 1.25 GHz (800 ps). Its testbench will
+be held fixed while the design is pushed, so it was made sound first (run
+031). Every run that sign-off takes was run as sign-off gives it and at seeds
+1 to 20, at 889 and at 800 ps. SEEDS_SENTENCE No failure was a fault of the
+design, and the RTL is unchanged. The interface specification's sections
+Latency and Resets were corrected where their counts and timing were
+incomplete, with the reasons, and the testbench follows them. Draws of mutants
+at other seeds, and the counter's proofs, are in run 032.
 
 ## Targets and results
 
@@ -118,14 +118,23 @@ subtrees) and sweeps 20, so the top holds 10,166.
 
 ## Open items
 
-- Release 1.2 is an ECO on release 1.1, so the aims that release 1.1 missed
+- The folded sources are not signed off. `make signoff` rebuilds both levels
+  from them through the project's flow and has not been run in this checkout.
+  Release 1.2 is signed off only as built at 43bc3ce.
+- Release 1.2 was an ECO on release 1.1, so the aims that release 1.1 missed
   stand as they were, while every limit of the specification holds. Idle
-  power is 8.2% of full load against the aim of 5%, quarter rate
-  37.7% against 35%, and hold repair of release 1.1 left 3,306 buffers
-  against 3,000. The top's unit clock gates (merged in 208b08a and taken out
-  in 6142e96, review findings U1 to U4) missed setup on the `zcull_ready`
-  load enables in every layout tried (run 025). U1, the `mem_` port stages'
-  gates enabled from ready and valid inputs, stands as in release 1.0.
+  power is 8.2% of full load against the aim of 5%, quarter rate 37.7%
+  against 35%, and hold repair of release 1.1 left 3,306 buffers against
+  3,000. The top's unit clock gates (merged in 208b08a and taken out in
+  6142e96, review findings U1 to U4) missed setup on the `zcull_ready` load
+  enables in every layout tried (run 025). U1, the `mem_` port stages' gates
+  enabled from ready and valid inputs, stands as in release 1.0.
+- The ECO of release 1.2 was not a minimal patch. It copied the whole fan-in
+  cones of the 99 changed registers, 522 gates, and put 355 buffers on the
+  start registers that those cones read, where the function changed only one
+  leg of the read multiplexer, the APB decode and the `STATUS.idle` term. It
+  met its goal of at most 2,000 added cells with 1,013. No release has spare
+  cells, so a metal-only change was never open to it.
 - The SRAMs draw 31.7 mW by the project's own power check and 35.6 mW by
   sign-off's. The 3.9 mW difference is switching on their 1,152 read-data
   nets, which only sign-off counts: the own check's timer leaves those pins
@@ -139,58 +148,43 @@ subtrees) and sweeps 20, so the top holds 10,166.
 - Mutant survivors in sign-off's draw, as in release 1.1: tile 27 and 94
   (proved unobservable by `tests/proofs/`), 96, 101 and 106 (caught by `make
   bench-assertions`), top 1 (proved by `tests/proofs/survivor_bit42.py`).
-  None lies in the ECO's logic. A draw with another seed put two mutants in
-  the new logic: `passed != 0` held at 1 on the counter's enable, which only
-  adds zero and was left undecided by sign-off's proof, and `out_enable` held
-  at 1 on the lane counts, proved equivalent. The same draw left nine
-  survivors in release 1.1's logic, which were not taken further. The
-  fraction counts of a and c may be dead (not proved), and fourteen of the
-  root gate's busy terms are redundant with `ctl_idle` (G8).
-- Weaknesses of release 1.1's testbench, found while writing the counter's
-  cases and left as they were, since that testbench is frozen: the hit
-  latency check fails on some seeds of `apb_reset` (13, 15, 16) and `random`
-  (2, 4, 10), where the bound port sent more reports than the specification's
-  count allows while tiles waited for credit, and `core_reset` mishandles
-  resets of 2 to 4 cycles, which its random draw allows (seeds 3 and 5). The
-  twelve runs that sign-off takes use seed 1 and pass.
-- Two of the counter's faults are invisible at the ports: without the
-  `passed` term, `STATUS.idle` still rises no earlier than the count, and
-  without the collector's phase term it rises one edge early, which no APB
-  access can see. Bits 16 to 31 of the counter are never set by the
-  testbench (the largest count is 40,269).
-- CI of the release commit 43bc3ce failed in `make bench-eco`, which could
-  not read the ECO's configuration before the ECO had written its list of
-  frozen exceptions (CI never runs the ECO). Commit 4f64ff8 mends the bench
-  target only; `make signoff` is unchanged, so the release run stands, and
-  `.ci/run` passed in a clean clone of 4f64ff8 with an empty HOME in 536 s
-  (8.9 minutes). The CI run of the landing gives the figure for the commit
-  at hand.
+- Draws at other seeds (run 032): MUTANT_SENTENCE Two survivors are open:
+  top s2 4 (`pick_known` at 0 delays the next memory read request by up to
+  two cycles, which no specification bounds) and tile s3 90 (lane 1's
+  `operand_valid` not reset, seen to change no output after a one-edge reset,
+  unproved). Top s2 93 (`apb_slverr` between transfers) is proved to change
+  nothing that APB samples, and tile s3 96 is proved only under the top's
+  grant rule. Survivors caught by `make bench-assertions` or proved outside
+  sign-off still count in sign-off's tally, so the tile's draw at seed 3
+  stays below its bar (TILE_S3_AFTER).
+- The hit-latency rule now sets aside more quads than before, because
+  traffic that the old count called free made the tiles wait: RULE_SENTENCE
+  The 16 edges after the bound port's wait were measured on traces, not
+  derived from the RTL.
+- The fraction counts of a and c may be dead as a whole (not proved; five of
+  their mutants are proved unobservable in run 032), and fourteen of the root
+  gate's busy terms are redundant with `ctl_idle` (G8).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels and of the patched top, synthesis of both levels, the tile's placement, the floorplan check and its failing case, early sign-off of both levels, the tile's equivalence proof, the assertion bench and the survivor proofs, each step starting once its inputs exist. The top is synthesized and judged early against views of the placed tile |
-| `make signoff` | Release 1.2's sign-off. Rebuilds the tile and release 1.1's top to GDS, runs the ECO stage, and runs `signoff run` on `zrop_tile` and `zrop_eco`, with the project's own checks, the assertion bench and the survivor proofs on the patched copy, and the ECO's equivalence proof and link check beside them; the target fails if any step fails. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that file. This recipe replaces the frozen flow's, so make warns that it overrides it |
-| `make eco` | The ECO stage: patches a copy of the sources (`make eco-tree`), synthesizes it, plans the edits, and runs the logic, routing and repair steps on release 1.1's routed top into `build/eco/final/` |
-| `make equiv-eco` | Proves the ECO's final netlist equal to the patched RTL |
-| `make eco-link-check-fails` | Shows the ECO's scan link check failing on a netlist with one link from a `pclk` flop into a `clk` flop |
-| `make bench-eco` | Testbench, coverage and mutants of the patched top |
-| `make eco-pictures`, `make readme-picture-eco` | Pictures of the ECO'd top with the ECO's cells in red, and the README's picture |
-| `make views` | The hand-off views of the tile and the ECO'd top into `build/views/`, after `make signoff`, called alone |
-| `make views-check` | Reads each stand-alone SDC with the delivered netlist and SPEF and compares worst setup and hold with the sign-off run's, called alone |
+| `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels, synthesis of both levels, the tile's placement, the floorplan check and its failing case, early sign-off of both levels, the tile's equivalence proof, the assertion bench and the survivor and counter proofs, each step starting once its inputs exist. The top is synthesized and judged early against views of the placed tile |
+| `make signoff` | Rebuilds the tile and the top to GDS through the project's flow, and runs `signoff run` on `zrop_tile` and `zrop` with the project's own checks, the assertion bench and the proofs; the target fails if any step fails. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that file |
+| `python3 scripts/bench_seeds.py` | The twelve runs that sign-off takes, as sign-off gives them and at seeds 1 to 20, at 889 and 800 ps, side by side (`--jobs`, `--tests`, `--seeds`, `--periods`); writes a CSV, and `scripts/seed_table.py` turns it into the table of run 031 |
+| `make views` | The hand-off views of both levels into `build/views/`, after `make signoff` |
+| `make views-check` | Reads each stand-alone SDC with the delivered netlist and SPEF and compares worst setup and hold with the sign-off run's |
 | `make own-checks` | Vt mix and gating, power ratios, four-state reset check, scan shift and flat timing |
 | `make bench-lockstep` | The testbench with the tiles' root clock gates as built and held open, compared port by port in every cycle |
-| `make bench-assertions` | The testbench with the assertion files of `BENCH_ASSERTIONS_FILES` bound in (the tile's) |
-| `make survivor-proofs` | The proofs that mutant survivors change no output, each run after a control change that it must refute, with the Python of `build/proof-venv`, which the target makes on first use from `tests/proofs/requirements.txt` (python-sat from PyPI) |
+| `make bench-assertions` | The testbench with the assertion files of `BENCH_ASSERTIONS_FILES` bound in (the tile's clock-gate checks) |
+| `make survivor-proofs` | The proofs that mutant survivors change no output and the counter's proofs, each run after the control changes that it must refute, with the Python of `build/proof-venv`, which the target makes on first use from `tests/proofs/requirements.txt` (python-sat from PyPI) |
 | `make model` | The Murphi models of the cache protocol (outside CI) |
 
-`make views` writes the hand-off views of the tile and the ECO'd top into
-`build/views/LEVEL/` (never committed). For release 1.2 they were built from
-the release build of run 030, and `make views-check` matched sign-off's worst
-setup at SS and hold at FF in both modes at both levels, to 0.1 ps (top +6.9
-and +12.0 ps in `func`). `make views` and `make views-check` must be called
-without other goals, since they take the top from `build/eco`.
+`make views` writes the hand-off views into `build/views/LEVEL/` (never
+committed). For release 1.2 they were built at commit 43bc3ce from the release
+build of run 030, and `make views-check` matched sign-off's worst setup at SS
+and hold at FF in both modes at both levels, to 0.1 ps (top +6.9 and +12.0 ps
+in `func`).
 
 | View | Files | Notes |
 |---|---|---|
