@@ -294,10 +294,31 @@ bring fewer reports than the port sends.
 
 Traffic that gives one tile more is served at that tile's rate, one quad every
 two cycles: each quad ahead of it in its tile beyond the bound adds two cycles.
-A quad behind a miss in its own tile waits for the eviction, the memory read
-and the fill. Hits for other tiles do not wait for that miss, because the feeder
-sends each quad to its tile independently and takes a new beat only while it
-can hold it.
+Hits for other tiles do not wait for a miss, because the feeder sends each quad
+to its tile independently and takes a new beat only while it can hold it.
+
+A miss is ahead of every quad that its tile takes after the miss quad, up to and
+including the edge at which the result link takes the miss quad's result. The
+miss quad is the oldest quad of the tile that still waits for its result and
+lies on the line named by the tile's read request (``mem_rq_addr``, with the
+tile in ``mem_rq_id[2:0]``). A quad behind it waits for the eviction, the memory
+read and the fill, and then for the miss quad and every quad between to be
+tested again in order, so its latency has no bound.
+
+The tile then serves the quads that the miss held at its rate, and their results
+are loaded two cycles apart after the miss quad's. Let L be the edge that loads
+the miss quad's result, and n the number of quads of the tile still waiting for
+their results when the link takes it. The quads that the tile takes after that
+edge wait for them in turn: the k-th, if it is taken no later than edge
+L + 2(n + k - 1), has its result loaded by edge L + 2(n + k) or within its bound,
+whichever is later. The first of them taken after its edge ends the count.
+
+A flush or invalidate is ahead of every quad whose beat or result the links take
+between the start of the APB write to ``COMMAND`` and the end of the ``STATUS``
+read that shows ``idle`` = 1 and both busy bits 0. The write reaches the tiles
+through the APB clock domain, at an edge that the ports do not show. Once
+``STATUS.idle`` is 1 no quad is left in flight, so a quad taken after that read
+does not wait for the command.
 
 Memory links (south edge)
 -------------------------
