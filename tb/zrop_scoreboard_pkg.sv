@@ -6,9 +6,6 @@ package zrop_scoreboard_pkg;
 
   localparam int HIT_LATENCY_LIMIT = 16;
 
-  // Quads accepted this soon after their tile's last fill beat may still wait for the fill
-  localparam int FILL_MARGIN = 48;
-
   // Quads accepted this soon after a low res_ready may still queue behind results held by it
   localparam int READY_MARGIN = 32;
 
@@ -24,6 +21,9 @@ package zrop_scoreboard_pkg;
     logic [15:0] excess;
     logic [15:0] bound_wait;
     logic        measured;
+    logic        miss;
+    logic        behind;
+    logic [31:0] drain_due;
   } expected_t;
 
   // Updates of one bound block since the last core reset
@@ -72,7 +72,13 @@ package zrop_scoreboard_pkg;
 
     // Tile history for the latency rule
     longint tile_virtual[8];
-    longint tile_activity[8];
+
+    // Misses whose quad has not had its result taken, and the edge by which the quads they held are done
+    int misses_open[8];
+    longint miss_done_edge[8];
+    longint drain_due[8];
+
+    // Reads of each tile not filled yet
     int reads_outstanding[8];
 
     // Bound reports counted and not yet sent, one sent at each edge with zcull_ready high
@@ -144,7 +150,9 @@ package zrop_scoreboard_pkg;
       for (int t = 0; t < 8; t++) begin
         expected[t].delete();
         tile_virtual[t] = -100;
-        tile_activity[t] = -1;
+        misses_open[t] = 0;
+        miss_done_edge[t] = -1;
+        drain_due[t] = -100;
       end
       bound_pending = 0;
       bound_busy_edge = -100;
@@ -214,6 +222,15 @@ package zrop_scoreboard_pkg;
         entry.bound_wait = (bound_wait > 65535) ? 16'hFFFF : 16'(bound_wait);
         if (at_edge - bound_busy_edge <= longint'(BOUND_TAIL)) entry.bound_wait = 16'hFFFF;
         entry.measured = beat.measure;
+        entry.miss = 1'b0;
+        entry.behind = misses_open[tile] != 0;
+
+        // Follow the quads that a finished miss held, two cycles apart
+        entry.drain_due = '0;
+        if (!entry.behind && drain_due[tile] >= at_edge) begin
+          drain_due[tile] += 2;
+          entry.drain_due = 32'(drain_due[tile]);
+        end
         expected[tile].push_back(entry);
         quads_taken++;
         if (beat.measure) measure_samples += longint'(popcount4(coverage));
@@ -239,13 +256,38 @@ package zrop_scoreboard_pkg;
       if (bound_pending > 0) bound_busy_edge = at_edge;
     endfunction
 
+    // Read request of a tile, taken at the memory link
+    // The miss quad is the oldest quad of the tile on the requested line, and every later quad of the tile is behind it.
+    function void take_request(input logic [2:0] tile, input logic [31:0] address, input logic [31:0] base,
+                               input logic [31:0] pitch);
+      expected_t entry;
+      int found;
+      if (!reset_seen) return;
+      found = -1;
+      for (int j = 0; j < expected[tile].size() && found < 0; j++) begin
+        entry = expected[tile][j];
+        if (line_address(base, pitch, line_key_of(entry.qx, entry.qy)) == address) found = j;
+      end
+
+      if (found < 0) begin
+        bench_error($sformatf("read request of tile %0d for line %h matches no waiting quad of the tile", tile, address));
+        return;
+      end
+      for (int j = found; j < expected[tile].size(); j++) begin
+        entry = expected[tile][j];
+        if (j == found) entry.miss = 1'b1;
+        else entry.behind = 1'b1;
+        expected[tile][j] = entry;
+      end
+      misses_open[tile]++;
+    endfunction
+
     // Latency of one result against the rule for hits
     function void check_latency(input expected_t entry, input logic [2:0] tile, input longint shown_edge);
       longint latency;
       int limit;
       latency = shown_edge - longint'(entry.accept_edge);
-      if (tile_activity[tile] >= longint'(entry.accept_edge)) return;
-      if (reads_outstanding[tile] != 0) return;
+      if (entry.miss || entry.behind) return;
       if (res_ready_low_edge + longint'(READY_MARGIN) >= longint'(entry.accept_edge)) return;
       if (bound_ready_low_edge >= longint'(entry.accept_edge)) return;
       if (command_active || command_end_edge >= longint'(entry.accept_edge)) return;
@@ -260,7 +302,9 @@ package zrop_scoreboard_pkg;
       end
 
       limit = HIT_LATENCY_LIMIT + 2 * int'(entry.excess);
-      if (entry.excess == 0) begin
+      if (entry.drain_due != 0 && longint'(entry.drain_due) - longint'(entry.accept_edge) > longint'(limit))
+        limit = int'(longint'(entry.drain_due) - longint'(entry.accept_edge));
+      if (limit == HIT_LATENCY_LIMIT) begin
         latency_within_bound++;
         tile_hits_within_bound[tile]++;
         tile_last_latency[tile] = int'(latency);
@@ -268,8 +312,8 @@ package zrop_scoreboard_pkg;
         if (entry.measured && int'(latency) > max_latency_measured) max_latency_measured = int'(latency);
       end
       if (latency > longint'(limit))
-        bench_error($sformatf("hit latency %0d cycles exceeds %0d: quad (%0d,%0d) tile %0d taken at edge %0d, tile quiet since edge %0d",
-                              latency, limit, entry.qx, entry.qy, tile, entry.accept_edge, tile_activity[tile]));
+        bench_error($sformatf("hit latency %0d cycles exceeds %0d: quad (%0d,%0d) tile %0d taken at edge %0d, last miss of the tile done at edge %0d",
+                              latency, limit, entry.qx, entry.qy, tile, entry.accept_edge, miss_done_edge[tile]));
     endfunction
 
     // Result lanes taken at one edge
@@ -284,11 +328,14 @@ package zrop_scoreboard_pkg;
       int count[8];
       int found;
       bit used[8][4];
+      bit miss_done[8];
+      longint miss_shown[8];
       expected_t entry;
 
       if (!reset_seen) return;
       for (int t = 0; t < 8; t++) begin
         count[t] = 0;
+        miss_done[t] = 1'b0;
         for (int j = 0; j < 4; j++) used[t][j] = 1'b0;
       end
       for (int i = 0; i < 4; i++) begin
@@ -323,11 +370,22 @@ package zrop_scoreboard_pkg;
         end
         used[tile][found] = 1'b1;
         check_latency(expected[tile][found], tile, shown_edge[i]);
+        if (expected[tile][found].miss) begin
+          miss_done[tile] = 1'b1;
+          miss_shown[tile] = shown_edge[i];
+        end
       end
 
       for (int t = 0; t < 8; t++) begin
         for (int j = 0; j < count[t]; j++) begin
           if (expected[t].size() > 0) void'(expected[t].pop_front());
+        end
+
+        // Close the miss and let the quads it held follow its quad two cycles apart
+        if (miss_done[t]) begin
+          if (misses_open[t] > 0) misses_open[t]--;
+          miss_done_edge[t] = miss_shown[t];
+          drain_due[t] = miss_shown[t] + 2 * longint'(expected[t].size());
         end
       end
     endfunction

@@ -380,10 +380,6 @@ module zrop_tb;
     beats_taken++;
   endfunction
 
-  function automatic void note_activity(input logic [2:0] tile, input longint at_edge);
-    if (at_edge > sb.tile_activity[tile]) sb.tile_activity[tile] = at_edge;
-  endfunction
-
   function automatic void check_reset_quiet();
     if (quad_ready !== 1'b0) bench_error("quad_ready is not 0 while the core is in reset");
     if (res_valid !== 4'd0) bench_error("res_valid is not 0 while the core is in reset");
@@ -474,7 +470,7 @@ module zrop_tb;
     if (mem_rq_valid === 1'b1 && mem_rq_ready) begin
       if ($isunknown({mem_rq_addr, mem_rq_id})) bench_error("read request with unknown bits");
       tile = mem_rq_id[2:0];
-      note_activity(tile, edge_number);
+      sb.take_request(tile, mem_rq_addr, cfg_base, cfg_pitch);
       sb.reads_outstanding[tile]++;
 
       // The id's epoch changes at each release of the core reset
@@ -492,15 +488,11 @@ module zrop_tb;
       if (read_beat_index == 8) begin
         read_beat_index = 0;
         if (sb.reads_outstanding[tile] > 0) sb.reads_outstanding[tile]--;
-        note_activity(tile, edge_number + longint'(FILL_MARGIN));
-      end else begin
-        note_activity(tile, edge_number);
       end
     end
 
     if (mem_wr_valid === 1'b1 && mem_wr_ready) begin
       if ($isunknown({mem_wr_addr, mem_wr_data})) bench_error("write beat with unknown bits");
-      note_activity(mem_wr_addr[10:8], edge_number);
       written_line[mem_wr_addr[10:8]] = mem_wr_addr[31:8];
     end
   endfunction
@@ -831,7 +823,7 @@ module zrop_tb;
   task automatic end_command(input string phase);
     wait_status(32'h1, 32'h7, phase);
     sb.command_active = 1'b0;
-    sb.command_end_edge = edge_number + longint'(FILL_MARGIN);
+    sb.command_end_edge = edge_number;
   endtask
 
   task automatic flush_and_compare(input string phase);
