@@ -265,10 +265,29 @@ cache hit it is at most 16 when all of the following hold:
 - no tile receives more than one quad in any two cycles, plus a burst of one
   (every walk of aligned 2x2, 4x1 and 1x4 stamps does this),
 - no miss, flush or invalidate is ahead of the quad in its own tile,
-- ``res_ready`` and ``zcull_ready`` have been high since the beat was taken,
+- ``zcull_ready`` has been high since the beat was taken, and ``res_ready``
+  from the edge that takes the beat to the one before the edge that loads the
+  result,
+- the result port has been empty at an edge since it last held a result back,
+  before the edge that takes the beat, as described below (a port whose
+  ``res_ready`` stays high never holds one back),
 - the bound port has no reports waiting when the beat is taken, as counted
   below (a walk of aligned 2x2, 4x1 or 1x4 stamps with ``zcull_ready`` high
   never builds a wait).
+
+The result port holds a result back at an edge where ``res_valid`` is not zero
+and ``res_ready`` is low, and it is empty at an edge where ``res_valid`` is
+zero. A result that the port holds back keeps its entry in the result buffers
+at the top, which hold six results for each tile, and a tile stops taking
+quads from its queue while its six result credits are out. Once ``res_ready``
+is high again, the result collector sends at most four results at each edge,
+at most one of each tile and stored results first, and eight tiles that each
+take one quad every two cycles bring as many. The buffers therefore drain only
+in cycles in which the tiles bring fewer results, and until then a new quad
+waits behind the stored results and behind the quads that the tiles held for
+result credits. The collector sends a stored result at every edge while it has
+one, so the port is empty only when the buffers are, and quads taken after
+that no longer wait for the held port.
 
 The bound port carries one report a cycle, and every update is reported. For
 the last condition, count the port as a queue that sends one report at each
