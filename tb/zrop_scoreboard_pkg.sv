@@ -9,8 +9,8 @@ package zrop_scoreboard_pkg;
   // Quads accepted this soon after their tile's last fill beat may still wait for the fill
   localparam int FILL_MARGIN = 48;
 
-  // Quads accepted this soon after a low res_ready may still queue behind results held by it
-  localparam int READY_MARGIN = 32;
+  // Edges of res_ready history kept for the latency rule
+  localparam int READY_HISTORY = 4096;
 
   // Edges after the bound port's wait has fallen to zero in which quads are still beyond the bound
   localparam int BOUND_TAIL = 16;
@@ -23,6 +23,7 @@ package zrop_scoreboard_pkg;
     logic [31:0] accept_edge;
     logic [15:0] excess;
     logic [15:0] bound_wait;
+    logic        result_wait;
     logic        measured;
   } expected_t;
 
@@ -79,7 +80,12 @@ package zrop_scoreboard_pkg;
     longint bound_pending;
     longint bound_busy_edge;
 
+    // Result port history: res_ready low at each recent edge, and whether the port has been empty
+    // at an edge since it last held a result back
     longint res_ready_low_edge;
+    bit res_ready_low[READY_HISTORY];
+    longint res_ready_watched_edge;
+    bit result_port_clear;
     longint bound_ready_low_edge;
     bit command_active;
     longint command_end_edge;
@@ -100,6 +106,7 @@ package zrop_scoreboard_pkg;
     int latency_checked;
     int latency_within_bound;
     int latency_bound_wait;
+    int latency_result_wait;
     int max_latency_within_bound;
     int max_latency_checked;
     int max_latency_measured;
@@ -119,6 +126,7 @@ package zrop_scoreboard_pkg;
       latency_checked = 0;
       latency_within_bound = 0;
       latency_bound_wait = 0;
+      latency_result_wait = 0;
       max_latency_within_bound = 0;
       max_latency_checked = 0;
       max_latency_measured = 0;
@@ -129,6 +137,8 @@ package zrop_scoreboard_pkg;
       command_active = 1'b0;
       command_end_edge = -1;
       res_ready_low_edge = -100;
+      res_ready_watched_edge = -1;
+      result_port_clear = 1'b1;
       bound_ready_low_edge = -100;
       passed_watch = 1'b0;
       for (int t = 0; t < 8; t++) begin
@@ -148,6 +158,7 @@ package zrop_scoreboard_pkg;
       end
       bound_pending = 0;
       bound_busy_edge = -100;
+      result_port_clear = 1'b1;
       blocks.delete();
       model.clear_lines();
       quads_taken = 0;
@@ -213,6 +224,7 @@ package zrop_scoreboard_pkg;
         entry.excess = (waiting <= 2) ? 16'd0 : 16'((waiting - 1) / 2);
         entry.bound_wait = (bound_wait > 65535) ? 16'hFFFF : 16'(bound_wait);
         if (at_edge - bound_busy_edge <= longint'(BOUND_TAIL)) entry.bound_wait = 16'hFFFF;
+        entry.result_wait = !result_port_clear;
         entry.measured = beat.measure;
         expected[tile].push_back(entry);
         quads_taken++;
@@ -233,6 +245,24 @@ package zrop_scoreboard_pkg;
       bound_pending += longint'(reached.size()) + own_reports;
     endfunction
 
+    // Result port edge, after the results taken at it
+    function void watch_results(input longint at_edge, input bit ready, input bit shown);
+      res_ready_low[at_edge % READY_HISTORY] = !ready;
+      res_ready_watched_edge = at_edge;
+      if (shown && !ready) result_port_clear = 1'b0;
+      else if (!shown) result_port_clear = 1'b1;
+    endfunction
+
+    // Find a low res_ready from the beat's edge up to the edge before the result's load
+    // Edges older than the history count as low if any low came since.
+    function bit res_ready_low_between(input longint first, input longint shown_edge);
+      if (res_ready_watched_edge - first >= longint'(READY_HISTORY)) return res_ready_low_edge >= first;
+      for (longint at = first; at < shown_edge; at++) begin
+        if (res_ready_low[at % READY_HISTORY]) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     // Bound port edge, after the beat of that edge
     function void serve_bound(input longint at_edge, input bit ready);
       if (ready && bound_pending > 0) bound_pending--;
@@ -246,7 +276,7 @@ package zrop_scoreboard_pkg;
       latency = shown_edge - longint'(entry.accept_edge);
       if (tile_activity[tile] >= longint'(entry.accept_edge)) return;
       if (reads_outstanding[tile] != 0) return;
-      if (res_ready_low_edge + longint'(READY_MARGIN) >= longint'(entry.accept_edge)) return;
+      if (res_ready_low_between(longint'(entry.accept_edge), shown_edge)) return;
       if (bound_ready_low_edge >= longint'(entry.accept_edge)) return;
       if (command_active || command_end_edge >= longint'(entry.accept_edge)) return;
 
@@ -256,6 +286,13 @@ package zrop_scoreboard_pkg;
       // Set aside quads taken while bound reports waited or soon after, because the tiles may hold them for bound credits
       if (entry.bound_wait != 0) begin
         latency_bound_wait++;
+        return;
+      end
+
+      // Set aside quads taken before the result buffers were seen empty after a held result,
+      // because they queue behind the results and quads that the held port left
+      if (entry.result_wait) begin
+        latency_result_wait++;
         return;
       end
 

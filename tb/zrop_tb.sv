@@ -438,6 +438,7 @@ module zrop_tb;
       held_res_slot = res_slot;
       held_res_mask = res_mask;
     end
+    sb.watch_results(edge_number, res_ready, valid != 4'd0);
   endfunction
 
   function automatic void monitor_bounds(input bit withdrawn);
@@ -970,9 +971,9 @@ module zrop_tb;
     gate_watch = 1'b0;
     if (gates_watched > 0) progress($sformatf("final: %0d clock gates stayed closed after the traffic", gates_watched));
     check_counters();
-    progress($sformatf("%0d beats, %0d results, %0d bound reports, %0d hit latencies checked (%0d within the bound, %0d beyond, %0d of them set aside for a bound-port wait)",
+    progress($sformatf("%0d beats, %0d results, %0d bound reports, %0d hit latencies checked (%0d within the bound, %0d beyond, %0d of them set aside for a bound-port wait and %0d for a result-port wait)",
              beats_taken, sb.results_seen, sb.reports_seen, sb.latency_checked, sb.latency_within_bound,
-             sb.latency_checked - sb.latency_within_bound, sb.latency_bound_wait));
+             sb.latency_checked - sb.latency_within_bound, sb.latency_bound_wait, sb.latency_result_wait));
     progress($sformatf("quad link stalled %0d cycles, %0d result beats carried %0d results",
              quad_stalls, result_beats, result_lanes));
     if (sb.latency_within_bound > 0) $display("FIGURE hit_latency_cycles %0d", sb.max_latency_within_bound);
@@ -2363,7 +2364,7 @@ module zrop_tb;
     wait_results("diagonals");
     require_latency_checks(2000, "latency");
     progress($sformatf("latency: %0d quads beyond the bound checked with their extra cycles",
-             sb.latency_checked - sb.latency_within_bound - sb.latency_bound_wait));
+             sb.latency_checked - sb.latency_within_bound - sb.latency_bound_wait - sb.latency_result_wait));
   endtask
 
   // Wake-up after long idle stretches
