@@ -264,7 +264,7 @@ package zrop_scoreboard_pkg;
 
     // Result port edge, after the results taken at it
     function void watch_results(input longint at_edge, input bit ready, input bit shown);
-      res_ready_low[at_edge % READY_HISTORY] = !ready;
+      res_ready_low[12'(at_edge % longint'(READY_HISTORY))] = !ready;
       res_ready_watched_edge = at_edge;
       if (shown && !ready) result_port_clear = 1'b0;
       else if (!shown) result_port_clear = 1'b1;
@@ -275,7 +275,7 @@ package zrop_scoreboard_pkg;
     function bit res_ready_low_between(input longint first, input longint shown_edge);
       if (res_ready_watched_edge - first >= longint'(READY_HISTORY)) return res_ready_low_edge >= first;
       for (longint at = first; at < shown_edge; at++) begin
-        if (res_ready_low[at % READY_HISTORY]) return 1'b1;
+        if (res_ready_low[12'(at % longint'(READY_HISTORY))]) return 1'b1;
       end
       return 1'b0;
     endfunction
