@@ -77,6 +77,8 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 029    2026-12-23  43bc3ce          ECO'd top sign-off  +7 ps    0          +12   0         0          9,059.9
 030a   2026-12-23  43bc3ce          tile sign-off       +27 ps   0          +8    0         0          3,517.3
 030b   2026-12-23  43bc3ce          ECO'd top sign-off  +7 ps    0          +12   0         0          9,059.9
+031    2026-12-23  5873dee          testbench seeds     --       --         --    --        --         --
+032    2026-12-23  aa84e58          mutant draws        --       --         --    --        --         --
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows

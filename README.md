@@ -42,7 +42,11 @@ flow's). Nothing stands in `signoff/pending`.
 The next release, 2.0, is the block at 1.25 GHz (800 ps). Its testbench will
 be held fixed while the design is pushed, so it was made sound first (run
 031). Every run that sign-off takes was run as sign-off gives it and at seeds
-1 to 20, at 889 and at 800 ps. SEEDS_SENTENCE No failure was a fault of the
+1 to 20, at 889 and at 800 ps: 456 of those 504 runs passed before, among
+them `random` at sign-off's own seed at 800 ps, and all 504 pass at commit
+5873dee. At seeds 21 to 100, 1,941 of 1,944 pass, and the three that fail
+(`planes` seed 99 at both periods, `random` seed 58 at 800 ps) are listed
+under Open items. No failure was a fault of the
 design, and the RTL is unchanged. The interface specification's sections
 Latency and Resets were corrected where their counts and timing were
 incomplete, with the reasons, and the testbench follows them. Draws of mutants
@@ -148,7 +152,10 @@ subtrees) and sweeps 20, so the top holds 10,166.
 - Mutant survivors in sign-off's draw, as in release 1.1: tile 27 and 94
   (proved unobservable by `tests/proofs/`), 96, 101 and 106 (caught by `make
   bench-assertions`), top 1 (proved by `tests/proofs/survivor_bit42.py`).
-- Draws at other seeds (run 032): MUTANT_SENTENCE Two survivors are open:
+- Draws at other seeds (run 032): before this work the draws at seed 2 and 3
+  caught 23 and 25 of 30 at the top and 28 and 21 at the tile (bar 26); after
+  it they catch 26 and 27 at the top and 29 and 24 at the tile, with every
+  other survivor closed by a test or a proof. Two survivors are open:
   top s2 4 (`pick_known` at 0 delays the next memory read request by up to
   two cycles, which no specification bounds) and tile s3 90 (lane 1's
   `operand_valid` not reset, seen to change no output after a one-edge reset,
@@ -156,11 +163,20 @@ subtrees) and sweeps 20, so the top holds 10,166.
   nothing that APB samples, and tile s3 96 is proved only under the top's
   grant rule. Survivors caught by `make bench-assertions` or proved outside
   sign-off still count in sign-off's tally, so the tile's draw at seed 3
-  stays below its bar (TILE_S3_AFTER).
+  stays below its bar (24 of 30).
 - The hit-latency rule now sets aside more quads than before, because
-  traffic that the old count called free made the tiles wait: RULE_SENTENCE
-  The 16 edges after the bound port's wait were measured on traces, not
+  traffic that the old count called free made the tiles wait. `random`
+  judges 17,547 of its 241,072 results against their limit over seeds 1 to
+  20 at 889 ps, and `functions` and `planes` about a third. The 16 edges after the bound port's wait were measured on traces, not
   derived from the RTL.
+- Three runs beyond seed 20 fail the hit-latency check (`planes` seed 99 at
+  889 and 800 ps, 17 cycles; `random` seed 58 at 800 ps, 20 cycles). The
+  cause is the bound port's count again: the merger takes one lead block an
+  edge, its per-tile queues become uneven in ways the ports do not show, and
+  blocks that the count takes as one report are taken two to four times. Two
+  narrower counts were tried and dropped, because they set aside so much that
+  `workload`, `latency` and `backpressure` failed their own checks. The design
+  is not at fault (run 031).
 - The fraction counts of a and c may be dead as a whole (not proved; five of
   their mutants are proved unobservable in run 032), and fourteen of the root
   gate's busy terms are redundant with `ctl_idle` (G8).
