@@ -52,6 +52,11 @@ Latency and Resets were corrected where their counts and timing were
 incomplete, with the reasons, and the testbench follows them. Draws of mutants
 at other seeds, and the counter's proofs, are in run 032.
 
+`.ci/run` passed on a clean clone of commit 5873dee with an empty HOME in
+475 s (7.9 minutes), with the folded testbench as the bench and the fourteen
+proofs of `make survivor-proofs`. Commits after 5873dee add records and
+documents only.
+
 ## Targets and results
 
 Release 1.2 keeps the tile and the outline of release 1.1, so the tile's
