@@ -106,8 +106,8 @@ set_output_delay {*}$apb -min 0 $apb_out
 # The scan pins stand at the middle of the north edge. A tile's scan budgets are these 300 ps
 # plus 250 ps for up to 370 um of wire between the pins and the farthest tile.
 # The chains are timed at the functional period like any port, so the flow closes shift without
-# a mode of its own. scan_en has a delay too, for a flow that leaves it free to time the shift
-# paths.
+# a mode of its own. The flow frees scan_en from the case analysis above and closes its tree at
+# the same period, and the flat timing check reports it.
 set core_scan_in_names {scan_en}
 set core_scan_out_names {}
 foreach chain {0 2 3 4 5 6 7 8 9} {
@@ -129,7 +129,7 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[1]}]
 # Core reset
 # Clock the raw reset at the pin so that its path is timed, then bound it.
 set_input_delay {*}$core 0 [get_ports rst_n]
-# Bound rst_n to one core period: it is asynchronous and only enters the two-flop synchronizer.
+# Bound rst_n to one core period: it is asynchronous and only enters two synchronizers, one on clk and one on pclk.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # Leave hold on rst_n unchecked, since the synchronizer takes either edge at any phase.
 set_false_path -hold -from [get_ports rst_n]

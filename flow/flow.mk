@@ -18,7 +18,7 @@ zrop_tile_EXTRA :=
 
 zrop_BUILD ?= build/zrop
 zrop_NETLIST ?= build/zrop/synth/synth.v
-zrop_SDC ?= constraints/zrop.sdc
+zrop_SDC ?= constraints/zrop.sdc constraints/zrop_flow.sdc
 
 # The top reads the tile's abstract and timing view, written from this stage
 zrop_tile_VIEW_STAGE ?= route

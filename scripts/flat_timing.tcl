@@ -21,6 +21,7 @@ set top_netlist [setting FLAT_TOP_NETLIST build/zrop/final/zrop.v]
 set tile_spef [setting FLAT_TILE_SPEF build/own-checks/spef/zrop_tile.spef]
 set top_spef [setting FLAT_TOP_SPEF build/own-checks/spef/zrop.spef]
 set sdc [setting FLAT_SDC constraints/zrop.sdc]
+set flow_sdc [setting FLAT_FLOW_SDC constraints/zrop_flow.sdc]
 set mode [setting FLAT_MODE func]
 set report_dir [setting FLAT_REPORTS build/own-checks/flat_timing]
 
@@ -32,7 +33,7 @@ set tiles 8
 file mkdir $report_dir
 
 # Check the inputs
-set inputs [list $tile_netlist $top_netlist $sdc]
+set inputs [list $tile_netlist $top_netlist $sdc $flow_sdc]
 if {$parasitics eq "spef"} {
   lappend inputs $tile_spef $top_spef
 } elseif {$parasitics ne "none"} {
@@ -183,8 +184,58 @@ foreach group {ram_ fd_} {
   }
 }
 
+# Time scan_en with its case analysis lifted, as the flow times it
+# Both modes hold scan_en constant, so no other report gives its tree a figure. This runs last,
+# because the lifted case analysis opens the scan paths to every other check.
+set wire_failures {}
+if {$mode eq "func"} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  read_sdc -mode $mode $flow_sdc
+  puts "flat_timing: scan_en freed from its case analysis, with $flow_sdc"
+  lappend results "func ss setup scan_en" [check_slack "func ss setup scan_en" ss_func max -from $scan_enable]
+  foreach corner {ss ff} {
+    lappend results "func $corner hold scan_en" \
+      [check_slack "func $corner hold scan_en" ${corner}_func min -from $scan_enable]
+  }
+
+  # Hold the wire from the port to each tile to the 250 ps of the tile's budget
+  # The delay runs to the first cell inside the tile, since the tile pin is not a leaf.
+  set wire_limit 250.0
+  set wire_worst none
+  foreach instance $tile_instances {
+    set name [get_full_name $instance]
+    set path [find_timing_paths -path_delay max -scenes ss_func -from $scan_enable -through [get_pins $name/scan_en]]
+    set wire none
+    set start none
+    foreach point [get_property $path points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      if {$start eq "none"} {
+        set start [get_property $point arrival]
+      } elseif {[string match $name/* $pin_name]} {
+        set wire [expr {[get_property $point arrival] - $start}]
+        break
+      }
+    }
+    if {$wire eq "none"} {
+      lappend wire_failures "no scan_en path into $name"
+      continue
+    }
+    puts [format "flat_timing: scan_en to %-8s %9.1f ps (%s), limit %.0f ps" $name $wire $pin_name $wire_limit]
+    if {$wire_worst eq "none" || $wire > $wire_worst} {
+      set wire_worst $wire
+    }
+    if {$wire > $wire_limit} {
+      lappend wire_failures [format "scan_en to %s %.1f ps over %.0f ps" $name $wire $wire_limit]
+    }
+  }
+  if {$wire_worst ne "none"} {
+    puts [format "flat_timing: scan_en to the tiles    worst %9.1f ps, limit %.0f ps" $wire_worst $wire_limit]
+  }
+}
+
 # Judge every check
-set failures {}
+set failures $wire_failures
 foreach {label result} $results {
   lassign $result slack count
   if {$slack eq "none"} {

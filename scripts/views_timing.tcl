@@ -14,7 +14,8 @@ read_spef $::env(VIEWS_SPEF)
 
 # Read the flow's constraints without drivers
 # views leaves out set_driving_cell, which write_timing_model would count into
-# every arc. scan_en is freed as in the flow, so that the view times it too.
+# every arc. scan_en is freed, as the flow frees it to close its tree, so that
+# the view times it too.
 unset -nocomplain ::env(SIGNOFF_MODE)
 set views 1
 set mode func

@@ -22,10 +22,11 @@ set macro_libs [dict create \
   slow [concat $sram_libs $tile_views/zrop_tile_ss.lib] \
   fast [concat $sram_libs $tile_views/zrop_tile_ff.lib]]
 set clock_wire_layer M5
-# scan_en keeps sign-off's case analysis, which never times it, so setup
-# repair no longer builds it a tree for the functional period. Repair of
-# slew and load still buffers its net.
-set free_ports {}
+# scan_en is freed from its case analysis, so that the flow closes its tree
+# at the functional period from the port's 300 ps, to the top's scan flops
+# and clock gates and to each tile's pin, whose view holds the tile's 550 ps.
+# Sign-off's modes hold it at 0 or 1.
+set free_ports {scan_en}
 # M8 and M9 carry no resistance in the platform, which stops drop analysis
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
