@@ -42,10 +42,11 @@ The memory controller must still deliver all eight beats of every read request
 it accepted, across any number of core resets. The block keeps a count of
 beats owed that the core reset does not clear. After the release it takes and
 drops returning beats until the count is zero, and it issues no read before
-then. The epoch bit in ``mem_rq_id`` changes at each release, so a beat of an
-earlier request is also recognizable by its id. A controller that drops
-requests on its own reset must be reset together with both resets of the block,
-because that is the only time the count is cleared.
+then. The epoch bit of the read id is 1 after both resets and changes at the
+release of each core reset alone, so a beat of a request from before one core
+reset is also recognizable by its id. Assert both resets of the block together
+only at power-up or with the memory controller reset with them, because that
+clears the count of beats owed, and the controller must then owe none.
 
 A write cut off by the reset leaves the beats that were taken in memory and
 sends no more. The line it belonged to was dirty and is lost with the rest of
@@ -56,13 +57,10 @@ Power-up
 
 Both clocks must run while either reset is asserted, because the resets are
 synchronous behind their synchronizers. At power-up you assert ``rst_n`` and
-``presetn`` together, so that the count of owed beats is cleared. Hold
-``rst_n`` low for at least two ``clk`` cycles, so that the synchronizer samples
-it cleanly at any phase, and ``presetn`` for at least four ``pclk`` cycles.
-Keep both low together for at least four ``pclk`` cycles at power-up. The block
-takes a core reset a few edges after ``rst_n`` falls, and the interface
-specification (section Resets) gives those edges, which hold for a short reset
-as well.
+``presetn`` together and keep both low together for at least four ``pclk``
+cycles, so that the count of owed beats is cleared. The interface specification
+(section Resets) gives the shortest pulse of each reset and the edges at which
+the block takes a core reset, which hold for a short reset as well.
 
 Coarse-cull bound reports
 -------------------------

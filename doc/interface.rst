@@ -212,7 +212,9 @@ integers, which orders every clamped depth correctly.
 The pass mask is coverage AND test. When the plane's ``write_enable`` is 1 and
 the pass mask is not zero, the quad updates its word: every passing sample takes
 N, the others keep S, and the whole word is written back. Such a quad sends the
-minimum and maximum of the four depths of the new word to the bound merger.
+minimum and maximum of the four depths of the new word to the bound merger,
+taken in the unsigned order of the depth test. Memory can hold words that no
+clamp produces, and for those this order differs from float order.
 
 Quads that meet on one position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +253,9 @@ Result link (east edge)
    * - ``res_ready``
      - in
      - 1
-     - All valid lanes are taken at an edge where ``res_ready`` is 1.
+     - All valid lanes are taken at an edge where ``res_ready`` is 1. While
+       ``res_ready`` is low, a port with a valid lane holds all four lanes as
+       they are, and a port whose ``res_valid`` is 0 may take results.
 
 Results of one tile leave in arrival order. A quad's result may use any lane.
 
@@ -312,7 +316,9 @@ tiles that were held. The wait falls back to zero only in cycles in which beats
 bring fewer reports than the port sends.
 
 Traffic that gives one tile more is served at that tile's rate, one quad every
-two cycles: each quad ahead of it in its tile beyond the bound adds two cycles.
+two cycles. A quad's bound of 16 then grows by two cycles for each quad ahead of
+it in its tile that is beyond the bound, and by two more if the quad itself is
+beyond the bound.
 Hits for other tiles do not wait for a miss, because the feeder sends each quad
 to its tile independently and takes a new beat only while it can hold it.
 
@@ -347,7 +353,7 @@ The words of a line are numbered ``{qx[3:2], qy[2:1]}``, and word w lies at byte
 ``16*w`` of the line. Beat b of a line holds words 2b (bits 127:0) and 2b+1
 (bits 255:128). Within a word, sample k lies at bits ``[32k+31:32k]``.
 
-The line of a quad in tile t lies at::
+The line of a quad in tile t lies at this byte address, modulo 2^32::
 
    BASE + qy[12:3]*PITCH + qx[12:4]*2048 + t*256
 
@@ -457,26 +463,31 @@ returns. While the core is in reset every access ends at once with
      - RO
      - 0x1
      - bit 0 ``idle`` (no quad, miss, eviction, fill or command in flight,
-       and every result taken on ``res_`` counted in ``SAMPLES_PASSED``; a
-       merged bound not yet reported does not count),
+       no read beat owed from before a core reset still to come, and every
+       result taken on ``res_`` counted in ``SAMPLES_PASSED``; a merged bound
+       not yet reported does not count),
        bit 1 ``flush_busy``, bit 2 ``invalidate_busy``.
    * - 0x08
      - ``BASE``
      - RW
      - 0
-     - bits 31:11 of the depth surface address; bits 10:0 read 0.
+     - bits 31:11 of the depth surface address; bits 10:0 read 0. Change
+       only while ``STATUS.idle`` is 1, after a flush and an invalidate. Each
+       read request and write-back forms its address from ``BASE`` and
+       ``PITCH`` when it is issued, and a line cached under the old values
+       would otherwise be written into the new surface.
    * - 0x0C
      - ``PITCH``
      - RW
      - 0
      - bytes from one row of regions (16 pixel rows) to the next; bits 10:0
-       read 0.
+       read 0. Change only as for ``BASE``.
    * - 0x10
      - ``COMMAND``
      - WO
      - --
-     - write bit 0 to flush, bit 1 to invalidate. An error while a command
-       runs. Reads 0.
+     - write bit 0 to flush, bit 1 to invalidate. A write that sets neither
+       bit starts nothing. An error while a command runs. Reads 0.
    * - 0x14
      - ``QUADS``
      - RO
@@ -504,11 +515,12 @@ returns. While the core is in reset every access ends at once with
      - samples that passed, counted in the results taken on ``res_``,
        modulo 2^32. Release 1.2 only.
 
-An access to any other offset, that is from 0x28 up or not a multiple of 4,
-ends with ``apb_slverr`` = 1. Writes to RO registers are ignored without an
-error, and the register keeps its value. Releases 1.0 and 1.1 map offsets up
-to 0x20 only, so an access to 0x24 there ends with ``apb_slverr`` = 1. You can
-use that error to tell release 1.2 from the earlier ones.
+Bits that a register does not list read 0 and ignore writes. An access to any
+other offset, that is from 0x28 up or not a multiple of 4, ends with
+``apb_slverr`` = 1. Writes to RO registers are ignored without an error, and the
+register keeps its value. Releases 1.0 and 1.1 map offsets up to 0x20 only, so
+an access to 0x24 there ends with ``apb_slverr`` = 1. You can use that error to
+tell release 1.2 from the earlier ones.
 
 A master that breaks the protocol by starting a second set-up phase before the
 first has reached its access phase gets the answer of the first transfer, which
@@ -517,11 +529,15 @@ phase, and the second transfer is not carried out.
 
 A flush writes every dirty line back and keeps it valid and clean. An invalidate
 drops every line, dirty ones included, without a write. Each tile starts the
-command once its pipeline is empty and takes no quad until it is done. To include
-all earlier quads in a flush, wait for ``STATUS.idle`` first. The command is done
-when ``STATUS`` shows it no longer busy. A write that sets both bits flushes
-first and then invalidates, so every dirty line is written back before the
-lines are dropped.
+command once its pipeline is empty and takes no quad until it is done. A quad
+whose miss is in progress stays at the head of its tile's queue, so a command
+that reaches the tile meanwhile runs once the fill is written and before that
+quad is looked up again. After an invalidate that quad misses again. To include
+all earlier quads in a flush, wait for ``STATUS.idle`` first. A flush is done
+once the controller has taken its last write beat. The command is done when
+``STATUS`` shows it no longer busy. A write that sets both bits flushes first
+and then invalidates, so every dirty line is written back before the lines are
+dropped.
 
 Samples passed
 ~~~~~~~~~~~~~~
@@ -578,8 +594,7 @@ made before the reset are taken and dropped after the reset ends, and no new
 read is issued until every such beat has arrived. A write cut off by the reset
 is abandoned after the beats already taken. Bounds merged and not yet
 reported are lost, and every plane slot must be loaded again before it is used,
-because a core reset does not define what the plane buffer holds. An APB access
-during a core reset ends with the error within two ``pclk`` cycles.
+because a core reset does not define what the plane buffer holds.
 
 The core reset passes the two synchronizer flops and one register stage before
 it acts, so the block follows ``rst_n`` a few edges late on both sides. Number
@@ -601,7 +616,8 @@ as follows.
      - Every port listed above is idle. An offer not taken by edge 4 is
        withdrawn at edge 5.
    * - from L + 7
-     - The block runs from its reset state.
+     - The block runs from its reset state. A beat offered at edge L + 7 is
+       taken at that edge.
 
 This holds for any L of 1 or more. A reset shorter than four edges therefore
 ends before the block has emptied, and the block still takes it whole. Hold
@@ -612,12 +628,28 @@ through the synchronizer.
 
 An APB reset alone (``presetn`` low) resets the APB interface only. The core
 keeps running on the configuration it holds, the counters keep their values
-and go on counting, and an access in progress is abandoned.
+and go on counting, and an access in progress is abandoned. Hold ``presetn``
+low for at least two ``pclk`` cycles. A shorter pulse is taken whole or
+ignored.
 
-At power-up both resets must be asserted together, because the count of read
-beats owed by the memory controller is cleared only then. An APB access that
-starts within two ``pclk`` cycles after ``rst_n`` rises can still end with
-``apb_slverr`` = 1.
+Assert both resets together only at power-up or with the memory controller
+reset with them, because that clears the count of read beats owed, and the
+controller must then owe none.
+
+An APB access during a core reset ends with ``apb_slverr`` = 1 in the next
+``pclk`` cycle if the block first samples ``apb_sel`` and ``apb_enable`` both
+high for it at or after the third ``pclk`` edge after ``rst_n`` falls. An access
+that comes earlier ends with the error by the fourth ``pclk`` edge after ``clk``
+edge 4, at which the core starts to hold APB requests. After ``rst_n`` rises, an
+access can still end with the error if the block first samples ``apb_sel`` and
+``apb_enable`` both high for it at or before the second ``pclk`` edge after the
+rise. For a reset of three edges or fewer, count those two edges from ``clk``
+edge 4 instead. A later access completes without the error, but it waits while
+the core holds requests. The core holds them until edge L + 7, and the APB side
+sees the release through two ``pclk`` flops, so a waiting access reaches the
+core at the third ``pclk`` edge after edge L + 7. These counts hold for any
+ratio of the clocks, and each can be one ``pclk`` edge longer when its signal
+changes at a ``pclk`` edge.
 
 Tile boundary
 -------------
@@ -756,11 +788,14 @@ idle until then.
    * - ``ctl_flush``, ``ctl_invalidate``
      - in
      - 1
-     - Pulse: start the command.
+     - Pulse: start the command. The top sends a pulse only once ``ctl_idle``
+       has shown the tile's last command done. When both pulse in one cycle,
+       the tile flushes first and then invalidates.
    * - ``ctl_idle``
      - out
      - 1
-     - Queue and pipeline empty, no miss, no command running.
+     - Queue and pipeline empty, no miss, no command running. It can lag the
+       tile's state by up to two edges.
    * - ``clk``, ``rst_n``
      - in
      - 1
@@ -778,6 +813,7 @@ macro: ``ce_in`` = ``ram_ce``, ``we_in`` = ``ram_we``, ``addr_in`` =
 ``ram_addr``, ``wd_in`` = the fill bus if ``ram_fill`` is 1, else
 ``ram_wdata``. The macro takes them at the next edge. A read whose ``ram_``
 registers are loaded at edge n returns data that the tile takes at edge n+2.
+Only a quad that updates its word writes the SRAM.
 
 Eviction
 ~~~~~~~~
@@ -792,13 +828,15 @@ Fill
 ~~~~
 
 After its eviction reads, or at once with a clean victim, the tile pulses
-``mq_miss``. Each tile has at most one miss outstanding. The top issues the
-read and, for each returned word, pulses ``mq_fill`` with ``mq_fill_word`` at
-some edge n, words 0 to 15 in order and at most one a cycle. The tile loads its
-``ram_`` registers with a fill write of that word (``ram_we`` = ``ram_fill`` =
-1) at edge n+2, and the top drives the word on the fill bus from edge n+2 to
-edge n+3. The tile uses its SRAM for nothing else while it waits, and marks the
-line valid and clean after word 15.
+``mq_miss``. With a dirty victim it loads ``mq_miss`` at the edge at which the
+macro takes its last eviction read, one edge after that read's ``ram_``
+registers are loaded. Each tile has at most one miss outstanding. The top
+issues the read and, for each returned word, pulses ``mq_fill`` with
+``mq_fill_word`` at some edge n, words 0 to 15 in order and at most one a cycle.
+The tile loads its ``ram_`` registers with a fill write of that word
+(``ram_we`` = ``ram_fill`` = 1) at edge n+2, and the top drives the word on the
+fill bus from edge n+2 to edge n+3. The tile uses its SRAM for nothing else
+while it waits, and marks the line valid and clean after word 15.
 
 Credits
 ~~~~~~~
@@ -806,4 +844,5 @@ Credits
 Each ``fd_credit``, ``rs_credit`` and ``bd_credit`` pulse returns one credit.
 A side sends only while it holds a credit and holds its credit count through
 nothing but reset. The tile takes a quad from its queue only while it holds a
-result credit, and, if the quad may update, a bound credit.
+result credit, and, if the quad may update, a bound credit. A quad may update
+when its plane has ``write_enable`` 1 and its function is not never.

@@ -51,12 +51,13 @@ three entries of a tile queue, so that no ready signal has to cross the die in
 one cycle.
 
 A tile takes quads from its queue in order. The fully associative tags, held in
-flops, give the slot, and the quad position gives the word. While the tag is
-looked up and the cache is read, the two lanes evaluate the four samples, one
-sample per lane per cycle, with the second pair one cycle behind the first.
-Each lane computes z = c + a*dx + b*dy with exact products and one rounding, as
-the interface specification defines it. The clamp works on the sign bit, so
-that -0 stores as +0.
+flops, give the slot, and the quad position gives the word. Every covered quad
+looks up its line and reads it on a miss, whatever its function and
+``write_enable``. While the tag is looked up and the cache is read, the two
+lanes evaluate the four samples, one sample per lane per cycle, with the second
+pair one cycle behind the first. Each lane computes z = c + a*dx + b*dy with
+exact products and one rounding, as the interface specification defines it. The
+clamp works on the sign bit, so that -0 stores as +0.
 
 The compare stage applies the test function to each covered sample, comparing
 depths as unsigned integers, and writes the whole word back. The pass mask is
@@ -89,9 +90,9 @@ a tile handles one quad in two cycles and the eight tiles handle four quads per
 cycle. The read data is taken by the tile register exactly one cycle after the
 edge at which the macro takes the read.
 
-A miss blocks its tile. Before the victim is chosen, every older quad of the
-tile must have written its update to the SRAM. The victim is the lowest
-invalid line, else the line that a round-robin pointer names. The pointer
+A miss blocks its tile. Before the victim is chosen, every quad that has left
+the tile's queue must have written its update to the SRAM. The victim is the
+lowest invalid line, else the line that a round-robin pointer names. The pointer
 steps to the next line each time it names the victim, and only a reset clears
 it, so flush and invalidate leave the order where it was. The tile then evicts a dirty
 victim with 16 back-to-back reads into the eviction buffer at the top, asks for
@@ -119,11 +120,12 @@ counterexample settled one of these rules:
    the macro has taken it, until every quad that read before it has compared.
    A tile that issues on any edge has up to three such updates. This tile
    issues only on read-phase edges, which leaves two, and it forwards from both.
-2. A miss, a flush or an invalidate starts only after every older quad has
-   compared and its update has been taken by the macro.
-3. A tile with a dirty victim sends ``mq_miss`` at the edge that loads its last
-   eviction read. The filled line is valid from the fill write of word 15, and
-   the quad that missed is looked up again after it.
+2. A miss, a flush or an invalidate starts only after every older quad that
+   has left its queue has compared and its update has been taken by the macro.
+3. A tile with a dirty victim sends ``mq_miss`` at the edge at which the macro
+   takes its last eviction read, one edge after that read's ``ram_`` registers
+   are loaded. The filled line is valid from the fill write of word 15, and the
+   quad that missed is looked up again after it.
 4. The eviction buffer is granted to one tile at a time, and again only after
    the controller has taken the last beat of the previous line. No read of a
    line is issued while the buffer holds a beat of it.
@@ -195,8 +197,8 @@ stages. The plane register takes one cycle of the budget, so that the plane
 buffer read and the wires along the spine fall in separate cycles. The bound
 holds for traffic that gives no tile more than one quad in two cycles plus a
 burst of one, with no miss, flush or invalidate ahead in the quad's tile and
-``res_ready`` held high. Beyond that bound each extra quad ahead in the tile
-adds two cycles, as the interface specification states.
+``res_ready`` held high. The interface specification gives the extra cycles
+of traffic beyond that bound.
 
 The feeder credit loop sets the tile queue depth. With the read-slot wait and
 one feeder repeater the loop is five cycles from a send to the return of its
@@ -260,12 +262,13 @@ ready from a flop on the synchronized reset.
 
 A core reset alone empties the pipeline, the queues and the tags, and dirty
 lines are lost. No core port accepts a transfer while it lasts, and APB accesses
-end with an error. The epoch bit of the read id changes at each release. The
-memory unit also keeps a count of read beats still owed by the memory
-controller, which a core reset does not clear. The count is cleared only while
-both resets are asserted. After the release, returning beats are taken and
-dropped, and no read is issued until the count is zero. The count covers two or
-more resets in a row, where the epoch bit alone could match again.
+end with an error. The epoch bit of the read id is 1 after both resets and
+changes at the release of each core reset alone. The memory unit also keeps a
+count of read beats still owed by the memory controller, which a core reset does
+not clear. The count is cleared only while both resets are asserted. After the
+release, returning beats are taken and dropped, and no read is issued until the
+count is zero. The count covers two or more resets in a row, where the epoch bit
+alone could match again.
 
 An APB reset alone resets the APB interface. The core keeps running on the
 configuration it holds. The registers are in the core domain behind a request
