@@ -439,6 +439,20 @@ one, with 35% of the period inside the block. Its ready to load enable path is
 estimated at 150 ps of the 284 ps, which is why only a register and its enable
 may touch that port.
 
+Scan
+~~~~
+
+The scan ports take 300 ps at the top's pins, and the chains are timed at
+889 ps like any other port. ``scan_en`` is timed at the same period, although
+sign-off's modes hold it constant: the flow frees it and closes its tree to the
+top's ``clk`` registers and clock gates, to each tile pin through the tile's
+timing view, and to the ``pclk`` registers from ``pclk``. Each tile takes
+550 ps at its scan pins, which leaves 250 ps for up to 370 um of wire from the
+north pins to the farthest tile and 312 ps for the tile's own tree. A change of
+``scan_en`` that reaches the pin within 300 ps of a ``clk`` edge therefore
+reaches every scan flop and clock gate before the next edge at 889 ps. The flat
+timing check reports these paths with ``scan_en`` freed.
+
 SRAM paths
 ~~~~~~~~~~
 
