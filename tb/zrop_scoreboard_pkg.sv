@@ -262,9 +262,15 @@ package zrop_scoreboard_pkg;
       bound_pending += longint'(reached.size()) + own_reports;
     endfunction
 
+    // Slot of an edge in the res_ready history
+    // The slot is unsigned, since a 12-bit cast of the remainder is negative from 2048 up.
+    function bit [11:0] history_slot(input longint at_edge);
+      return 12'(at_edge % longint'(READY_HISTORY));
+    endfunction
+
     // Result port edge, after the results taken at it
     function void watch_results(input longint at_edge, input bit ready, input bit shown);
-      res_ready_low[12'(at_edge % longint'(READY_HISTORY))] = !ready;
+      res_ready_low[history_slot(at_edge)] = !ready;
       res_ready_watched_edge = at_edge;
       if (shown && !ready) result_port_clear = 1'b0;
       else if (!shown) result_port_clear = 1'b1;
@@ -275,7 +281,7 @@ package zrop_scoreboard_pkg;
     function bit res_ready_low_between(input longint first, input longint shown_edge);
       if (res_ready_watched_edge - first >= longint'(READY_HISTORY)) return res_ready_low_edge >= first;
       for (longint at = first; at < shown_edge; at++) begin
-        if (res_ready_low[12'(at % longint'(READY_HISTORY))]) return 1'b1;
+        if (res_ready_low[history_slot(at)]) return 1'b1;
       end
       return 1'b0;
     endfunction
