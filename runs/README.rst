@@ -79,10 +79,16 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 030b   2026-12-23  43bc3ce          ECO'd top sign-off  +7 ps    0          +12   0         0          9,059.9
 031    2026-12-23  5873dee          testbench seeds     --       --         --    --        --         --
 032    2026-12-23  aa84e58          mutant draws        --       --         --    --        --         --
+033a   2026-12-23  313cba8          top ECO, routed     +6 ps    0          +11   --        --         9,033.1
+033b   2026-12-23  313cba8 + tree   top ECO, routed     -24 ps   -1.77 ns   +11   --        --         9,122.7
+033c   2026-12-23  313cba8 + tree   top ECO, routed     -14 ps   -0.46 ns   +13   --        --         8,984.5
+033d   2026-12-23  313cba8 + tree   top ECO, routed     +31 ps   0          +12   --        --         9,008.2
+034a   2026-12-23  101e4a2          tile sign-off       +27 ps   0          +8    0         0          3,517.3
+034b   2026-12-23  101e4a2          top sign-off        +32 ps   0          +12   0         0          9,008.2
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
-008a, 008b, 010, 014, 015, 017, 020a, 020c, 021a, 021b, 022a, 022b, 024a, 024b, 025b, 026a, 026b, 027a, 027b, 028, 029, 030a and 030b give sign-off's own figures (008b, 025b, 028 and 029 from ``--only``), and 007d
+008a, 008b, 010, 014, 015, 017, 020a, 020c, 021a, 021b, 022a, 022b, 024a, 024b, 025b, 026a, 026b, 027a, 027b, 028, 029, 030a, 030b, 034a and 034b give sign-off's own figures (008b, 025b, 028 and 029 from ``--only``), and 007d
 stopped in global routing with its placement's figures.
 
 The lane count study (``make lanes``) writes its own table to ``lanes.rst``.
