@@ -624,7 +624,8 @@ Run                          Content
 ``+test=misses``             dirty evictions, a victim hit by an older quad in
                              flight, fill then lowering update then read back,
                              same-line read after eviction, a flush while
-                             misses wait for the eviction buffer
+                             misses wait for the eviction buffer, sixteen new
+                             lines per tile after an invalidate, each read once
 ``+test=functions``          all eight functions with forwarding one, two and
                              three quads apart, fill just after an update
 ``+test=planes``             plane reloads and load-only beats

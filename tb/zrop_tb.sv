@@ -215,6 +215,9 @@ module zrop_tb;
   // Line of the last write beat of each tile
   logic [23:0] written_line[8];
 
+  // Read requests of each tile
+  longint tile_reads[8];
+
   // Counter bases and read id epoch since the last core reset
   longint requests_base;
   longint lines_base;
@@ -331,6 +334,7 @@ module zrop_tb;
     held_write = 1'b0;
     held_write_data = '0;
     for (int t = 0; t < 8; t++) written_line[t] = '1;
+    for (int t = 0; t < 8; t++) tile_reads[t] = 0;
     requests_base = 0;
     lines_base = 0;
     last_epoch = -1;
@@ -473,6 +477,7 @@ module zrop_tb;
       tile = mem_rq_id[2:0];
       sb.take_request(tile, mem_rq_addr, cfg_base, cfg_pitch);
       sb.reads_outstanding[tile]++;
+      tile_reads[tile]++;
 
       // The id's epoch changes at each release of the core reset
       if (last_epoch >= 0 && resets_since_request > 0 &&
@@ -1444,6 +1449,10 @@ module zrop_tb;
     int my;
     logic [31:0] large_pitch[3] = '{32'hFFFF_F800, 32'h0200_0000, 32'h0BAD_C800};
     logic [31:0] low;
+    int region_x[8][16];
+    int region_y[8][16];
+    bit repeated;
+    longint reads_before[8];
     configure(32'h4000_0000, 32'h0010_0000);
     u_memory.latency_min = 10;
     u_memory.latency_max = 80;
@@ -1529,6 +1538,38 @@ module zrop_tb;
     end
     invalidate("large pitch");
     configure(32'h4000_0000, 32'h0010_0000);
+
+    // Fill the sixteen invalid lines of every tile with new tags, then look each up again. The victim is the
+    // lowest invalid line, so each tag must be read exactly once, whichever line holds it. Random tags set every
+    // tag bit both ways.
+    progress("misses: sixteen lines per tile after an invalidate, each read once");
+    for (int t = 0; t < 8; t++) begin
+      for (int j = 0; j < 16; j++) begin
+        do begin
+          region_x[t][j] = int'(random.below(512));
+          region_y[t][j] = int'(random.below(1024));
+          repeated = 1'b0;
+          for (int i = 0; i < j; i++)
+            if (region_x[t][i] == region_x[t][j] && region_y[t][i] == region_y[t][j]) repeated = 1'b1;
+        end while (repeated);
+      end
+      reads_before[t] = tile_reads[t];
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int j = 0; j < 16; j++) begin
+        for (int t = 0; t < 8; t++) begin
+          quad_at(t, region_x[t][j], region_y[t][j], int'(random.below(16)), qx, qy);
+          traffic.push(single_beat(qx, qy, 4'hF, 3'(random.range(1, 6)), traffic.flat_plane(traffic.unit_depth(), 1'b0)));
+        end
+      end
+      wait_results("sixteen lines");
+      for (int t = 0; t < 8; t++) begin
+        if (tile_reads[t] - reads_before[t] != 16)
+          bench_error($sformatf("misses: tile %0d read %0d lines for 16 new lines after an invalidate (pass %0d)", t,
+                                tile_reads[t] - reads_before[t], pass + 1));
+      end
+    end
+    progress("misses: every tile read its sixteen lines once");
   endtask
 
   // Same-word sequences W,W / W,V,W / W,V,U,W in one tile for one function
