@@ -11,10 +11,11 @@ Conventions
 
 Every link is valid/ready. A transfer happens at a rising edge of its clock
 where both are high. Once valid is high, the sender holds valid and the data
-until the transfer. Every output of ``zrop`` is driven by a register, and every
-input except ``quad_ready``-style ready inputs goes straight to a register. A
-ready input drives only the load enable of its link's output register and skid
-entry.
+until the transfer. The block raises every valid without waiting for ready, so
+a partner may keep ready low until it sees valid. Every output of ``zrop`` is
+driven by a register, and every input except ``quad_ready``-style ready inputs
+goes straight to a register. A ready input drives only the load enable of its
+link's output register and skid entry.
 
 Bit ``i`` of a per-quad field belongs to quad ``i`` of the beat (quad 0 in the
 least significant position). Depths are IEEE-754 binary32 words. Reversed Z is

@@ -639,8 +639,9 @@ Run                          Content
 ``+test=apb_reset``          ``presetn`` alone in mid-traffic, with an access
                              in the first cycle after
 ``+test=backpressure``       random stalls, one-cycle pulses and long highs on
-                             every ready input, and a miss in one tile with
-                             later stamps that hit in the seven others
+                             every ready input, every ready raised only in the
+                             cycle after its valid, and a miss in one tile
+                             with later stamps that hit in the seven others
 ``+test=random +seed=1``     random traffic
 ``+test=latency``            serpentine walks, repeated stamps and diagonal
                              groups against the latency formula of the

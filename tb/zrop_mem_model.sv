@@ -201,8 +201,8 @@ module zrop_mem_model (
     end
 
     // Hold both ready outputs low until the reset has been seen, so that no beat passes before it
-    request_ready_next = request_ready.next();
-    write_ready_next = write_ready.next();
+    request_ready_next = request_ready.next(mem_rq_valid === 1'b1);
+    write_ready_next = write_ready.next(mem_wr_valid === 1'b1);
     mem_rq_ready <= reset_seen && request_ready_next;
     mem_wr_ready <= reset_seen && write_ready_next;
   end

@@ -592,8 +592,8 @@ module zrop_tb;
       end
     end
 
-    res_ready <= result_ready.next();
-    zcull_ready <= bound_ready.next();
+    res_ready <= result_ready.next(res_valid != 4'd0);
+    zcull_ready <= bound_ready.next(zcull_valid === 1'b1);
   end
 
   always @(posedge pclk) begin
@@ -2138,6 +2138,7 @@ module zrop_tb;
     int hits_before;
     int held;
     longint taken;
+    longint lines_before;
     beat_t beat;
     configure(32'h4000_0000, 32'h0010_0000);
     traffic.func_policy = FUNC_UNIFORM;
@@ -2177,6 +2178,25 @@ module zrop_tb;
       void'(traffic.walk(phase % 3, 2048, 1024 + 32 * phase, 96, 32, phase[0]));
       wait_results("stalls");
     end
+
+    // Raise every ready only in the cycle after its valid, as a partner may. The block must not wait for
+    // ready before it raises valid, or the links stop. The new area misses over dirty lines in every tile.
+    progress("backpressure: every ready follows its valid");
+    result_ready.set(READY_ANSWER);
+    bound_ready.set(READY_ANSWER);
+    u_memory.request_ready.set(READY_ANSWER);
+    u_memory.write_ready.set(READY_ANSWER);
+    lines_before = u_memory.lines_written;
+    void'(traffic.walk(SHAPE_2X2, 2048, 1152, 32, 16, 1'b0));
+    wait_quiet("ready after valid");
+    progress($sformatf("backpressure: %0d lines written back while every ready followed its valid",
+                       u_memory.lines_written - lines_before));
+    if (u_memory.lines_written == lines_before)
+      bench_error("no line was written back while every ready followed its valid");
+    result_ready.set(READY_MIXED);
+    bound_ready.set(READY_MIXED);
+    u_memory.request_ready.set(READY_MIXED);
+    u_memory.write_ready.set(READY_MIXED);
 
     // Single updates in separate blocks, so that a repeated or lost report shows
     progress("backpressure: single bound reports under pulses");

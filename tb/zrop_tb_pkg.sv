@@ -110,7 +110,8 @@ package zrop_tb_pkg;
     READY_RANDOM,
     READY_PULSE,
     READY_LONG,
-    READY_MIXED
+    READY_MIXED,
+    READY_ANSWER
   } ready_mode_t;
 
   class zrop_ready_pattern;
@@ -120,6 +121,7 @@ package zrop_tb_pkg;
     int run_left;
     bit run_level;
     int mixed_left;
+    bit answered;
     zrop_random random;
 
     function new(input int unsigned seed);
@@ -130,6 +132,7 @@ package zrop_tb_pkg;
       run_left = 0;
       run_level = 1'b0;
       mixed_left = 0;
+      answered = 1'b0;
     endfunction
 
     function void set(input ready_mode_t value, input int chance_percent = 50);
@@ -138,9 +141,11 @@ package zrop_tb_pkg;
       percent = chance_percent;
       run_left = 0;
       mixed_left = 0;
+      answered = 1'b0;
     endfunction
 
-    function bit next();
+    // valid is the link's valid as this edge samples it
+    function bit next(input bit valid = 1'b0);
       if (mode == READY_MIXED) begin
         if (mixed_left == 0) begin
           mixed_left = random.range(100, 400);
@@ -158,6 +163,11 @@ package zrop_tb_pkg;
       case (current)
         READY_ALWAYS: return 1'b1;
         READY_NEVER: return 1'b0;
+        READY_ANSWER: begin
+          // High for one cycle after each edge that samples valid without ready
+          answered = valid && !answered;
+          return answered;
+        end
         READY_RANDOM: return random.chance(percent);
         READY_PULSE: begin
           // One-cycle highs between lows of one to six cycles
