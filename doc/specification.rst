@@ -624,7 +624,8 @@ Run                          Content
 ``+test=misses``             dirty evictions, a victim hit by an older quad in
                              flight, fill then lowering update then read back,
                              same-line read after eviction, a flush while
-                             misses wait for the eviction buffer
+                             misses wait for the eviction buffer, sixteen new
+                             lines per tile after an invalidate, each read once
 ``+test=functions``          all eight functions with forwarding one, two and
                              three quads apart, fill just after an update
 ``+test=planes``             plane reloads and load-only beats
@@ -638,8 +639,9 @@ Run                          Content
 ``+test=apb_reset``          ``presetn`` alone in mid-traffic, with an access
                              in the first cycle after
 ``+test=backpressure``       random stalls, one-cycle pulses and long highs on
-                             every ready input, and a miss in one tile with
-                             later stamps that hit in the seven others
+                             every ready input, every ready raised only in the
+                             cycle after its valid, and a miss in one tile
+                             with later stamps that hit in the seven others
 ``+test=random +seed=1``     random traffic
 ``+test=latency``            serpentine walks, repeated stamps and diagonal
                              groups against the latency formula of the

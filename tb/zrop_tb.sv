@@ -215,6 +215,9 @@ module zrop_tb;
   // Line of the last write beat of each tile
   logic [23:0] written_line[8];
 
+  // Read requests of each tile
+  longint tile_reads[8];
+
   // Counter bases and read id epoch since the last core reset
   longint requests_base;
   longint lines_base;
@@ -331,6 +334,7 @@ module zrop_tb;
     held_write = 1'b0;
     held_write_data = '0;
     for (int t = 0; t < 8; t++) written_line[t] = '1;
+    for (int t = 0; t < 8; t++) tile_reads[t] = 0;
     requests_base = 0;
     lines_base = 0;
     last_epoch = -1;
@@ -473,6 +477,7 @@ module zrop_tb;
       tile = mem_rq_id[2:0];
       sb.take_request(tile, mem_rq_addr, cfg_base, cfg_pitch);
       sb.reads_outstanding[tile]++;
+      tile_reads[tile]++;
 
       // The id's epoch changes at each release of the core reset
       if (last_epoch >= 0 && resets_since_request > 0 &&
@@ -587,8 +592,8 @@ module zrop_tb;
       end
     end
 
-    res_ready <= result_ready.next();
-    zcull_ready <= bound_ready.next();
+    res_ready <= result_ready.next(res_valid != 4'd0);
+    zcull_ready <= bound_ready.next(zcull_valid === 1'b1);
   end
 
   always @(posedge pclk) begin
@@ -1444,6 +1449,10 @@ module zrop_tb;
     int my;
     logic [31:0] large_pitch[3] = '{32'hFFFF_F800, 32'h0200_0000, 32'h0BAD_C800};
     logic [31:0] low;
+    int region_x[8][16];
+    int region_y[8][16];
+    bit repeated;
+    longint reads_before[8];
     configure(32'h4000_0000, 32'h0010_0000);
     u_memory.latency_min = 10;
     u_memory.latency_max = 80;
@@ -1529,6 +1538,38 @@ module zrop_tb;
     end
     invalidate("large pitch");
     configure(32'h4000_0000, 32'h0010_0000);
+
+    // Fill the sixteen invalid lines of every tile with new tags, then look each up again. The victim is the
+    // lowest invalid line, so each tag must be read exactly once, whichever line holds it. Random tags set every
+    // tag bit both ways.
+    progress("misses: sixteen lines per tile after an invalidate, each read once");
+    for (int t = 0; t < 8; t++) begin
+      for (int j = 0; j < 16; j++) begin
+        do begin
+          region_x[t][j] = int'(random.below(512));
+          region_y[t][j] = int'(random.below(1024));
+          repeated = 1'b0;
+          for (int i = 0; i < j; i++)
+            if (region_x[t][i] == region_x[t][j] && region_y[t][i] == region_y[t][j]) repeated = 1'b1;
+        end while (repeated);
+      end
+      reads_before[t] = tile_reads[t];
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int j = 0; j < 16; j++) begin
+        for (int t = 0; t < 8; t++) begin
+          quad_at(t, region_x[t][j], region_y[t][j], int'(random.below(16)), qx, qy);
+          traffic.push(single_beat(qx, qy, 4'hF, 3'(random.range(1, 6)), traffic.flat_plane(traffic.unit_depth(), 1'b0)));
+        end
+      end
+      wait_results("sixteen lines");
+      for (int t = 0; t < 8; t++) begin
+        if (tile_reads[t] - reads_before[t] != 16)
+          bench_error($sformatf("misses: tile %0d read %0d lines for 16 new lines after an invalidate (pass %0d)", t,
+                                tile_reads[t] - reads_before[t], pass + 1));
+      end
+    end
+    progress("misses: every tile read its sixteen lines once");
   endtask
 
   // Same-word sequences W,W / W,V,W / W,V,U,W in one tile for one function
@@ -2097,6 +2138,7 @@ module zrop_tb;
     int hits_before;
     int held;
     longint taken;
+    longint lines_before;
     beat_t beat;
     configure(32'h4000_0000, 32'h0010_0000);
     traffic.func_policy = FUNC_UNIFORM;
@@ -2136,6 +2178,25 @@ module zrop_tb;
       void'(traffic.walk(phase % 3, 2048, 1024 + 32 * phase, 96, 32, phase[0]));
       wait_results("stalls");
     end
+
+    // Raise every ready only in the cycle after its valid, as a partner may. The block must not wait for
+    // ready before it raises valid, or the links stop. The new area misses over dirty lines in every tile.
+    progress("backpressure: every ready follows its valid");
+    result_ready.set(READY_ANSWER);
+    bound_ready.set(READY_ANSWER);
+    u_memory.request_ready.set(READY_ANSWER);
+    u_memory.write_ready.set(READY_ANSWER);
+    lines_before = u_memory.lines_written;
+    void'(traffic.walk(SHAPE_2X2, 2048, 1152, 32, 16, 1'b0));
+    wait_quiet("ready after valid");
+    progress($sformatf("backpressure: %0d lines written back while every ready followed its valid",
+                       u_memory.lines_written - lines_before));
+    if (u_memory.lines_written == lines_before)
+      bench_error("no line was written back while every ready followed its valid");
+    result_ready.set(READY_MIXED);
+    bound_ready.set(READY_MIXED);
+    u_memory.request_ready.set(READY_MIXED);
+    u_memory.write_ready.set(READY_MIXED);
 
     // Single updates in separate blocks, so that a repeated or lost report shows
     progress("backpressure: single bound reports under pulses");
