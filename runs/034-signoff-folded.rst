@@ -70,5 +70,11 @@ testbench's ``res_ready`` history index only, which now reads the same slots
 under every simulator; Verilator's results, which sign-off uses, do not
 change (random and latency at sign-off's seed and seeds 1 to 3 pass).
 
-Not run: ``--release`` (the release bars would compare with the figures that
-this run recorded), ``make views`` and ``make views-check``.
+After the run, ``make views`` built the 18 hand-off views in the same clone,
+and ``make views-check`` passed: setup at SS equal to sign-off's at both
+levels in both modes, the tile's hold at FF equal, and the top's hold at FF
++12.6 ps in the views against sign-off's +11.7 ps in both modes, within the
+check's tolerance of 1 ps.
+
+Not run: ``--release``, whose bars would compare with the figures that this
+run recorded.

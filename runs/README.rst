@@ -85,6 +85,7 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 033d   2026-12-23  313cba8 + tree   top ECO, routed     +31 ps   0          +12   --        --         9,008.2
 034a   2026-12-23  101e4a2          tile sign-off       +27 ps   0          +8    0         0          3,517.3
 034b   2026-12-23  101e4a2          top sign-off        +32 ps   0          +12   0         0          9,008.2
+035    2026-12-24  5fe099f          top mutants         --       --         --    --        --         --
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
