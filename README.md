@@ -11,79 +11,93 @@ merger and the APB registers over eight copies of one hardened tile,
 and update stage. Each tile's clock stops at its root while the tile has
 nothing to do.
 
-![Routed top level of release 1.2: eight tiles in two rows, the cache SRAMs in the spine](doc/images/zrop_eco_routed.png)
+![Routed top level of the folded sources: eight tiles in two rows, the cache SRAMs in the spine](doc/images/zrop_routed.png)
 
-The picture is the routed top of release 1.2 (run 029), drawn at commit
-43bc3ce. The ECO's cells are drawn in red in
-[doc/images/eco_top.png](doc/images/eco_top.png) and in the pictures of the
-specification's section on the ECO.
+The picture is the routed top of run 034, built and signed off from commit
+101e4a2 and drawn by `make readme-picture`. Release 1.2's ECO'd top is in
+[doc/images/zrop_eco_routed.png](doc/images/zrop_eco_routed.png), with the
+ECO's cells in red in [doc/images/eco_top.png](doc/images/eco_top.png).
 
-**Status: between releases 1.2 and 2.0.** Release 1.2 is commit 43bc3ce,
-signed off at the tile and at the ECO'd top: from a fresh clone with an empty
-build folder, `make signoff SIGNOFF_FLAGS=--release` ended SIGNOFF PASS for
-`zrop_tile` (28 checks) and `zrop_eco` (31 checks) with the release bars, and
-every own check passed (run 030). Release 1.1 is commit cf9dd96 (run 027) and
-release 1.0 commit 2a50037 (run 022). To rebuild any of them, clone its commit
-beside the lock with an empty build folder and run `make signoff
-SIGNOFF_FLAGS=--release`; each commit's `runs/signoff.csv` holds the figures
-that its release bars compare with. The figures below are release 1.2's.
+**Status: between releases 1.2 and 2.0; the sources are signed off at commit
+101e4a2.** From a fresh clone with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt both levels from the sources through the
+project's flow and ended SIGNOFF PASS for `zrop_tile` (27 checks) and `zrop`
+(29 checks), and every own check, the assertion bench and the proofs passed
+(run 034, 67 minutes). Nothing stands in `signoff/pending`. The figures below
+are that run's unless a column says otherwise. The run recorded its figures
+in `runs/signoff.csv`; the release bars (`--release`) were not applied.
 
-Release 1.2 added `SAMPLES_PASSED` (APB offset 0x24), the number of samples
-that passed the depth test, for occlusion queries, as a functional ECO on the
-routed top of release 1.1. From commit 17b52f6 on, the sources hold release
-1.2's design: the ECO's patch stands in `rtl/`, `model/` and `tb/`, and the ECO
-stage, its configuration `zrop_eco` and their make targets have left the
-checkout. `make signoff` signs off both levels from these sources through the
-project's own flow at 889 ps. It has not been run on them, so this checkout
-has no sign-off figures of its own, and the top that it builds is not the
-ECO'd top of release 1.2 (its placement, clock tree and scan order are the
-flow's). Nothing stands in `signoff/pending`.
+The sources hold release 1.2's design, `SAMPLES_PASSED` at APB offset 0x24
+included. Release 1.2 itself is commit 43bc3ce, signed off at the tile and at
+the ECO'd top with the release bars (run 030); release 1.1 is commit cf9dd96
+(run 027) and release 1.0 commit 2a50037 (run 022). To rebuild any of them,
+clone its commit beside the lock with an empty build folder and run `make
+signoff SIGNOFF_FLAGS=--release`. The top built here is not release 1.2's
+ECO'd top: its placement, clock tree and scan order are the flow's. `eco/`
+keeps the scripts and patch of release 1.2's ECO, which ran on release 1.1's
+routed top. No make file of this checkout includes them and CI does not run
+them; they run at commit 43bc3ce, whose Makefile does.
 
-The next release, 2.0, is the block at 1.25 GHz (800 ps). Its testbench will
-be held fixed while the design is pushed, so it was made sound first (run
-031). Every run that sign-off takes was run as sign-off gives it and at seeds
-1 to 20, at 889 and at 800 ps: 456 of those 504 runs passed before, among
-them `random` at sign-off's own seed at 800 ps, and all 504 pass at commit
-5873dee. At seeds 21 to 100, 1,941 of 1,944 pass, and the three that fail
-(`planes` seed 99 at both periods, `random` seed 58 at 800 ps) are listed
-under Open items. No failure was a fault of the
-design, and the RTL is unchanged. The interface specification's sections
-Latency and Resets were corrected where their counts and timing were
-incomplete, with the reasons, and the testbench follows them. Draws of mutants
-at other seeds, and the counter's proofs, are in run 032.
+The top's flow frees `scan_en` from the case analysis of sign-off's modes and
+closes its tree at 889 ps: 300 ps at the port, each tile pin within the
+tile's 550 ps, and the `pclk` registers timed from `pclk`
+(`constraints/zrop_flow.sdc`). Sign-off holds `scan_en` constant in both
+modes, so the flat timing check reports it: setup +50.1 ps at SS, hold +12.6
+ps at FF, and 192.3 to 219.2 ps of wire from the port to each tile against
+250 ps (runs 033 and 034).
 
-`.ci/run` passed on a clean clone of commit 5873dee with an empty HOME in
-475 s (7.9 minutes), with the folded testbench as the bench and the fourteen
-proofs of `make survivor-proofs`. Commits after 5873dee add records and
-documents only.
+The next release, 2.0, is the block at 1.25 GHz (800 ps). Its testbench is
+held fixed while the design is pushed, so it was made sound first (run 031):
+all twelve sign-off runs pass at seeds 1 to 20 at 889 and 800 ps, and 1,941
+of 1,944 at seeds 21 to 100 (the three misses are under Open items). Commit
+4a1d474 corrects the testbench's `res_ready` history index, which a 12-bit
+cast left negative for half of every 4,096-edge window: Verilator wrapped it,
+and the project's simulator, which follows the language standard, missed held
+result ports there and failed `random` at seeds 1 to 5. Verilator's results,
+which sign-off uses, are unchanged. Commits bcb535f and 4e434f9 add the
+checks that catch the top's new survivors 9 and 104 (run 035); `misses` and
+`backpressure`, the runs that they change, pass at seeds 1 to 20 at both
+periods. These three commits change the testbench and documents alone, so
+run 034's layout and timing figures stand for them, and sign-off's bench and
+mutant checks were run again on them (run 035).
+
+The interface specification, the specification and the integration notes
+state the order of a command against a miss in progress, that both resets
+together count as a power-up and are allowed only with the memory controller
+reset too, and seventeen rules that a reader had to guess (commit 531941d).
+
+`.ci/run` passed on a clean clone of commit 51e536f with an empty HOME in 436
+s (7.3 minutes) on an idle machine. Commits after 51e536f change the README
+only.
 
 ## Targets and results
 
-Release 1.2 keeps the tile and the outline of release 1.1, so the tile's
-figures and the die are unchanged. Its top's figures come from the ECO'd
-top.
+The tile is that of releases 1.0 to 1.2 (final netlist MD5 `e18b89bf182f`),
+and the top keeps release 1.1's outline. The column of release 1.2 gives its
+ECO'd top.
 
-| Target | Specification | Release 1.1 (run 026) | Release 1.2 (runs 029 and 030) |
+| Target | Specification | Release 1.2 (runs 029 and 030) | Sources at 101e4a2 (run 034) |
 |---|---|---|---|
 | Throughput on hits | 16 samples per cycle | 16.0 | 16.0 |
 | Hit latency | at most 16 cycles | 13 to 15 cycles, the longest of each run | 13 to 15 cycles |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty, mode `func` | met | tile +26.9 ps, top +6.4 ps | tile +26.9 ps, top +6.9 ps |
-| Setup at SS, mode `shift` (10 ns) | met | tile +9,137.9 ps, top +7,803.9 ps | tile +9,137.9 ps, top +7,799.9 ps |
-| Hold at FF, 8 ps uncertainty, both modes | met | tile +8.4 ps, top +10.9 ps | tile +8.4 ps, top +12.0 ps |
-| Flat timing across both levels | met | setup +12.4 ps at SS, hold +6.9 ps at FF, both modes | setup +12.3 ps at SS, hold +6.9 ps at FF, both modes |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty, mode `func` | met | tile +26.9 ps, top +6.9 ps | tile +26.9 ps, top +32.2 ps |
+| Setup at SS, mode `shift` (10 ns) | met | tile +9,137.9 ps, top +7,799.9 ps | tile +9,137.9 ps, top +7,797.2 ps |
+| Hold at FF, 8 ps uncertainty, both modes | met | tile +8.4 ps, top +12.0 ps | tile +8.4 ps, top +11.7 ps |
+| Flat timing across both levels | met | setup +12.3 ps at SS, hold +6.9 ps at FF, both modes | setup +31.8 ps at SS, hold +6.9 ps at FF, both modes |
+| `scan_en` at the top, flat timing with it freed | tile pins within 550 ps | not timed | setup +50.1 ps at SS, hold +12.6 ps at FF, port to tiles 192.3 to 219.2 ps (limit 250) |
 | Tile outline at 58% | 6,300 to 6,650 um2 | 95.04 x 68.04 um (6,466.5 um2), 58.0% routed | the same |
-| Top outline about 1.6:1 at 52% | 140,000 to 149,500 um2 | 476.28 x 298.62 um (142,227 um2, 1.59:1), 52.0% routed | the same outline, kept by `[frozen]`, 52.1% routed |
-| Cells added by the ECO | at most 2,000 | -- | 1,013 (242 removed, none resized or moved, 2,189 nets rerouted) |
+| Top outline about 1.6:1 at 52% | 140,000 to 149,500 um2 | 476.28 x 298.62 um (142,227 um2, 1.59:1), 52.1% routed | the same outline, 52.0% routed |
+| Cells added by the ECO | at most 2,000 | 1,013 (242 removed, none resized or moved, 2,189 nets rerouted) | -- |
 | Channels between tiles | at most 10 um | 8.64 um | 8.64 um |
 | Layers | tile M1 to M6, top signals to M7, power M8 and M9 | as specified | as specified |
-| SLVT share | at most 28% | 13.0% over both levels | 13.0% over both levels |
-| Flops behind clock gates | at least 90% | 97.9% | 97.9% |
-| Idle power | at most 15% of full load | 8.1% | 8.2% |
-| Quarter-rate power | at most 40% of full load | 37.7% | 37.7% |
+| SLVT share | at most 28% | 13.0% over both levels | 13.2% over both levels |
+| Flops behind clock gates | at least 90% | 97.9% | 98.3% |
+| Idle power | at most 15% of full load | 8.2% | 7.3% |
+| Quarter-rate power | at most 40% of full load | 37.7% | 37.1% |
 | Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.28% / 0.27%, top 1.11% / 1.12% (VDD / VSS) | tile the same, top 1.11% / 1.12% |
-| Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.7% and 99.6% | top 99.8% and 99.6% |
-| Mutants | 26 of 30, and 14 of 20 in control | tile 29 and 16, top 29 and 20 | tile 29 and 16, top 29 and 20 |
-| Longest scan chain | | 4,126 flops | 4,177 flops (chain 0) |
+| Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.8% and 99.6% | the same |
+| Mutants | 26 of 30, and 14 of 20 in control | tile 29 and 16, top 29 and 20 | tile 29 and 16, top 28 and 19; with the bench of 5fe099f, top 29 and 20 (run 035) |
+| Longest scan chain | | 4,177 flops (chain 0) | 4,177 flops (chain 0) |
 
 Power and IR figures come from both levels' final netlists with extracted
 wires. Setup and hold are sign-off's, flat timing, SLVT, gating and the power
@@ -92,17 +106,16 @@ typical-only views (SRAM power and the paths that touch the SRAMs) are
 estimates.
 
 Power by level at the typical corner, standard cells, over each run's window
-(runs 026 and 030, generated by `scripts/power_ratios.tcl`):
+(runs 030 and 034, generated by `scripts/power_ratios.tcl`):
 
 | Level | Idle (mW) | Quarter rate (mW) | Full load (mW) | SRAMs, estimate (mW) | Idle / full | Quarter / full |
 |---|---|---|---|---|---|---|
 | One tile (mean) | 0.145 | 2.548 | 7.474 | none | 1.9% | 34.1% |
 | Eight tiles | 1.163 | 20.386 | 59.791 | none | 1.9% | 34.1% |
-| Top's own logic | 4.858 | 7.536 | 14.365 | 31.5 to 31.7 | 33.8% | 52.5% |
-| Whole block, release 1.1 | 6.021 | 27.922 | 74.155 | 31.5 to 31.7 | 8.1% (limit 15%) | 37.7% (limit 40%) |
-| Whole block, release 1.0 | 5.896 | 28.878 | 77.729 | 31.5 to 31.7 | 7.6% | 37.2% |
 | Top's own logic, release 1.2 | 4.935 | 7.692 | 14.639 | 31.5 to 31.7 | 33.7% | 52.5% |
 | Whole block, release 1.2 (run 030) | 6.098 | 28.078 | 74.430 | 31.5 to 31.7 | 8.2% (limit 15%) | 37.7% (limit 40%) |
+| Top's own logic, run 034 | 4.194 | 6.869 | 13.703 | 31.5 to 31.7 | 30.6% | 50.1% |
+| Whole block, run 034 | 5.357 | 27.255 | 73.494 | 31.5 to 31.7 | 7.3% (limit 15%) | 37.1% (limit 40%) |
 
 Cells of each level (final netlists; cells count without taps, fill and
 decap):
@@ -110,34 +123,33 @@ decap):
 | Level | Taps | Buffers | Flops | Other logic | Cells |
 |---|---|---|---|---|---|
 | Tile (each of eight) | 980 | 2,004 | 2,934 | 20,423 | 25,361 |
-| Top's own, release 1.0 | 15,171 | 42,038 | 13,754 | 22,513 | 78,305 |
 | Top's own, release 1.1 | 14,797 | 9,749 | 13,754 | 25,869 | 49,372 |
-| All, release 1.1 | 22,637 | 25,781 | 37,226 | 189,253 | 252,260 |
 | Top's own, release 1.2 | 14,797 | 10,166 | 13,805 | 26,172 | 50,143 |
 | All, release 1.2 | 22,637 | 26,198 | 37,277 | 189,556 | 253,031 |
+| Top's own, run 034 | 14,797 | 10,376 | 13,805 | 25,303 | 49,484 |
+| All, run 034 | 22,637 | 26,408 | 37,277 | 188,687 | 252,372 |
 
-The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,000 =
-219,856). Buffers of the top by cause, before and after, are in run 025: the
-router's noise cures, the repairs that timing-driven placement kept, the
-`scan_en` tree timed at 889 ps and scan links across the leaves of the clock
-tree made most of them. Of the 9,749 left, 3,306 come from hold repair, 1,182
-are port buffers and 985 are in the clock tree. The ECO of release 1.2 adds 437 buffers (355 beside start
-registers that its copied logic reads, 77 from its repair and 5 in its clock
-subtrees) and sweeps 20, so the top holds 10,166.
+The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,349 =
+220,205). Buffers of the top by cause are in run 025 (release 1.0 held
+42,038) and run 033. Of run 034's 10,376, 1,671 are in the clock tree, 3,184
+come from hold repair, 1,183 are port buffers and 634 drive `scan_en`. The
+tree builder placed 1,671 clock buffers where the same sources with
+`scan_en` held got 935; a tree built on run 034's placement with `scan_en`
+held got the same 1,647 on `clk`, so the difference comes with the placement
+(run 033). Idle power still fell, by 0.66 mW in the top's own logic.
 
 ## Open items
 
-- The folded sources are not signed off. `make signoff` rebuilds both levels
-  from them through the project's flow and has not been run in this checkout.
-  Release 1.2 is signed off only as built at 43bc3ce.
-- Release 1.2 was an ECO on release 1.1, so the aims that release 1.1 missed
-  stand as they were, while every limit of the specification holds. Idle
-  power is 8.2% of full load against the aim of 5%, quarter rate 37.7%
-  against 35%, and hold repair of release 1.1 left 3,306 buffers against
-  3,000. The top's unit clock gates (merged in 208b08a and taken out in
-  6142e96, review findings U1 to U4) missed setup on the `zcull_ready` load
-  enables in every layout tried (run 025). U1, the `mem_` port stages' gates
-  enabled from ready and valid inputs, stands as in release 1.0.
+- Aims missed while every limit of the specification holds (run 034): idle
+  power is 7.3% of full load against the aim of 5%, quarter rate 37.1%
+  against 35%, and hold repair left 3,184 buffers against 3,000. The top's
+  unit clock gates (merged in 208b08a and taken out in 6142e96, review
+  findings U1 to U4) missed setup on the `zcull_ready` load enables in every
+  layout tried (run 025). U1, the `mem_` port stages' gates enabled from ready
+  and valid inputs, stands as in release 1.0.
+- Run 034 recorded its figures but did not apply the release bars
+  (`--release`), so it is no release. The views delivered with a release are
+  release 1.2's, from 43bc3ce.
 - The ECO of release 1.2 was not a minimal patch. It copied the whole fan-in
   cones of the 99 changed registers, 522 gates, and put 355 buffers on the
   start registers that those cones read, where the function changed only one
@@ -154,9 +166,17 @@ subtrees) and sweeps 20, so the top holds 10,166.
   (31.55 mW against 31.67 mW at full load); the specification's ratios count
   standard cells only. All SRAM figures rest on typical-only views and are
   estimates.
-- Mutant survivors in sign-off's draw, as in release 1.1: tile 27 and 94
-  (proved unobservable by `tests/proofs/`), 96, 101 and 106 (caught by `make
-  bench-assertions`), top 1 (proved by `tests/proofs/survivor_bit42.py`).
+- Mutant survivors in sign-off's draw: tile 27 and 94 (proved unobservable
+  by `tests/proofs/`), 96, 101 and 106 (caught by `make bench-assertions`),
+  as in release 1.1; top 1 (proved by `tests/proofs/survivor_bit42.py`). The
+  top's draw moved with its RTL, and run 034 left two new survivors there:
+  9 (bit 6 of `line_tag[i]` inverted in `u_tile3.u_tags.line_match`) and 104
+  (`u_evict.wr_full` stuck at 1 in `u_evict.wr_enable`). The testbench now
+  catches both (commits bcb535f and 4e434f9, run 035): `misses` counts each
+  tile's reads of sixteen new lines after an invalidate, and `backpressure`
+  raises every ready only after its valid for one stretch, as the interface
+  specification now allows. Sign-off's own draw at commit 5fe099f catches
+  29 of 30 and 20 of 20 at the top, with survivor 1 left.
 - Draws at other seeds (run 032): before this work the draws at seed 2 and 3
   caught 23 and 25 of 30 at the top and 28 and 21 at the tile (bar 26); after
   it they catch 26 and 27 at the top and 29 and 24 at the tile, with every
@@ -205,7 +225,10 @@ subtrees) and sweeps 20, so the top holds 10,166.
 committed). For release 1.2 they were built at commit 43bc3ce from the release
 build of run 030, and `make views-check` matched sign-off's worst setup at SS
 and hold at FF in both modes at both levels, to 0.1 ps (top +6.9 and +12.0 ps
-in `func`).
+in `func`). From run 034's build at 101e4a2 they were built too: `make
+views-check` matched setup at both levels and the tile's hold exactly, and
+read the top's hold at FF 0.9 ps better than sign-off (+12.6 against +11.7 ps
+in both modes), within the check's tolerance of 1 ps.
 
 | View | Files | Notes |
 |---|---|---|
