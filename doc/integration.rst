@@ -57,8 +57,9 @@ Power-up
 
 Both clocks must run while either reset is asserted, because the resets are
 synchronous behind their synchronizers. At power-up you assert ``rst_n`` and
-``presetn`` together and keep both low together for at least four ``pclk``
-cycles, so that the count of owed beats is cleared. The interface specification
+``presetn`` together and keep both low together for at least four cycles of
+the slower clock, so that the count of owed beats and both sides of the
+register handshake are cleared. The interface specification
 (section Resets) gives the shortest pulse of each reset and the edges at which
 the block takes a core reset, which hold for a short reset as well.
 

@@ -442,8 +442,10 @@ APB3 on ``pclk``: ``apb_addr`` (8 bits), ``apb_sel``, ``apb_enable``,
 ``apb_write``, ``apb_wdata`` (32), ``apb_rdata`` (32), ``apb_ready``,
 ``apb_slverr``. Every register lives in the core domain, so an access takes
 several ``pclk`` cycles while a request crosses to ``clk`` and the answer
-returns. While the core is in reset every access ends at once with
-``apb_slverr`` = 1, and a write has no effect.
+returns. An access that ends with ``apb_slverr`` = 1 has no effect. While the
+core is in reset every access ends with the error, at once if the block has not
+yet passed it to the core and otherwise when the core answers it (section
+Resets gives the edges).
 
 .. list-table::
    :header-rows: 1
@@ -629,28 +631,43 @@ through the synchronizer.
 
 An APB reset alone (``presetn`` low) resets the APB interface only. The core
 keeps running on the configuration it holds, the counters keep their values
-and go on counting, and an access in progress is abandoned. Hold ``presetn``
-low for at least two ``pclk`` cycles. A shorter pulse is taken whole or
+and go on counting, and an access in progress is abandoned. If that access had
+already been passed to the core, the core still decides it, and the block
+passes on no new access until the core has answered. Hold ``presetn`` low for
+at least two ``pclk`` cycles. A shorter pulse is taken whole or
 ignored.
 
 Assert both resets together only at power-up or with the memory controller
 reset with them, because that clears the count of read beats owed, and the
-controller must then owe none.
+controller must then owe none. Each time, keep both low together for at least
+four cycles of the slower clock, so that both sides of the register handshake
+are cleared too. A shorter overlap can clear a request on one side and not on
+the other, and the next access can then take a stale answer.
 
-An APB access during a core reset ends with ``apb_slverr`` = 1 in the next
-``pclk`` cycle if the block first samples ``apb_sel`` and ``apb_enable`` both
-high for it at or after the third ``pclk`` edge after ``rst_n`` falls. An access
-that comes earlier ends with the error by the fourth ``pclk`` edge after ``clk``
-edge 4, at which the core starts to hold APB requests. After ``rst_n`` rises, an
-access can still end with the error if the block first samples ``apb_sel`` and
-``apb_enable`` both high for it at or before the second ``pclk`` edge after the
-rise. For a reset of three edges or fewer, count those two edges from ``clk``
-edge 4 instead. A later access completes without the error, but it waits while
-the core holds requests. The core holds them until edge L + 7, and the APB side
-sees the release through two ``pclk`` flops, so a waiting access reaches the
-core at the third ``pclk`` edge after edge L + 7. These counts hold for any
-ratio of the clocks, and each can be one ``pclk`` edge longer when its signal
-changes at a ``pclk`` edge.
+An access that ends with ``apb_slverr`` = 1 has no effect. An access that ends
+without it was carried out by the core and returns the data of its own
+register. Around a core reset the block refuses an access at one of two points.
+It refuses an access at once, without passing it to the core, if it first
+samples ``apb_sel`` and ``apb_enable`` both high for it at or after the third
+``pclk`` edge after ``rst_n`` falls and at or before the second ``pclk`` edge
+after ``rst_n`` rises. Such an access ends with the error in the next ``pclk``
+cycle. Every other access is passed to the core, at the edge that first
+samples it unless it waits as described below, and the core decides it at the
+fourth ``clk`` edge after the edge that passed it. The core
+refuses an access that it decides at edges 4 to L + 7, while its registers are
+in reset or still hold requests, and carries out one that it decides earlier or
+later. The access ends
+at the fourth ``pclk`` edge after the core decides it, with the error if the
+core refused it.
+
+An access can therefore end with the error only if the block first samples it
+at or before the second ``pclk`` edge after the rise. For a reset of three edges
+or fewer, count those two edges from ``clk`` edge 4 instead. A later access
+completes without the error, but it waits while the core holds requests. The
+core holds them until edge L + 7, and the APB side sees the release through two
+``pclk`` flops, so a waiting access reaches the core at the third ``pclk`` edge
+after edge L + 7. These counts hold for any ratio of the clocks, and each can be
+one edge longer when its signal changes at an edge of the clock that samples it.
 
 Tile boundary
 -------------

@@ -272,10 +272,16 @@ alone could match again.
 
 An APB reset alone resets the APB interface. The core keeps running on the
 configuration it holds. The registers are in the core domain behind a request
-and acknowledge handshake. Besides that handshake, each domain sees the reset
-of the other through a two-flop synchronizer, so that the APB side can answer
-with an error during a core reset and the core can clear the count of owed
-beats.
+and acknowledge handshake, which only the reset of both sides clears, so that
+neither reset alone breaks an exchange. The core decides every request that
+reaches it. It carries the request out, or refuses it with an error while its
+registers are in reset or still hold requests and changes nothing, and answers
+either way. The APB
+side ends a raised request only on that answer, so both sides agree on every
+access for any ratio of the clocks. Besides the handshake, each domain sees the
+reset of the other through a two-flop synchronizer, so that the APB side can
+refuse an access during a core reset before it reaches the core, and the core
+can clear the count of owed beats.
 
 Every pipeline register is loaded under its stage's valid, so that synthesis
 infers the clock gates, one gate for up to 64 register bits of one enable.

@@ -793,6 +793,7 @@ module zrop (
   zrop_registers u_registers (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .link_rst_n     (account_rst_n),
     .request        (request),
     .request_index  (request_index),
     .request_write  (request_write),

@@ -44,6 +44,8 @@ module zrop_apb (
   logic         raise;
   logic         answered;
   logic         refused;
+  logic         link_rst_n;
+  logic         free;
 
   // Register the bus
   always_ff @(posedge pclk) begin
@@ -99,21 +101,24 @@ module zrop_apb (
   assign mapped = (addr_seen[1:0] == 2'b00) & (addr_seen[7:2] <= 6'd9);
 
   // Run the four-phase request
-  // A request rises only while the acknowledge of the one before is low, so a reset on either side
-  // leaves no stale acknowledge. The synchronized rst_n pin refuses an access, while the blocked
-  // flag, which outlasts the core reset by a few cycles, only delays it. A request already up is
-  // refused on the flag, which also covers a core reset too short to reach the pin synchronizer.
+  // Only the core decides an access that reaches it: it carries it out, or refuses it in reset and
+  // changes nothing, and answers either way. A raised request therefore ends only on its own
+  // acknowledge, and a new one rises only once the last acknowledge is low. The request flop sees
+  // only the reset of both sides, as the core's side of the exchange does, so an APB reset alone
+  // leaves an abandoned request up until the core answers it. The synchronized rst_n pin refuses an
+  // access before it is raised, and the blocked flag, which outlasts the core reset by a few cycles,
+  // only delays it.
+  assign link_rst_n = rst_n | core_rst_n;
   assign answered = (state == WAIT_ACK) & acknowledge_sync;
   assign refused = ((state == IDLE) & start & (~mapped | ~core_rst_n))
-                 | ((state == WAIT_LOW) & ~core_rst_n)
-                 | ((state == WAIT_ACK) & ~acknowledge_sync & blocked_sync);
-  assign raise = ((state == IDLE) & start & mapped & core_rst_n & ~blocked_sync & ~acknowledge_sync)
-               | ((state == WAIT_LOW) & core_rst_n & ~blocked_sync & ~acknowledge_sync);
+                 | ((state == WAIT_LOW) & ~core_rst_n);
+  assign free = ~request & ~acknowledge_sync & ~blocked_sync & core_rst_n;
+  assign raise = ((state == IDLE) & start & mapped & free)
+               | ((state == WAIT_LOW) & free);
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       state <= IDLE;
-      request <= 1'b0;
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
     end else begin
@@ -122,17 +127,22 @@ module zrop_apb (
         apb_slverr <= answered ? response_error : 1'b1;
       end
       if (raise) begin
-        request <= 1'b1;
-      end else if (answered || refused) begin
-        request <= 1'b0;
-      end
-      if (raise) begin
         state <= WAIT_ACK;
       end else if (answered || refused) begin
         state <= IDLE;
       end else if (state == IDLE && start) begin
         state <= WAIT_LOW;
       end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!link_rst_n) begin
+      request <= 1'b0;
+    end else if (raise) begin
+      request <= 1'b1;
+    end else if (acknowledge_sync) begin
+      request <= 1'b0;
     end
   end
 

@@ -3,6 +3,7 @@
 module zrop_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_rst_n,
 
   input  logic        request,
   input  logic [3:0]  request_index,
@@ -41,9 +42,11 @@ module zrop_registers (
   localparam logic [3:0] SAMPLES_PASSED = 4'd9;
 
   logic        request_sync;
-  logic        armed;
+  logic        running;
   logic        start;
   logic        pending;
+  logic        refuse;
+  logic        take;
   logic [3:0]  index;
   logic        write;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -76,28 +79,41 @@ module zrop_registers (
     .sync_out (request_sync)
   );
 
-  // Arm after the request is seen low
-  // A request raised before a core reset is left to the APB side, which ends it with an error
-  // when it sees the blocked flag, so it is never carried out after the reset.
-  assign start = armed & request_sync & ~acknowledge & ~pending;
+  // Decide each request once, in or out of reset
+  // The exchange sees only the reset of both sides, so that a core or APB reset alone leaves it
+  // whole. The core decides a request at the edge after its start, with pending high. It refuses
+  // the request with the error and changes nothing while its registers are in reset or still
+  // hold requests, because the registered idle terms of STATUS are not valid until then, and
+  // carries it out otherwise. It answers either way, and the APB side ends a raised request only
+  // on this answer, so both sides agree on every access for any ratio of the clocks.
+  assign start = request_sync & ~acknowledge & ~pending;
+  assign refuse = ~rst_n | blocked;
+  assign take = pending & ~refuse;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-      blocked <= 1'b1;
+    if (!link_rst_n) begin
       pending <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      if (!request_sync) begin
-        armed <= 1'b1;
-      end
-      blocked <= ~armed;
       pending <= start;
       if (pending) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Hold new requests from the reset until two edges after it
+  // The APB side raises no request while it sees the flag, so that an access which comes after
+  // the reset waits for the core instead of being refused.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      blocked <= 1'b1;
+    end else begin
+      running <= 1'b1;
+      blocked <= ~running;
     end
   end
 
@@ -123,7 +139,7 @@ module zrop_registers (
     end else begin
       ctl_flush <= 1'b0;
       ctl_invalidate <= 1'b0;
-      if (pending && write) begin
+      if (take && write) begin
         case (index)
           CONTROL: bound_enable <= wdata[0];
           BASE: base <= wdata[31:11];
@@ -157,8 +173,8 @@ module zrop_registers (
 
   always_ff @(posedge clk) begin
     if (pending) begin
-      response_data <= write ? 32'b0 : read_data;
-      response_error <= command_error;
+      response_data <= (write || refuse) ? 32'b0 : read_data;
+      response_error <= command_error | refuse;
     end
   end
 

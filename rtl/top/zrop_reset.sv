@@ -55,6 +55,8 @@ module zrop_reset (
   end
 
   // Combine both resets
+  // Only the reset of both sides clears the count of beats owed and the core's side of the
+  // register exchange, since each outlasts a reset of either side alone.
   always_ff @(posedge clk) begin
     account_rst_n <= core_sync_n | apb_in_core_n;
   end

@@ -41,6 +41,7 @@ module passed_enable_miter #(
   zrop_registers gold (
     .clk            (clk),
     .rst_n          (rst_n),
+    .link_rst_n     (rst_n),
     .request        (request),
     .request_index  (request_index),
     .request_write  (request_write),
@@ -68,6 +69,7 @@ module passed_enable_miter #(
   zrop_registers_changed changed (
     .clk            (clk),
     .rst_n          (rst_n),
+    .link_rst_n     (rst_n),
     .request        (request),
     .request_index  (request_index),
     .request_write  (request_write),
@@ -106,7 +108,7 @@ module passed_enable_miter #(
         assume (!rst_n);
       assume (changed.u_request_sync.stage1 == gold.u_request_sync.stage1);
       assume (changed.u_request_sync.stage2 == gold.u_request_sync.stage2);
-      assume (changed.armed == gold.armed);
+      assume (changed.running == gold.running);
       assume (changed.blocked == gold.blocked);
       assume (changed.pending == gold.pending);
       assume (changed.acknowledge == gold.acknowledge);
@@ -154,7 +156,7 @@ module passed_enable_miter #(
     if (STRENGTHEN) begin
       state_request_sync: assert (changed.u_request_sync.stage1 == gold.u_request_sync.stage1
                                   && changed.u_request_sync.stage2 == gold.u_request_sync.stage2);
-      state_handshake: assert (changed.armed == gold.armed && changed.blocked == gold.blocked
+      state_handshake: assert (changed.running == gold.running && changed.blocked == gold.blocked
                                && changed.pending == gold.pending && changed.acknowledge == gold.acknowledge);
       state_request: assert (changed.index == gold.index && changed.write == gold.write
                              && changed.wdata == gold.wdata);

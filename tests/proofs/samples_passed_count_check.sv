@@ -36,6 +36,7 @@ module samples_passed_counter_check (
   zrop_registers registers (
     .clk            (clk),
     .rst_n          (rst_n),
+    .link_rst_n     (rst_n),
     .request        (request),
     .request_index  (request_index),
     .request_write  (request_write),
@@ -154,6 +155,7 @@ module samples_passed_path_check #(
   zrop_registers registers (
     .clk            (clk),
     .rst_n          (rst_n),
+    .link_rst_n     (rst_n),
     .request        (request),
     .request_index  (request_index),
     .request_write  (request_write),

@@ -74,6 +74,7 @@ module samples_passed_idle_check #(
   zrop_registers registers (
     .clk            (clk),
     .rst_n          (rst_n),
+    .link_rst_n     (rst_n),
     .request        (request),
     .request_index  (request_index),
     .request_write  (request_write),
