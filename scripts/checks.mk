@@ -137,14 +137,14 @@ $(PROOF_VENV)/packages.txt: tests/proofs/requirements.txt
 	$(PROOF_PYTHON) -m pip install --quiet --disable-pip-version-check -r $<
 	$(PROOF_PYTHON) -m pip freeze --disable-pip-version-check > $@
 
-# Mutant survivor proofs and the samples-passed proofs
-# Each proof fails unless it first refutes its planted control changes. Yosys, sby and Yices come
-# from the machine, and a proof that can't find one fails.
+# Mutant survivor proofs, the samples-passed proofs and the APB exchange proof
+# Each proof fails unless it first refutes its planted control changes. Yosys, sby, ABC and Yices
+# come from the machine, and a proof that can't find one fails.
 SURVIVOR_PROOFS ?= tests/proofs/survivor_bit42.py tests/proofs/survivor_queue_pointer.py tests/proofs/survivor_lzc_count.py \
   tests/proofs/survivor_eval_step.py tests/proofs/survivor_fraction_count.py tests/proofs/survivor_floor_mark.py \
   tests/proofs/survivor_evict_word.py tests/proofs/survivor_read_data.py tests/proofs/survivor_passed_enable.py \
   tests/proofs/survivor_apb_slverr.py tests/proofs/survivor_root_enable.py tests/proofs/survivor_evict_grant.py \
-  tests/proofs/samples_passed_count.py tests/proofs/samples_passed_idle.py
+  tests/proofs/samples_passed_count.py tests/proofs/samples_passed_idle.py tests/proofs/apb_exchange.py
 
 survivor-proofs: $(PROOF_VENV)/packages.txt
 	@status=0; \
