@@ -82,7 +82,7 @@
       "+test=misses",
       "+test=functions",
       "+test=planes",
-      "+test=apb",
+      "+test=apb +then=apb_core_reset",
       "+test=core_reset",
       "+test=apb_reset +then=wake",
       "+test=backpressure",

@@ -15,6 +15,10 @@ module zrop_tb;
   localparam int QUIET_LIMIT = 60000;
   localparam int BOUND_QUIET_EDGES = 64;
 
+  // Rated pclk period, and the one near the clk period that apb_core_reset also runs at
+  localparam int PCLK_RATED_PS = 5000;
+  localparam int PCLK_NEAR_CLK_PS = 1013;
+
   // A rectangle of 4x4 regions fills every tile's 16 cache lines exactly
   localparam int AREA_X = 1024;
   localparam int AREA_Y = 512;
@@ -166,6 +170,9 @@ module zrop_tb;
   string test_name;
   int unsigned seed;
   real period_ns;
+  int pclk_period_ps;
+  int pclk_shift_ps;
+  int watchdog_extra_us = 0;
   zrop_traffic traffic;
   zrop_scoreboard sb;
   zrop_random random;
@@ -278,12 +285,26 @@ module zrop_tb;
     end
   end
 
+  // Keep the specified pclk waveform at the rated period. A test can set another period, which takes
+  // effect from the next low phase, and a shift stretches one low phase, which moves pclk against clk.
   initial begin
+    int shift_ps;
     pclk = 1'b0;
+    pclk_shift_ps = 0;
+    pclk_period_ps = PCLK_RATED_PS;
     #1300ps;
     forever begin
-      #2500ps pclk = 1'b1;
-      #2500ps pclk = 1'b0;
+      if (pclk_period_ps == PCLK_RATED_PS && pclk_shift_ps == 0) begin
+        #2500ps pclk = 1'b1;
+        #2500ps pclk = 1'b0;
+      end else begin
+        shift_ps = pclk_shift_ps;
+        pclk_shift_ps = 0;
+        wait_ps(pclk_period_ps - pclk_period_ps / 2 + shift_ps);
+        pclk = 1'b1;
+        wait_ps(pclk_period_ps / 2);
+        pclk = 1'b0;
+      end
     end
   end
 
@@ -2122,6 +2143,547 @@ module zrop_tb;
     wait_results("apb reset");
   endtask
 
+  // APB accesses around a core reset
+
+  typedef struct packed {
+    logic        write;
+    logic [7:0]  address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic        slverr;
+    logic [63:0] access_ps;
+    logic [63:0] ready_ps;
+  } apb_access_t;
+
+  // Accesses of one reset, the reads after every window from apb_window_finals on
+  apb_access_t apb_window_plan[$];
+  apb_access_t apb_window_log[$];
+  int apb_window_finals;
+
+  // Edges of the reset, in ps
+  longint apb_window_fall_ps;
+  longint apb_window_first_edge_ps;
+  longint apb_window_edge4_ps;
+  longint apb_window_run_ps;
+  int apb_window_low_edges;
+
+  // Registers before the reset, and whether misses are held in the tiles
+  bit apb_window_held;
+  logic apb_window_control_before;
+  logic [31:0] apb_window_base_before;
+  logic [1:0] apb_window_busy_before;
+
+  int apb_window_phase_jitter;
+  int apb_window_fall_jitter;
+
+  // Outcomes of the accesses in the windows
+  int apb_window_resets;
+  int apb_window_refused;
+  int apb_window_before;
+  int apb_window_after;
+  int apb_window_commands_after;
+  int apb_window_commands_busy;
+
+  function automatic int clock_ps();
+    return int'(period_ns * 1000.0);
+  endfunction
+
+  // Time since the last rising edge of clk, which rises half a period after time 0 and then once a period
+  function automatic int clock_phase_ps(input longint at_ps);
+    longint offset;
+    offset = (at_ps - longint'(clock_ps()) / 2) % longint'(clock_ps());
+    if (offset < 0) offset += longint'(clock_ps());
+    return int'(offset);
+  endfunction
+
+  task automatic wait_long_ps(input longint amount);
+    while (amount > 4096) begin
+      #4096ps;
+      amount -= 4096;
+    end
+    wait_ps(int'(amount));
+  endtask
+
+  // Phases of pclk against clk at which the resets start, moved by the seed
+  function automatic int pclk_phase_target(input int index);
+    return clock_ps() * (2 * index + 1) / 8 + apb_window_phase_jitter;
+  endfunction
+
+  // Stretch pclk once, so that its next rising edge comes phase_ps after a rising edge of clk
+  task automatic align_pclk(input int phase_ps, output longint edge_ps);
+    longint now;
+    int shift;
+    @(posedge pclk);
+    now = now_ps();
+    shift = (phase_ps - clock_phase_ps(now + longint'(pclk_period_ps))) % clock_ps();
+    if (shift < 0) shift += clock_ps();
+    pclk_shift_ps = shift;
+    edge_ps = now + longint'(pclk_period_ps) + longint'(shift);
+  endtask
+
+  // Place the fall of rst_n about fall_ps after the pclk edge at start_ps, clear of every clk and pclk edge
+  function automatic void plan_fall(input longint start_ps, input int fall_ps, output longint fall_at,
+                                    output longint first_edge);
+    int pclk_offset;
+    fall_at = start_ps + longint'(fall_ps);
+    for (int i = 0; i < 64; i++) begin
+      pclk_offset = int'((fall_at - start_ps) % longint'(pclk_period_ps));
+      if (clock_phase_ps(fall_at) >= 40 && clock_phase_ps(fall_at) <= clock_ps() - 40 && pclk_offset >= 40 &&
+          pclk_offset <= pclk_period_ps - 40)
+        break;
+      fall_at += 37;
+    end
+    first_edge = fall_at + longint'(clock_ps()) - longint'(clock_phase_ps(fall_at));
+  endfunction
+
+  // Number of the first clk edge after the given pclk edge that follows the fall, edge 1 being the first
+  // with rst_n low
+  function automatic int release_edge(input int phase_ps, input int fall_ps, input int access_edge);
+    longint start_ps;
+    longint fall_at;
+    longint first_edge;
+    start_ps = longint'(clock_ps()) / 2 + longint'(phase_ps) + 100 * longint'(clock_ps());
+    plan_fall(start_ps, fall_ps, fall_at, first_edge);
+    return int'((start_ps + longint'(access_edge) * longint'(pclk_period_ps) - first_edge) / longint'(clock_ps())) + 2;
+  endfunction
+
+  // Hold rst_n low at low_edges clk edges from the planned fall
+  task automatic apb_window_reset(input longint fall_delay_ps, input int low_edges);
+    @(posedge pclk);
+    wait_long_ps(fall_delay_ps);
+    rst_n = 1'b0;
+    @(posedge clk);
+    if (now_ps() != apb_window_first_edge_ps)
+      bench_error($sformatf("testbench: clk edge 1 of the reset at %0d ps, planned at %0d ps", now_ps(),
+                            apb_window_first_edge_ps));
+    repeat (low_edges - 1) @(posedge clk);
+    @(negedge clk);
+    #100ps;
+    rst_n = 1'b1;
+  endtask
+
+  function automatic void plan_access(input bit write, input logic [7:0] address, input logic [31:0] wdata);
+    apb_access_t entry;
+    entry = '0;
+    entry.write = write;
+    entry.address = address;
+    entry.wdata = wdata;
+    apb_window_plan.push_back(entry);
+  endfunction
+
+  task automatic apb_window_access(input bit write, input logic [7:0] address, input logic [31:0] wdata);
+    apb_access_t entry;
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    bit abandoned;
+    u_apb.transfer(write, address, wdata, rdata, slverr, cycles, abandoned);
+    entry.write = write;
+    entry.address = address;
+    entry.wdata = wdata;
+    entry.rdata = rdata;
+    entry.slverr = slverr;
+    entry.access_ps = 64'(u_apb.access_edge_ps);
+    entry.ready_ps = 64'(u_apb.ready_edge_ps);
+    apb_window_log.push_back(entry);
+  endtask
+
+  function automatic string register_name(input logic [7:0] address);
+    case (address)
+      REG_CONTROL: return "CONTROL";
+      REG_STATUS: return "STATUS";
+      REG_BASE: return "BASE";
+      REG_PITCH: return "PITCH";
+      REG_COMMAND: return "COMMAND";
+      REG_QUADS: return "QUADS";
+      REG_HITS: return "HITS";
+      REG_MISSES: return "MISSES";
+      REG_EVICTIONS: return "EVICTIONS";
+      REG_SAMPLES_PASSED: return "SAMPLES_PASSED";
+      default: return $sformatf("offset %h", address);
+    endcase
+  endfunction
+
+  function automatic real since_fall_ns(input logic [63:0] at_ps);
+    return real'(longint'(at_ps) - apb_window_fall_ps) / 1000.0;
+  endfunction
+
+  function automatic string apb_window_describe(input int index);
+    apb_access_t entry;
+    string what;
+    entry = apb_window_log[index];
+    if (entry.write) what = $sformatf("write of %h to %s", entry.wdata, register_name(entry.address));
+    else what = $sformatf("read of %s returning %h", register_name(entry.address), entry.rdata);
+    return $sformatf("%s, access phase first sampled at %0.3f ns, apb_ready launched at %0.3f ns, slverr %b", what,
+                     since_fall_ns(entry.access_ps), since_fall_ns(entry.ready_ps), entry.slverr);
+  endfunction
+
+  function automatic void apb_window_dump();
+    string note;
+    $display("  rst_n fell at %0.3f ns and was low at %0d clk edges; times from the fall: edge 1 %0.3f ns, edge 4 %0.3f ns, edge %0d (L + 7) %0.3f ns",
+             real'(apb_window_fall_ps) / 1000.0, apb_window_low_edges, since_fall_ns(64'(apb_window_first_edge_ps)),
+             since_fall_ns(64'(apb_window_edge4_ps)), apb_window_low_edges + 7, since_fall_ns(64'(apb_window_run_ps)));
+    foreach (apb_window_log[i]) begin
+      note = "";
+      if (i >= apb_window_finals) note = " (after every window)";
+      $display("  access %0d%s: %s", i, note, apb_window_describe(i));
+    end
+  endfunction
+
+  // Carry out the accesses that ended without the error, those ahead of split before the reset and the
+  // others after it, and name the first read that returns other data
+  function automatic string apb_window_replay(input int split);
+    logic control;
+    logic [31:0] base;
+    logic [1:0] busy;
+    logic [31:0] expected;
+    logic [31:0] care;
+    bit after;
+    string order;
+    control = apb_window_control_before;
+    base = apb_window_base_before;
+    busy = apb_window_busy_before;
+    after = 1'b0;
+    foreach (apb_window_log[i]) begin
+      if (apb_window_log[i].slverr) continue;
+      if (i >= split && !after) begin
+        after = 1'b1;
+        control = 1'b1;
+        base = 32'd0;
+        busy = 2'b00;
+      end
+      if (apb_window_log[i].write) begin
+        case (apb_window_log[i].address)
+          REG_CONTROL: control = apb_window_log[i].wdata[0];
+          REG_BASE: base = apb_window_log[i].wdata & 32'hFFFF_F800;
+          REG_COMMAND: busy = busy | apb_window_log[i].wdata[1:0];
+          default: ;
+        endcase
+        continue;
+      end
+
+      // STATUS may show a command that was carried out as busy or done, and held misses keep idle low
+      care = 32'hFFFF_FFFF;
+      case (apb_window_log[i].address)
+        REG_CONTROL: expected = {31'd0, control};
+        REG_BASE: expected = base;
+        REG_STATUS: begin
+          expected = 32'h1;
+          care = {29'h1FFF_FFFF, ~busy[1], ~busy[0], !apb_window_held && busy == 2'b00};
+        end
+        default: expected = 32'd0;
+      endcase
+      if ((apb_window_log[i].rdata & care) !== (expected & care)) begin
+        order = "the reset taken after it";
+        if (after) order = "the reset taken before it";
+        return $sformatf("the read of %s (access %0d) ended without the error and returned %h, expected %h (mask %h) with %s",
+                         register_name(apb_window_log[i].address), i, apb_window_log[i].rdata, expected, care, order);
+      end
+    end
+    return "";
+  endfunction
+
+  // Find an order of the reset among the accesses that explains every outcome and every read
+  task automatic apb_window_judge(input string label);
+    int chosen;
+    bit possible;
+    string problem;
+    string first_problem;
+
+    // Reads after every window complete
+    for (int i = apb_window_finals; i < apb_window_log.size(); i++) begin
+      if (apb_window_log[i].slverr) begin
+        apb_window_dump();
+        bench_error($sformatf("apb_core_reset: %s: the read of %s (access %0d) after every window ended with apb_slverr",
+                              label, register_name(apb_window_log[i].address), i));
+        return;
+      end
+    end
+
+    // An access that the core answered was carried out before clk edge 4 or from edge L + 7 on
+    foreach (apb_window_log[i]) begin
+      if (!apb_window_log[i].slverr && longint'(apb_window_log[i].access_ps) >= apb_window_edge4_ps &&
+          longint'(apb_window_log[i].ready_ps) <= apb_window_run_ps) begin
+        apb_window_dump();
+        bench_error($sformatf("apb_core_reset: %s: access %0d ended without the error while the core was in reset from its access phase to its answer",
+                              label, i));
+        return;
+      end
+    end
+
+    chosen = -1;
+    first_problem = "";
+    for (int split = 0; split <= apb_window_log.size(); split++) begin
+      possible = 1'b1;
+      foreach (apb_window_log[i]) begin
+        if (apb_window_log[i].slverr) continue;
+        if (i < split && longint'(apb_window_log[i].access_ps) >= apb_window_edge4_ps) possible = 1'b0;
+        if (i >= split && longint'(apb_window_log[i].ready_ps) <= apb_window_run_ps) possible = 1'b0;
+      end
+      if (!possible) continue;
+      problem = apb_window_replay(split);
+      if (problem == "") begin
+        chosen = split;
+        break;
+      end
+      if (first_problem == "") first_problem = problem;
+    end
+    if (chosen < 0) begin
+      apb_window_dump();
+      bench_error($sformatf("apb_core_reset: %s: %s", label, first_problem));
+      return;
+    end
+
+    // Count the outcomes, and whether a command carried out after the reset still showed busy at the end
+    apb_window_resets++;
+    for (int i = 0; i < apb_window_finals; i++) begin
+      if (apb_window_log[i].slverr) begin
+        apb_window_refused++;
+      end else if (i < chosen) begin
+        apb_window_before++;
+      end else begin
+        apb_window_after++;
+        if (apb_window_log[i].write && apb_window_log[i].address == REG_COMMAND && apb_window_log[i].wdata[1:0] != 2'b00) begin
+          apb_window_commands_after++;
+          if (apb_window_log[apb_window_finals + 1].rdata[2:1] != 2'b00) apb_window_commands_busy++;
+        end
+      end
+    end
+  endtask
+
+  // Drive one reset under the planned accesses, then read back once every window has passed
+  // The accesses start lead_edges pclk edges after the one before the fall. With until_windows set, they
+  // stop once the windows have passed; otherwise the first must be first sampled at pclk edge
+  // lead_edges + 2 after the fall.
+  task automatic apb_window_sample(input string label, input int phase_ps, input int fall_ps, input int low_edges,
+                                   input int lead_edges, input bit until_windows);
+    longint start_ps;
+    apb_window_log.delete();
+    apb_window_low_edges = low_edges;
+    align_pclk(phase_ps, start_ps);
+    plan_fall(start_ps, fall_ps, apb_window_fall_ps, apb_window_first_edge_ps);
+    apb_window_edge4_ps = apb_window_first_edge_ps + 3 * longint'(clock_ps());
+    apb_window_run_ps = apb_window_first_edge_ps + (longint'(low_edges) + 6) * longint'(clock_ps());
+    fork
+      apb_window_reset(apb_window_fall_ps - start_ps, low_edges);
+    join_none
+    if (lead_edges > 0) repeat (lead_edges) @(posedge pclk);
+    foreach (apb_window_plan[i]) begin
+      if (until_windows && now_ps() > apb_window_run_ps + 3 * longint'(pclk_period_ps)) break;
+      apb_window_access(apb_window_plan[i].write, apb_window_plan[i].address, apb_window_plan[i].wdata);
+    end
+    if (!until_windows &&
+        longint'(apb_window_log[0].access_ps) != start_ps + (longint'(lead_edges) + 2) * longint'(pclk_period_ps))
+      bench_error($sformatf("testbench: %s: access phase first sampled %0d ps after the pclk edge before the fall",
+                            label, longint'(apb_window_log[0].access_ps) - start_ps));
+
+    apb_window_finals = apb_window_log.size();
+    while (now_ps() < apb_window_run_ps + 2 * longint'(clock_ps())) @(negedge clk);
+    repeat (4) @(posedge pclk);
+    apb_window_access(1'b0, REG_CONTROL, 32'd0);
+    apb_window_access(1'b0, REG_STATUS, 32'd0);
+    if (!apb_window_held) apb_window_access(1'b0, REG_BASE, 32'd0);
+    apb_window_access(1'b0, REG_EVICTIONS, 32'd0);
+    apb_window_judge(label);
+  endtask
+
+  // Registers as the reset will find them
+  task automatic apb_window_preamble(input logic control, input logic [31:0] base);
+    logic [31:0] status;
+    register_write(REG_CONTROL, {31'd0, control});
+    apb_window_control_before = control;
+    apb_window_base_before = 32'd0;
+    if (!apb_window_held) begin
+      register_write(REG_BASE, base);
+      cfg_base = base & 32'hFFFF_F800;
+      apb_window_base_before = cfg_base;
+    end
+    register_read(REG_STATUS, status);
+    apb_window_busy_before = {status[2], status[1]};
+  endtask
+
+  function automatic void apb_window_counts_clear();
+    apb_window_resets = 0;
+    apb_window_refused = 0;
+    apb_window_before = 0;
+    apb_window_after = 0;
+    apb_window_commands_after = 0;
+    apb_window_commands_busy = 0;
+  endfunction
+
+  function automatic void apb_window_summary(input string phase);
+    progress($sformatf("apb_core_reset: %s: %0d resets, %0d accesses ended with the error, %0d were carried out before the reset and %0d after it",
+                       phase, apb_window_resets, apb_window_refused, apb_window_before, apb_window_after));
+    if (apb_window_held)
+      progress($sformatf("apb_core_reset: %s: %0d of %0d commands carried out after the reset still showed busy behind the held misses",
+                         phase, apb_window_commands_busy, apb_window_commands_after));
+    apb_window_counts_clear();
+  endfunction
+
+  // A write whose access phase is first sampled at the second pclk edge after rst_n falls, with the core
+  // running again from two clk edges before to two after that pclk edge
+  // A pclk near the clk period reaches that edge before any reset can end. There the write also comes at
+  // the sixth and the tenth pclk edge, with rst_n rising from a clk edge before to three after that pclk
+  // edge, which puts the write in and just after the window that follows the rise.
+  task automatic release_window_sweep(input logic [7:0] address);
+    int phase_ps;
+    int fall_ps;
+    int access_edges;
+    int first_after;
+    int low_edges;
+    int last_low;
+    logic [31:0] value;
+    access_edges = (pclk_period_ps < 2 * clock_ps()) ? 3 : 1;
+    for (int p = 0; p < 4; p++) begin
+      phase_ps = pclk_phase_target(p);
+      for (int f = 0; f < 4; f++) begin
+        fall_ps = pclk_period_ps * (1 + 2 * f) / 10;
+        for (int access_edge = 2; access_edge < 2 + 4 * access_edges; access_edge += 4) begin
+          first_after = release_edge(phase_ps, fall_ps, access_edge);
+          last_low = 0;
+          for (int offset = -2; offset <= 2; offset++) begin
+            if (access_edge == 2) low_edges = first_after + offset - 7;
+            else low_edges = first_after + offset - 2;
+            if (low_edges < 1) low_edges = 1;
+            if (low_edges == last_low) continue;
+            last_low = low_edges;
+            value = (address == REG_CONTROL) ? 32'h0 : 32'(1 + f % 2);
+            apb_window_preamble(1'b1, 32'h0);
+            apb_window_plan.delete();
+            plan_access(1'b1, address, value);
+            apb_window_sample($sformatf("%s write of %0h first sampled at pclk edge %0d after rst_n fell, L %0d, core running from clk edge %0d, the first edge after that pclk edge being %0d",
+                                        register_name(address), value, access_edge, low_edges, low_edges + 7,
+                                        first_after),
+                              phase_ps, fall_ps, low_edges, access_edge - 2, 1'b0);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Back-to-back reads and writes with rst_n low at one to three edges
+  // The fall steps over about one access, from before the first access phase to after it, and the list
+  // turns by three places at each step, so that every kind of access meets clk edge 4 and the release.
+  // A pclk near the clk period takes twice the steps, because an access then spans more clk edges.
+  // The accesses stop once the windows have passed.
+  task automatic short_reset_sweep();
+    int phase_ps;
+    int step_ps;
+    int fall_ps;
+    int lead_edges;
+    int steps;
+    logic [31:0] command;
+    apb_access_t ring[$];
+    steps = 24;
+    step_ps = pclk_period_ps * 17 / 48;
+    if (24 * step_ps < 14 * clock_ps()) begin
+      steps = 48;
+      step_ps = pclk_period_ps * 11 / 40;
+    end
+    lead_edges = (clock_ps() * 7 / 2 + 3 * pclk_period_ps) / pclk_period_ps - 2;
+    for (int edges = 1; edges <= 3; edges++) begin
+      for (int j = 0; j < steps; j++) begin
+        phase_ps = pclk_phase_target(j % 4);
+        fall_ps = apb_window_fall_jitter + j * step_ps + (edges - 1) * step_ps / 3;
+        command = 32'(1 + j % 3);
+        apb_window_preamble(1'((j / 2) % 2), 32'h1357_9800);
+        apb_window_plan.delete();
+        plan_access(1'b1, REG_CONTROL, 32'h0);
+        plan_access(1'b0, REG_CONTROL, 32'd0);
+        plan_access(1'b0, REG_EVICTIONS, 32'd0);
+        plan_access(1'b1, REG_COMMAND, command);
+        plan_access(1'b0, REG_STATUS, 32'd0);
+        plan_access(1'b1, REG_CONTROL, 32'h1);
+        plan_access(1'b0, REG_CONTROL, 32'd0);
+        if (apb_window_held) begin
+          plan_access(1'b0, REG_EVICTIONS, 32'd0);
+        end else begin
+          plan_access(1'b1, REG_BASE, 32'h7E5A_9FFF);
+          plan_access(1'b0, REG_BASE, 32'd0);
+          plan_access(1'b0, REG_COMMAND, 32'd0);
+        end
+        ring = apb_window_plan;
+        apb_window_plan.delete();
+        foreach (ring[i]) apb_window_plan.push_back(ring[(i + 3 * j + edges) % ring.size()]);
+        apb_window_sample($sformatf("L %0d, rst_n falling %0.3f ns after the pclk edge before it, accesses from pclk edge %0d",
+                                    edges, real'(fall_ps) / 1000.0, lead_edges),
+                          phase_ps, fall_ps, edges, lead_edges, 1'b1);
+      end
+    end
+  endtask
+
+  // One pass of the sweeps at the present pclk period, from a core reset
+  task automatic apb_core_reset_pass();
+    apb_window_phase_jitter = random.range(-clock_ps() / 16, clock_ps() / 16);
+    apb_window_fall_jitter = int'(random.below(32'(pclk_period_ps / 3)));
+    apb_window_counts_clear();
+    apb_window_held = 1'b0;
+    progress($sformatf("apb_core_reset: clk %0d ps, pclk %0d ps", clock_ps(), pclk_period_ps));
+
+    // Check the counts so far and clear them with a core reset, since reads before the first window
+    // expect EVICTIONS at 0
+    check_counters();
+    core_reset(20);
+    repeat (20) @(negedge clk);
+    repeat (4) @(posedge pclk);
+    configure(32'h0, 32'h0);
+    register_expect(REG_EVICTIONS, 32'h0);
+    traffic.load_every_beat = 1'b1;
+    traffic.write_percent = 0;
+
+    progress("apb_core_reset: CONTROL written at the second pclk edge after rst_n falls");
+    release_window_sweep(REG_CONTROL);
+    apb_window_summary("CONTROL near the release");
+
+    progress("apb_core_reset: back-to-back accesses over resets of one to three edges");
+    short_reset_sweep();
+    apb_window_summary("short resets");
+    configure(32'h0, 32'h0);
+
+    // Withhold read data, so that a command which reaches a tile behind a miss stays busy until the end
+    progress("apb_core_reset: misses held in every tile from here on");
+    apb_window_held = 1'b1;
+    sb.command_active = 1'b1;
+    u_memory.data_valid.set(READY_NEVER);
+    start_background(0, 0, 320, 8);
+    repeat (200) @(negedge clk);
+
+    progress("apb_core_reset: COMMAND written at the second pclk edge after rst_n falls");
+    release_window_sweep(REG_COMMAND);
+    apb_window_summary("COMMAND near the release");
+
+    progress("apb_core_reset: back-to-back accesses over short resets with misses held");
+    short_reset_sweep();
+    apb_window_summary("short resets, misses held");
+
+    stop_background();
+    u_memory.data_valid.set(READY_ALWAYS);
+    wait_results("held misses");
+    wait_status(32'h1, 32'h7, "held misses");
+    sb.command_active = 1'b0;
+    sb.command_end_edge = edge_number;
+    set_bound_enable(1'b1);
+  endtask
+
+  // Set the pclk period in a high phase, between accesses
+  task automatic set_pclk_period(input int period_ps);
+    @(posedge pclk);
+    #100ps;
+    pclk_period_ps = period_ps;
+    repeat (2) @(posedge pclk);
+  endtask
+
+  // The sweeps at the rated pclk and then with pclk near the clk period
+  // The two passes take about 140 us of their own, so the test adds 150 us to the watchdog's limit.
+  task automatic test_apb_core_reset();
+    /* verilator no_inline_task */
+    watchdog_extra_us += 150;
+    apb_core_reset_pass();
+    set_pclk_period(PCLK_NEAR_CLK_PS);
+    apb_core_reset_pass();
+    set_pclk_period(PCLK_RATED_PS);
+  endtask
+
   task automatic test_backpressure();
     /* verilator no_inline_task */
     int qx;
@@ -2709,9 +3271,14 @@ module zrop_tb;
 
   initial begin
     int limit_us;
+    int elapsed_us;
     if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 150;
-    repeat (limit_us) #1us;
-    $display("ERROR: watchdog: the run did not end within %0d us", limit_us);
+    elapsed_us = 0;
+    while (elapsed_us < limit_us + watchdog_extra_us) begin
+      #1us;
+      elapsed_us++;
+    end
+    $display("ERROR: watchdog: the run did not end within %0d us", elapsed_us);
     $display("BENCH FAIL");
     $error("watchdog");
     $finish;
@@ -2729,6 +3296,7 @@ module zrop_tb;
       "apb": test_apb();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "apb_core_reset": test_apb_core_reset();
       "backpressure": test_backpressure();
       "random": test_random();
       "latency": test_latency();
