@@ -64,6 +64,7 @@ $(eval $(call flow_stage,zrop,place,floorplan))
 $(eval $(call flow_stage,zrop,clock,place))
 $(eval $(call flow_stage,zrop,route,clock))
 $(eval $(call flow_stage,zrop,eco,route))
+$(eval $(call flow_stage,zrop,mend,eco))
 
 # Tile views for the top
 # The top's flow and sign-off read views of the routed tile. CI places the
@@ -103,9 +104,9 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The hand-off takes each level's last stage: the routed tile, and the top
-# after its timing ECO on the routed database
+# after its timing ECO on the routed database and the mend of its hold buffers
 zrop_tile_FINAL_STAGE ?= route
-zrop_FINAL_STAGE ?= eco
+zrop_FINAL_STAGE ?= mend
 
 $(zrop_tile_BUILD)/final/zrop_tile.gds: $(zrop_tile_BUILD)/$(zrop_tile_FINAL_STAGE).odb scripts/def_to_gds.py
 	@mkdir -p $(@D)
