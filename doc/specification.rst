@@ -618,41 +618,46 @@ every older quad at its position. Each counterexample becomes a testbench case.
 The top-level testbench ``zrop_tb`` is written from this specification and the
 interface specification, apart from the RTL. It selects a run by plusargs.
 
-===========================  ==================================================
-Run                          Content
-===========================  ==================================================
-``+test=workload``           full-rate 2x2, 4x1 and 1x4 stamps with serpentine
-                             turns and mixed primitive sizes, prints
-                             ``FIGURE samples_per_cycle`` and
-                             ``FIGURE hit_latency_cycles``
-``+test=quarter``            quads at a quarter of peak rate, for power
-``+test=idle``               clock running without traffic, for power
-``+test=misses``             dirty evictions, a victim hit by an older quad in
-                             flight, fill then lowering update then read back,
-                             same-line read after eviction, a flush while
-                             misses wait for the eviction buffer, sixteen new
-                             lines per tile after an invalidate, each read once
-``+test=functions``          all eight functions with forwarding one, two and
-                             three quads apart, fill just after an update
-``+test=planes``             plane reloads and load-only beats
-``+test=apb``                registers, errors, flush and invalidate, both
-                             in one write
-``+test=core_reset``         ``rst_n`` alone at random phases in mid-traffic,
-                             low at one to four edges only, between a request
-                             and its first beat, in mid-write, twice before a
-                             slow read returns, and an access in the first
-                             cycle after
-``+test=apb_reset``          ``presetn`` alone in mid-traffic, with an access
-                             in the first cycle after
-``+test=backpressure``       random stalls, one-cycle pulses and long highs on
-                             every ready input, every ready raised only in the
-                             cycle after its valid, and a miss in one tile
-                             with later stamps that hit in the seven others
-``+test=random +seed=1``     random traffic
-``+test=latency``            serpentine walks, repeated stamps and diagonal
-                             groups against the latency formula of the
-                             interface specification
-===========================  ==================================================
+===================================  ==================================================
+Run                                  Content
+===================================  ==================================================
+``+test=workload``                   full-rate 2x2, 4x1 and 1x4 stamps with serpentine
+                                     turns and mixed primitive sizes, prints
+                                     ``FIGURE samples_per_cycle`` and
+                                     ``FIGURE hit_latency_cycles``
+``+test=quarter``                    quads at a quarter of peak rate, for power
+``+test=idle``                       clock running without traffic, for power
+``+test=misses``                     dirty evictions, a victim hit by an older quad in
+                                     flight, fill then lowering update then read back,
+                                     same-line read after eviction, a flush while
+                                     misses wait for the eviction buffer, sixteen new
+                                     lines per tile after an invalidate, each read once
+``+test=functions``                  all eight functions with forwarding one, two and
+                                     three quads apart, fill just after an update
+``+test=planes``                     plane reloads and load-only beats
+``+test=apb +then=apb_core_reset``   registers, errors, flush and invalidate, both
+                                     in one write, then accesses around core
+                                     resets: writes to ``CONTROL`` and
+                                     ``COMMAND`` first sampled at the second
+                                     ``pclk`` edge after the fall, and resets of
+                                     one to three edges under back-to-back
+                                     accesses, at ``pclk`` 5 ns and 1.013 ns
+``+test=core_reset``                 ``rst_n`` alone at random phases in mid-traffic,
+                                     low at one to four edges only, between a request
+                                     and its first beat, in mid-write, twice before a
+                                     slow read returns, and an access in the first
+                                     cycle after
+``+test=apb_reset``                  ``presetn`` alone in mid-traffic, with an access
+                                     in the first cycle after
+``+test=backpressure``               random stalls, one-cycle pulses and long highs on
+                                     every ready input, every ready raised only in the
+                                     cycle after its valid, and a miss in one tile
+                                     with later stamps that hit in the seven others
+``+test=random +seed=1``             random traffic
+``+test=latency``                    serpentine walks, repeated stamps and diagonal
+                                     groups against the latency formula of the
+                                     interface specification
+===================================  ==================================================
 
 Release 1.2 adds the counter's cases to these runs rather than new runs,
 because sign-off takes the twelve above. ``workload`` and ``random`` read
