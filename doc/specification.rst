@@ -692,6 +692,8 @@ failing. Release 1.1 (commit cf9dd96) kept release 1.0's RTL, and release 1.2
 (commit 43bc3ce) changed it only through a patch applied by its ECO stage.
 From commit 17b52f6 on, ``rtl/``, ``model/`` and ``tb/`` hold release 1.2's
 design, with that patch folded in, and the ECO stage has left the checkout.
+The APB exchange (commit 44e59f6) changed after that, because accesses that
+ended with the error around a core reset still took effect (run 036).
 
 Release 1.2: samples-passed ECO
 -------------------------------

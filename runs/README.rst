@@ -86,10 +86,16 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 034a   2026-12-23  101e4a2          tile sign-off       +27 ps   0          +8    0         0          3,517.3
 034b   2026-12-23  101e4a2          top sign-off        +32 ps   0          +12   0         0          9,008.2
 035    2026-12-24  5fe099f          top mutants         --       --         --    --        --         --
+036a   2026-12-24  a3257e6 + tree   top ECO, routed     -6 ps    -0.14 ns   +10   --        --         9,163.2
+036g   2026-12-24  a3257e6 + tree   top mend, routed    +11 ps   0          +7    --        --         9,163.2
+036h   2026-12-24  44e59f6 + tree   top mend, routed    -23 ps   -1.38 ns   +12   --        --         --
+036n   2026-12-24  70e4cee          top mend, routed    -9 ps    -0.04 ns   +8    --        --         9,143.7
+037a   2026-12-24  c35b173          tile sign-off       +27 ps   0          +8    0         0          3,517.3
+037b   2026-12-24  c35b173          top sign-off        +7 ps    0          +3    0         0          9,143.7
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
-008a, 008b, 010, 014, 015, 017, 020a, 020c, 021a, 021b, 022a, 022b, 024a, 024b, 025b, 026a, 026b, 027a, 027b, 028, 029, 030a, 030b, 034a and 034b give sign-off's own figures (008b, 025b, 028 and 029 from ``--only``), and 007d
+008a, 008b, 010, 014, 015, 017, 020a, 020c, 021a, 021b, 022a, 022b, 024a, 024b, 025b, 026a, 026b, 027a, 027b, 028, 029, 030a, 030b, 034a, 034b, 037a and 037b give sign-off's own figures (008b, 025b, 028 and 029 from ``--only``), and 007d
 stopped in global routing with its placement's figures.
 
 The lane count study (``make lanes``) writes its own table to ``lanes.rst``.

@@ -13,62 +13,59 @@ nothing to do.
 
 ![Routed top level of the folded sources: eight tiles in two rows, the cache SRAMs in the spine](doc/images/zrop_routed.png)
 
-The picture is the routed top of run 034, built and signed off from commit
-101e4a2 and drawn by `make readme-picture`. Release 1.2's ECO'd top is in
+The picture is the routed top of run 037, built and signed off from commit
+c35b173 and drawn by `make readme-picture`. Release 1.2's ECO'd top is in
 [doc/images/zrop_eco_routed.png](doc/images/zrop_eco_routed.png), with the
 ECO's cells in red in [doc/images/eco_top.png](doc/images/eco_top.png).
 
 **Status: between releases 1.2 and 2.0; the sources are signed off at commit
-101e4a2.** From a fresh clone with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--record` rebuilt both levels from the sources through the
-project's flow and ended SIGNOFF PASS for `zrop_tile` (27 checks) and `zrop`
-(29 checks), and every own check, the assertion bench and the proofs passed
-(run 034, 67 minutes). Nothing stands in `signoff/pending`. The figures below
-are that run's unless a column says otherwise. The run recorded its figures
-in `runs/signoff.csv`; the release bars (`--release`) were not applied.
+c35b173, and the project's flat timing check fails on that build.** From a
+fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
+rebuilt both levels from the sources through the project's flow and ended
+SIGNOFF PASS for `zrop_tile` (27 checks) and `zrop` (29 checks) (run 037, 72
+minutes). The target itself ended with an error, because the flat timing
+check reads hold at FF 4.8 ps short on 63 paths from `zcull_ready` (Open
+items). Every other own check, the assertion bench and the fifteen proofs
+passed. Nothing stands in `signoff/pending`. The figures below are run 037's
+unless a column says otherwise. The run recorded its figures in
+`runs/signoff.csv`; the release bars (`--release`) were not applied.
 
 The sources hold release 1.2's design, `SAMPLES_PASSED` at APB offset 0x24
-included. Release 1.2 itself is commit 43bc3ce, signed off at the tile and at
-the ECO'd top with the release bars (run 030); release 1.1 is commit cf9dd96
-(run 027) and release 1.0 commit 2a50037 (run 022). To rebuild any of them,
-clone its commit beside the lock with an empty build folder and run `make
-signoff SIGNOFF_FLAGS=--release`. The top built here is not release 1.2's
-ECO'd top: its placement, clock tree and scan order are the flow's. `eco/`
-keeps the scripts and patch of release 1.2's ECO, which ran on release 1.1's
-routed top. No make file of this checkout includes them and CI does not run
-them; they run at commit 43bc3ce, whose Makefile does.
+included, with the APB exchange mended (commit 44e59f6): only the core decides
+an access that reaches it, so an access that ends with `apb_slverr` = 1 has no
+effect and every other access returns its own register's data, for any ratio
+of the clocks. The interface specification's APB and Resets sections give
+the rules. `tests/proofs/apb_exchange.py` proves the exchange for every ratio
+and phase of the clocks (run 036), and the testbench's `apb` run checks it at
+`pclk` 5 ns and 1.013 ns.
 
-The top's flow frees `scan_en` from the case analysis of sign-off's modes and
-closes its tree at 889 ps: 300 ps at the port, each tile pin within the
+Release 1.2 itself is commit 43bc3ce, signed off at the tile and at the ECO'd
+top with the release bars (run 030); release 1.1 is commit cf9dd96 (run 027)
+and release 1.0 commit 2a50037 (run 022). To rebuild any of them, clone its
+commit beside the lock with an empty build folder and run `make signoff
+SIGNOFF_FLAGS=--release`. The top built here is not release 1.2's ECO'd top:
+its placement, clock tree and scan order are the flow's. `eco/` keeps the
+scripts and patch of release 1.2's ECO, which ran on release 1.1's routed top.
+No make file of this checkout includes them and CI does not run them; they
+run at commit 43bc3ce, whose Makefile does.
+
+The top's flow ends with a mend stage after its timing ECO (commit 70e4cee).
+It moves hold buffers off the trunk behind `zcull_ready`, where the skid
+registers that it feeds are short of setup at SS and the report registers are
+short of hold at FF, and fixes their hold on the last net before each register
+(run 036). The flow frees `scan_en` from the case analysis of sign-off's modes
+and closes its tree at 889 ps: 300 ps at the port, each tile pin within the
 tile's 550 ps, and the `pclk` registers timed from `pclk`
 (`constraints/zrop_flow.sdc`). Sign-off holds `scan_en` constant in both
-modes, so the flat timing check reports it: setup +50.1 ps at SS, hold +12.6
-ps at FF, and 192.3 to 219.2 ps of wire from the port to each tile against
-250 ps (runs 033 and 034).
+modes, so the flat timing check reports it: setup +59.0 ps at SS, hold +13.9
+ps at FF, and 168.4 to 193.5 ps of wire from the port to each tile against
+250 ps.
 
 The next release, 2.0, is the block at 1.25 GHz (800 ps). Its testbench is
-held fixed while the design is pushed, so it was made sound first (run 031):
-all twelve sign-off runs pass at seeds 1 to 20 at 889 and 800 ps, and 1,941
-of 1,944 at seeds 21 to 100 (the three misses are under Open items). Commit
-4a1d474 corrects the testbench's `res_ready` history index, which a 12-bit
-cast left negative for half of every 4,096-edge window: Verilator wrapped it,
-and the project's simulator, which follows the language standard, missed held
-result ports there and failed `random` at seeds 1 to 5. Verilator's results,
-which sign-off uses, are unchanged. Commits bcb535f and 4e434f9 add the
-checks that catch the top's new survivors 9 and 104 (run 035); `misses` and
-`backpressure`, the runs that they change, pass at seeds 1 to 20 at both
-periods. These three commits change the testbench and documents alone, so
-run 034's layout and timing figures stand for them, and sign-off's bench and
-mutant checks were run again on them (run 035).
-
-The interface specification, the specification and the integration notes
-state the order of a command against a miss in progress, that both resets
-together count as a power-up and are allowed only with the memory controller
-reset too, and seventeen rules that a reader had to guess (commit 531941d).
-
-`.ci/run` passed on a clean clone of commit 51e536f with an empty HOME in 436
-s (7.3 minutes) on an idle machine. Commits after 51e536f change the README
-only.
+held fixed while the design is pushed. All twelve sign-off runs pass at seeds
+1 to 20 at 889 and 800 ps on these sources (504 of 504, run 036), and 1,941
+of 1,944 at seeds 21 to 100 on the sources before the APB mend (run 031; the
+three misses are under Open items).
 
 ## Targets and results
 
@@ -76,27 +73,27 @@ The tile is that of releases 1.0 to 1.2 (final netlist MD5 `e18b89bf182f`),
 and the top keeps release 1.1's outline. The column of release 1.2 gives its
 ECO'd top.
 
-| Target | Specification | Release 1.2 (runs 029 and 030) | Sources at 101e4a2 (run 034) |
+| Target | Specification | Release 1.2 (runs 029 and 030) | Sources at c35b173 (run 037) |
 |---|---|---|---|
 | Throughput on hits | 16 samples per cycle | 16.0 | 16.0 |
 | Hit latency | at most 16 cycles | 13 to 15 cycles, the longest of each run | 13 to 15 cycles |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty, mode `func` | met | tile +26.9 ps, top +6.9 ps | tile +26.9 ps, top +32.2 ps |
-| Setup at SS, mode `shift` (10 ns) | met | tile +9,137.9 ps, top +7,799.9 ps | tile +9,137.9 ps, top +7,797.2 ps |
-| Hold at FF, 8 ps uncertainty, both modes | met | tile +8.4 ps, top +12.0 ps | tile +8.4 ps, top +11.7 ps |
-| Flat timing across both levels | met | setup +12.3 ps at SS, hold +6.9 ps at FF, both modes | setup +31.8 ps at SS, hold +6.9 ps at FF, both modes |
-| `scan_en` at the top, flat timing with it freed | tile pins within 550 ps | not timed | setup +50.1 ps at SS, hold +12.6 ps at FF, port to tiles 192.3 to 219.2 ps (limit 250) |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty, mode `func` | met | tile +26.9 ps, top +6.9 ps | tile +26.9 ps, top +7.1 ps |
+| Setup at SS, mode `shift` (10 ns) | met | tile +9,137.9 ps, top +7,799.9 ps | tile +9,137.9 ps, top +7,803.7 ps |
+| Hold at FF, 8 ps uncertainty, both modes | met | tile +8.4 ps, top +12.0 ps | tile +8.4 ps, top +3.5 ps |
+| Flat timing across both levels | met | setup +12.3 ps at SS, hold +6.9 ps at FF, both modes | **missed**: setup +28.3 ps at SS, hold -4.8 ps at FF on 63 paths from `zcull_ready`, both modes |
+| `scan_en` at the top, flat timing with it freed | tile pins within 550 ps | not timed | setup +59.0 ps at SS, hold +13.9 ps at FF, port to tiles 168.4 to 193.5 ps (limit 250) |
 | Tile outline at 58% | 6,300 to 6,650 um2 | 95.04 x 68.04 um (6,466.5 um2), 58.0% routed | the same |
-| Top outline about 1.6:1 at 52% | 140,000 to 149,500 um2 | 476.28 x 298.62 um (142,227 um2, 1.59:1), 52.1% routed | the same outline, 52.0% routed |
+| Top outline about 1.6:1 at 52% | 140,000 to 149,500 um2 | 476.28 x 298.62 um (142,227 um2, 1.59:1), 52.1% routed | the same outline, 52.1% routed |
 | Cells added by the ECO | at most 2,000 | 1,013 (242 removed, none resized or moved, 2,189 nets rerouted) | -- |
 | Channels between tiles | at most 10 um | 8.64 um | 8.64 um |
 | Layers | tile M1 to M6, top signals to M7, power M8 and M9 | as specified | as specified |
-| SLVT share | at most 28% | 13.0% over both levels | 13.2% over both levels |
+| SLVT share | at most 28% | 13.0% over both levels | 15.1% over both levels |
 | Flops behind clock gates | at least 90% | 97.9% | 98.3% |
-| Idle power | at most 15% of full load | 8.2% | 7.3% |
-| Quarter-rate power | at most 40% of full load | 37.7% | 37.1% |
+| Idle power | at most 15% of full load | 8.2% | 9.3% |
+| Quarter-rate power | at most 40% of full load | 37.7% | 38.5% |
 | Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.28% / 0.27%, top 1.11% / 1.12% (VDD / VSS) | tile the same, top 1.11% / 1.12% |
 | Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.8% and 99.6% | the same |
-| Mutants | 26 of 30, and 14 of 20 in control | tile 29 and 16, top 29 and 20 | tile 29 and 16, top 28 and 19; with the bench of 5fe099f, top 29 and 20 (run 035) |
+| Mutants | 26 of 30, and 14 of 20 in control | tile 29 and 16, top 29 and 20 | tile 29 and 16, top 29 and 20 |
 | Longest scan chain | | 4,177 flops (chain 0) | 4,177 flops (chain 0) |
 
 Power and IR figures come from both levels' final netlists with extracted
@@ -106,16 +103,16 @@ typical-only views (SRAM power and the paths that touch the SRAMs) are
 estimates.
 
 Power by level at the typical corner, standard cells, over each run's window
-(runs 030 and 034, generated by `scripts/power_ratios.tcl`):
+(runs 030 and 037, generated by `scripts/power_ratios.tcl`):
 
 | Level | Idle (mW) | Quarter rate (mW) | Full load (mW) | SRAMs, estimate (mW) | Idle / full | Quarter / full |
 |---|---|---|---|---|---|---|
 | One tile (mean) | 0.145 | 2.548 | 7.474 | none | 1.9% | 34.1% |
-| Eight tiles | 1.163 | 20.386 | 59.791 | none | 1.9% | 34.1% |
+| Eight tiles | 1.163 | 20.387 | 59.793 | none | 1.9% | 34.1% |
 | Top's own logic, release 1.2 | 4.935 | 7.692 | 14.639 | 31.5 to 31.7 | 33.7% | 52.5% |
 | Whole block, release 1.2 (run 030) | 6.098 | 28.078 | 74.430 | 31.5 to 31.7 | 8.2% (limit 15%) | 37.7% (limit 40%) |
-| Top's own logic, run 034 | 4.194 | 6.869 | 13.703 | 31.5 to 31.7 | 30.6% | 50.1% |
-| Whole block, run 034 | 5.357 | 27.255 | 73.494 | 31.5 to 31.7 | 7.3% (limit 15%) | 37.1% (limit 40%) |
+| Top's own logic, run 037 | 5.851 | 8.581 | 15.526 | 31.5 to 31.7 | 37.7% | 55.3% |
+| Whole block, run 037 | 7.014 | 28.968 | 75.319 | 31.5 to 31.7 | 9.3% (limit 15%) | 38.5% (limit 40%) |
 
 Cells of each level (final netlists; cells count without taps, fill and
 decap):
@@ -123,33 +120,43 @@ decap):
 | Level | Taps | Buffers | Flops | Other logic | Cells |
 |---|---|---|---|---|---|
 | Tile (each of eight) | 980 | 2,004 | 2,934 | 20,423 | 25,361 |
-| Top's own, release 1.1 | 14,797 | 9,749 | 13,754 | 25,869 | 49,372 |
 | Top's own, release 1.2 | 14,797 | 10,166 | 13,805 | 26,172 | 50,143 |
 | All, release 1.2 | 22,637 | 26,198 | 37,277 | 189,556 | 253,031 |
-| Top's own, run 034 | 14,797 | 10,376 | 13,805 | 25,303 | 49,484 |
-| All, run 034 | 22,637 | 26,408 | 37,277 | 188,687 | 252,372 |
+| Top's own, run 037 | 14,797 | 11,234 | 13,805 | 25,400 | 50,439 |
+| All, run 037 | 22,637 | 27,266 | 37,277 | 188,784 | 253,327 |
 
-The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,349 =
-220,205). Buffers of the top by cause are in run 025 (release 1.0 held
-42,038) and run 033. Of run 034's 10,376, 1,671 are in the clock tree, 3,184
-come from hold repair, 1,183 are port buffers and 634 drive `scan_en`. The
-tree builder placed 1,671 clock buffers where the same sources with
-`scan_en` held got 935; a tree built on run 034's placement with `scan_en`
-held got the same 1,647 on `clk`, so the difference comes with the placement
-(run 033). Idle power still fell, by 0.66 mW in the top's own logic.
+The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,292 =
+220,148). Buffers of the top by cause are in run 025 (release 1.0 held
+42,038) and run 033. Of run 037's 11,234, 1,097 are in the clock tree and
+3,188 come from hold repair.
 
 ## Open items
 
-- Aims missed while every limit of the specification holds (run 034): idle
-  power is 7.3% of full load against the aim of 5%, quarter rate 37.1%
-  against 35%, and hold repair left 3,184 buffers against 3,000. The top's
+- The project's flat timing check fails on run 037's build: hold at FF is
+  -4.8 ps on 63 paths from `zcull_ready` into the bound merger (total -151.3
+  ps), in both modes. Flat timing takes the port budgets' reference from the
+  mean clock arrival of both levels' netlists, 23.2 ps at FF before the top's
+  own, which sign-off uses and passes at +3.5 ps. On these registers the
+  window between setup at SS and hold at FF is about 10 ps in sign-off (+7.1
+  and +3.5 ps), because their clocks come early at SS and late at FF against
+  the reference. The clock tree of these registers was not changed (runs 036
+  and 037).
+- Aims missed while every limit of the specification holds (run 037): idle
+  power is 9.3% of full load against the aim of 5%, quarter rate 38.5%
+  against 35%, and hold repair left 3,188 buffers against 3,000. Idle power
+  rose from run 034's 7.3% with the clock tree of this placement (5.159 mW of
+  clock power at idle against 3.605 mW); the cause was not traced. The top's
   unit clock gates (merged in 208b08a and taken out in 6142e96, review
   findings U1 to U4) missed setup on the `zcull_ready` load enables in every
   layout tried (run 025). U1, the `mem_` port stages' gates enabled from ready
   and valid inputs, stands as in release 1.0.
-- Run 034 recorded its figures but did not apply the release bars
-  (`--release`), so it is no release. The views delivered with a release are
-  release 1.2's, from 43bc3ce.
+- Run 037 recorded its figures but did not apply the release bars
+  (`--release`), so it is no release, and its build's hand-off views were not
+  made. The views delivered with a release are release 1.2's, from 43bc3ce.
+- The exchange proof assumes, as the interface specification now requires,
+  that both resets asserted together stay low together for four cycles of
+  the slower clock. With an overlap shorter than three sampled edges the
+  proof fails: one side clears a raised request that the other then takes.
 - The ECO of release 1.2 was not a minimal patch. It copied the whole fan-in
   cones of the 99 changed registers, 522 gates, and put 355 buffers on the
   start registers that those cones read, where the function changed only one
@@ -157,43 +164,33 @@ held got the same 1,647 on `clk`, so the difference comes with the placement
   met its goal of at most 2,000 added cells with 1,013. No release has spare
   cells, so a metal-only change was never open to it.
 - The SRAMs draw 31.7 mW by the project's own power check and 35.6 mW by
-  sign-off's. The 3.9 mW difference is switching on their 1,152 read-data
-  nets, which only sign-off counts: the own check's timer leaves those pins
-  at no activity, and its simulation records them as unknown. The drop
-  analysis then adds the specification's 27 mW on top, so it loads the grid
-  with 62.6 mW of SRAMs, more than twice the specification's figures, and the
-  drop was signed off with that higher load. The SRAMs' clocks run at idle
-  (31.55 mW against 31.67 mW at full load); the specification's ratios count
+  sign-off's (release 1.2). The 3.9 mW difference is switching on their 1,152
+  read-data nets, which only sign-off counts: the own check's timer leaves
+  those pins at no activity, and its simulation records them as unknown. The
+  drop analysis then adds the specification's 27 mW on top, so it loads the
+  grid with more than twice the specification's SRAM figures, and the drop
+  was signed off with that higher load. The SRAMs' clocks run at idle (31.55
+  mW against 31.67 mW at full load); the specification's ratios count
   standard cells only. All SRAM figures rest on typical-only views and are
   estimates.
-- Mutant survivors in sign-off's draw: tile 27 and 94 (proved unobservable
-  by `tests/proofs/`), 96, 101 and 106 (caught by `make bench-assertions`),
-  as in release 1.1; top 1 (proved by `tests/proofs/survivor_bit42.py`). The
-  top's draw moved with its RTL, and run 034 left two new survivors there:
-  9 (bit 6 of `line_tag[i]` inverted in `u_tile3.u_tags.line_match`) and 104
-  (`u_evict.wr_full` stuck at 1 in `u_evict.wr_enable`). The testbench now
-  catches both (commits bcb535f and 4e434f9, run 035): `misses` counts each
-  tile's reads of sixteen new lines after an invalidate, and `backpressure`
-  raises every ready only after its valid for one stretch, as the interface
-  specification now allows. Sign-off's own draw at commit 5fe099f catches
-  29 of 30 and 20 of 20 at the top, with survivor 1 left.
-- Draws at other seeds (run 032): before this work the draws at seed 2 and 3
-  caught 23 and 25 of 30 at the top and 28 and 21 at the tile (bar 26); after
-  it they catch 26 and 27 at the top and 29 and 24 at the tile, with every
-  other survivor closed by a test or a proof. Two survivors are open:
-  top s2 4 (`pick_known` at 0 delays the next memory read request by up to
-  two cycles, which no specification bounds) and tile s3 90 (lane 1's
+- Mutant survivors in sign-off's draw (run 037): tile 27 and 94 (proved
+  unobservable by `tests/proofs/`), 96, 101 and 106 (caught by `make
+  bench-assertions`), as in release 1.1; top 1 (proved by
+  `tests/proofs/survivor_bit42.py`).
+- Draws at other seeds (run 032, on the RTL before the APB mend, not run
+  again): top s2 4 (`pick_known` at 0 delays the next memory read request by
+  up to two cycles, which no specification bounds) and tile s3 90 (lane 1's
   `operand_valid` not reset, seen to change no output after a one-edge reset,
-  unproved). Top s2 93 (`apb_slverr` between transfers) is proved to change
-  nothing that APB samples, and tile s3 96 is proved only under the top's
-  grant rule. Survivors caught by `make bench-assertions` or proved outside
-  sign-off still count in sign-off's tally, so the tile's draw at seed 3
-  stays below its bar (24 of 30).
-- The hit-latency rule now sets aside more quads than before, because
-  traffic that the old count called free made the tiles wait. `random`
-  judges 17,547 of its 241,072 results against their limit over seeds 1 to
-  20 at 889 ps, and `functions` and `planes` about a third. The 16 edges after the bound port's wait were measured on traces, not
-  derived from the RTL.
+  unproved) are open. Top s2 93 (`apb_slverr` between transfers) is proved to
+  change nothing that APB samples, and tile s3 96 is proved only under the
+  top's grant rule. Survivors caught by `make bench-assertions` or proved
+  outside sign-off still count in sign-off's tally, so the tile's draw at
+  seed 3 stays below its bar (24 of 30).
+- The hit-latency rule sets aside more quads than before, because traffic
+  that the old count called free made the tiles wait. `random` judges 17,547
+  of its 241,072 results against their limit over seeds 1 to 20 at 889 ps,
+  and `functions` and `planes` about a third. The 16 edges after the bound
+  port's wait were measured on traces, not derived from the RTL.
 - Three runs beyond seed 20 fail the hit-latency check (`planes` seed 99 at
   889 and 800 ps, 17 cycles; `random` seed 58 at 800 ps, 20 cycles). The
   cause is the bound port's count again: the merger takes one lead block an
@@ -218,7 +215,7 @@ held got the same 1,647 on `clk`, so the difference comes with the placement
 | `make own-checks` | Vt mix and gating, power ratios, four-state reset check, scan shift and flat timing |
 | `make bench-lockstep` | The testbench with the tiles' root clock gates as built and held open, compared port by port in every cycle |
 | `make bench-assertions` | The testbench with the assertion files of `BENCH_ASSERTIONS_FILES` bound in (the tile's clock-gate checks) |
-| `make survivor-proofs` | The proofs that mutant survivors change no output and the counter's proofs, each run after the control changes that it must refute, with the Python of `build/proof-venv`, which the target makes on first use from `tests/proofs/requirements.txt` (python-sat from PyPI) |
+| `make survivor-proofs` | The proofs that mutant survivors change no output, the counter's proofs and the APB exchange proof, each run after the control changes that it must refute, with the Python of `build/proof-venv`, which the target makes on first use from `tests/proofs/requirements.txt` (python-sat from PyPI) |
 | `make model` | The Murphi models of the cache protocol (outside CI) |
 
 `make views` writes the hand-off views into `build/views/LEVEL/` (never
