@@ -5,7 +5,7 @@ import sys
 
 from miter_proof import Proof
 
-# The survivor holds 'passed != 5'd0' at 1 on line 241, so the counter also loads when the added
+# The survivor holds 'passed != 5'd0' at 1 on line 246, so the counter also loads when the added
 # count is zero, which adds nothing and leaves the carry clear. The controls change the same
 # enable where it drops counts.
 ENABLE = "    end else if (passed != 5'd0) begin\n"
@@ -19,7 +19,7 @@ PROOF = Proof(
     name="survivor_passed_enable",
     source="rtl/top/zrop_registers.sv",
     module="zrop_registers",
-    line=241,
+    line=246,
     text=ENABLE,
     changes=CHANGES,
     mutant="enable-at-1",
