@@ -6,7 +6,8 @@ empty build folder, and ``make signoff SIGNOFF_FLAGS=--record`` ran there on
 2026-12-24 from 04:10 to 05:22 (72 minutes). It rebuilt the tile and the top
 from the sources through the project's flow, the top with the new mend stage
 after its ECO (run 036, build n), and signed off both levels. The target
-ended with an error, because the project's flat timing check failed (below).
+ended with an error, because the project's flat timing check and one proof
+failed (below).
 
 Verdicts
 --------
@@ -63,9 +64,12 @@ Beside sign-off, on both levels' final netlists:
   of 15% and 40% (run 034: 7.3% and 37.1%). The top's own logic draws 5.851
   mW at idle against 4.194 mW in run 034, 5.159 mW of the block's idle being
   clock power against 3.605 mW.
-- The assertion bench passed its twelve runs with no assertion failure, and
-  the fifteen proofs of ``make survivor-proofs`` passed, the exchange proof
-  among them.
+- The assertion bench passed its twelve runs with no assertion failure.
+  Fourteen of the fifteen proofs of ``make survivor-proofs`` passed, the
+  exchange proof among them. ``survivor_passed_enable`` **failed**: the
+  refusal up to edge L + 7 had moved its text from line 241 to 246 of
+  ``zrop_registers.sv``, so its controls could not be planted and the miter
+  proved nothing. Commit 543c6fd points it at line 246, and it passes there.
 
 Every failing flat endpoint is a hold path from ``zcull_ready`` into
 ``u_bounds`` (worst ``u_bounds.skid_block[10]``). Flat timing reads the top's
@@ -83,9 +87,13 @@ The idle power rose with the clock tree of this placement: 5.159 mW of clock
 power at idle against 3.605 mW in run 034, from a tree of 1,097 buffers
 against 1,671. The cause was not traced.
 
+After the run, ``make views`` built the hand-off views in the same clone, and
+``make views-check`` passed: setup at SS and the tile's hold at FF equal to
+sign-off's in both modes, and the top's hold at FF +2.7 ps in the views
+against sign-off's +3.5 ps, within the check's tolerance of 1 ps.
+
 Not run
 -------
 
 - ``--release``, whose bars would compare with the figures that this run
   recorded.
-- ``make views`` and ``make views-check`` on this build.

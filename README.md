@@ -25,8 +25,11 @@ rebuilt both levels from the sources through the project's flow and ended
 SIGNOFF PASS for `zrop_tile` (27 checks) and `zrop` (29 checks) (run 037, 72
 minutes). The target itself ended with an error, because the flat timing
 check reads hold at FF 4.8 ps short on 63 paths from `zcull_ready` (Open
-items). Every other own check, the assertion bench and the fifteen proofs
-passed. Nothing stands in `signoff/pending`. The figures below are run 037's
+items), and one proof, `survivor_passed_enable`, looked for its text on a
+line that the change had moved. Commit 543c6fd corrects that line, and the
+proof passes there; it changes no design, flow or constraint file, so run
+037's figures stand for it. Every other own check, the assertion bench and
+the other fourteen proofs passed. Nothing stands in `signoff/pending`. The figures below are run 037's
 unless a column says otherwise. The run recorded its figures in
 `runs/signoff.csv`; the release bars (`--release`) were not applied.
 
@@ -66,6 +69,10 @@ held fixed while the design is pushed. All twelve sign-off runs pass at seeds
 1 to 20 at 889 and 800 ps on these sources (504 of 504, run 036), and 1,941
 of 1,944 at seeds 21 to 100 on the sources before the APB mend (run 031; the
 three misses are under Open items).
+
+`.ci/run` passed on a clean clone of commit 543c6fd with an empty HOME in 546
+s (9.1 minutes). Commits after 543c6fd change the README and run records
+only.
 
 ## Targets and results
 
@@ -151,8 +158,8 @@ The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,292 =
   layout tried (run 025). U1, the `mem_` port stages' gates enabled from ready
   and valid inputs, stands as in release 1.0.
 - Run 037 recorded its figures but did not apply the release bars
-  (`--release`), so it is no release, and its build's hand-off views were not
-  made. The views delivered with a release are release 1.2's, from 43bc3ce.
+  (`--release`), so it is no release. The views delivered with a release are
+  release 1.2's, from 43bc3ce.
 - The exchange proof assumes, as the interface specification now requires,
   that both resets asserted together stay low together for four cycles of
   the slower clock. With an overlap shorter than three sampled edges the
@@ -207,7 +214,7 @@ The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,292 =
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels, synthesis of both levels, the tile's placement, the floorplan check and its failing case, early sign-off of both levels, the tile's equivalence proof, the assertion bench and the survivor and counter proofs, each step starting once its inputs exist. The top is synthesized and judged early against views of the placed tile |
+| `make ci` | The test command, run by `.ci/run`: testbench, coverage and mutants at both levels, synthesis of both levels, the tile's placement, the floorplan check and its failing case, early sign-off of both levels, the tile's equivalence proof, the assertion bench and the survivor, counter and APB exchange proofs, each step starting once its inputs exist. The top is synthesized and judged early against views of the placed tile |
 | `make signoff` | Rebuilds the tile and the top to GDS through the project's flow, and runs `signoff run` on `zrop_tile` and `zrop` with the project's own checks, the assertion bench and the proofs; the target fails if any step fails. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that file |
 | `python3 scripts/bench_seeds.py` | The twelve runs that sign-off takes, as sign-off gives them and at seeds 1 to 20, at 889 and 800 ps, side by side (`--jobs`, `--tests`, `--seeds`, `--periods`); writes a CSV, and `scripts/seed_table.py` turns it into the table of run 031 |
 | `make views` | The hand-off views of both levels into `build/views/`, after `make signoff` |
@@ -222,10 +229,10 @@ The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,292 =
 committed). For release 1.2 they were built at commit 43bc3ce from the release
 build of run 030, and `make views-check` matched sign-off's worst setup at SS
 and hold at FF in both modes at both levels, to 0.1 ps (top +6.9 and +12.0 ps
-in `func`). From run 034's build at 101e4a2 they were built too: `make
-views-check` matched setup at both levels and the tile's hold exactly, and
-read the top's hold at FF 0.9 ps better than sign-off (+12.6 against +11.7 ps
-in both modes), within the check's tolerance of 1 ps.
+in `func`). From run 037's build they were built too: `make views-check`
+matched setup at both levels and the tile's hold exactly, and read the top's
+hold at FF 0.8 ps worse than sign-off (+2.7 against +3.5 ps in both modes),
+within the check's tolerance of 1 ps.
 
 | View | Files | Notes |
 |---|---|---|
