@@ -83,24 +83,24 @@ run 034. Every build below ran from synthesis in one build folder, with the
 tile of run 034 (final netlist MD5 ``e18b89bf182f``), on four threads. WNS
 and hold are the flow's own figures after its last stage.
 
-======  ===========  ==================================================  =========  =====  ======  =======
-build   RTL          flow                                                WNS        Hold   Cells   Buffers
-======  ===========  ==================================================  =========  =====  ======  =======
-a       first rework flow of a3257e6                                     -6.1 ps    +10.2  52,076  11,957
-b       first rework a, with an area price on the ECO's repair           -5.9 ps    --     52,077  --
-c       first rework a, the ECO removing 92 late hold buffers first      -10.2 ps   --     52,087  --
-d       first rework c, with a setup margin on the ECO's hold repair     -10.3 ps   +0.6   52,080  --
-e       first rework c, with a 4 ps hold margin in the ECO               -10.2 ps   +8.1   51,826  11,707
-f       first rework e, with that margin on its setup repair too         -10.2 ps   +8.1   51,826  11,707
-g       first rework a, then the mend stage's threshold swap             +11.0 ps   +6.7   52,076  11,957
-h       44e59f6      g                                                   -22.5 ps   +12.1  48,688  9,600
-i       44e59f6      h, the mend moving hold fixes off the trunks        -13.2 ps   +1.9   48,782  9,694
-j       44e59f6      i, with setup repair after the hold repair          -2.4 ps    +1.9   48,786  9,698
-k       44e59f6      j, with the trunks left alone in that repair too    -6.3 ps    +1.9   48,788  9,700
-l       44e59f6      k, with the mend's hold repair aiming 4 ps          +8.7 ps    +2.9   50,063  10,793
-m       44e59f6      l, aiming 8 ps                                      +1.4 ps    +2.9   50,179  10,913
-n       44e59f6      m, with hold repair again after setup (70e4cee)     -9.3 ps    +7.9   50,439  11,234
-======  ===========  ==================================================  =========  =====  ======  =======
+=====  ============  ================================================  ========  =====  ======  =======
+build  RTL           flow                                              WNS       Hold   Cells   Buffers
+=====  ============  ================================================  ========  =====  ======  =======
+a      first rework  flow of a3257e6                                   -6.1 ps   +10.2  52,076  11,957
+b      first rework  a, with an area price on the ECO's repair         -5.9 ps   --     52,077  --
+c      first rework  a, the ECO removing 92 late hold buffers first    -10.2 ps  --     52,087  --
+d      first rework  c, with a setup margin on the ECO's hold repair   -10.3 ps  +0.6   52,080  --
+e      first rework  c, with a 4 ps hold margin in the ECO             -10.2 ps  +8.1   51,826  11,707
+f      first rework  e, with that margin on its setup repair too       -10.2 ps  +8.1   51,826  11,707
+g      first rework  a, then the mend stage's threshold swap           +11.0 ps  +6.7   52,076  11,957
+h      44e59f6       g                                                 -22.5 ps  +12.1  48,688  9,600
+i      44e59f6       h, the mend moving hold fixes off the trunks      -13.2 ps  +1.9   48,782  9,694
+j      44e59f6       i, with setup repair after the hold repair        -2.4 ps   +1.9   48,786  9,698
+k      44e59f6       j, with the trunks left alone in that repair too  -6.3 ps   +1.9   48,788  9,700
+l      44e59f6       k, with the mend's hold repair aiming 4 ps        +8.7 ps   +2.9   50,063  10,793
+m      44e59f6       l, aiming 8 ps                                    +1.4 ps   +2.9   50,179  10,913
+n      44e59f6       m, with hold repair again after setup (70e4cee)   -9.3 ps   +7.9   50,439  11,234
+=====  ============  ================================================  ========  =====  ======  =======
 
 A dash marks a figure that was not kept. Builds b to f were taken back.
 
@@ -120,8 +120,7 @@ short of setup at SS::
 
 Both sets of registers are clocked early at SS and late at FF against the
 ports' reference register, which sits behind a clock gate, so the window
-between their hold at FF and their setup at SS is a few tens of
-picoseconds. An area price, removing such buffers, or other margins in the
+between their hold at FF and their setup at SS is narrow. An area price, removing such buffers, or other margins in the
 ECO (b to f) ended at -6 to -10 ps, because the ECO's setup repair puts a
 hold buffer back on the same trunk whenever hold breaks. A threshold swap of
 that one buffer after the ECO (g) gave +11.0 ps, and sign-off's timing check
