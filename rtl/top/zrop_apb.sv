@@ -33,6 +33,8 @@ module zrop_apb (
   state_t      state;
   logic         sel_seen;
   logic         enable_seen;
+  logic         setup_seen;
+  logic         repeated;
   logic         write_seen;
   logic [7:0]   addr_seen;
   logic [31:0]  wdata_seen;
@@ -52,9 +54,11 @@ module zrop_apb (
     if (!rst_n) begin
       sel_seen <= 1'b0;
       enable_seen <= 1'b0;
+      setup_seen <= 1'b0;
     end else begin
       sel_seen <= apb_sel;
       enable_seen <= apb_enable;
+      setup_seen <= sel_seen & ~enable_seen;
     end
   end
 
@@ -84,15 +88,20 @@ module zrop_apb (
 
   // Find the start of an access
   // The interface leaves reset two pclk edges after presetn, so a master that starts at once is
-  // first seen in its access phase. An access phase counts as a start until it is answered.
-  assign start = sel_seen & (~enable_seen | ~done);
+  // first seen in its access phase. A sample with apb_sel high starts an access unless the access
+  // that it belongs to is answered: an access phase belongs to the access before it until that
+  // is answered, and a set-up phase that follows a set-up phase belongs to the access that the
+  // first one started, so that a second set-up phase is never carried out, however early the
+  // first is answered or refused. Any other sample ends the answered access.
+  assign repeated = sel_seen & ~enable_seen & setup_seen;
+  assign start = sel_seen & ~(done & (enable_seen | repeated));
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       done <= 1'b0;
     end else if (answered || refused) begin
       done <= 1'b1;
-    end else if (!sel_seen || !enable_seen) begin
+    end else if ((!sel_seen || !enable_seen) && !repeated) begin
       done <= 1'b0;
     end
   end
