@@ -635,7 +635,8 @@ and go on counting, and an access in progress is abandoned. If that access had
 already been passed to the core, the core still decides it, and the block
 passes on no new access until the core has answered. Hold ``presetn`` low for
 at least two ``pclk`` cycles. A shorter pulse is taken whole or
-ignored.
+ignored. After ``presetn`` rises, the block passes an access at the fourth
+``pclk`` edge after the rise at the earliest.
 
 Assert both resets together only at power-up or with the memory controller
 reset with them, because that clears the count of read beats owed, and the
@@ -651,9 +652,11 @@ It refuses an access at once, without passing it to the core, if it first
 samples ``apb_sel`` and ``apb_enable`` both high for it at or after the third
 ``pclk`` edge after ``rst_n`` falls and at or before the second ``pclk`` edge
 after ``rst_n`` rises. Such an access ends with the error in the next ``pclk``
-cycle. Every other access is passed to the core, at the edge that first
-samples it unless it waits as described below, and the core decides it at the
-fourth ``clk`` edge after the edge that passed it. The core
+cycle. Every other access is passed to the core at the edge that first
+samples it, but no earlier than the third ``pclk`` edge after the third ``clk``
+edge after the edge R of the access before it (section Samples passed), unless
+it waits as described below, and the core decides it at the fourth ``clk`` edge
+after the edge that passed it. The core
 refuses an access that it decides at edges 4 to L + 7, while its registers are
 in reset or still hold requests, and carries out one that it decides earlier or
 later. The access ends
