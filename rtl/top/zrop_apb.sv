@@ -48,6 +48,7 @@ module zrop_apb (
   logic         refused;
   logic         link_rst_n;
   logic         free;
+  logic         holding;
 
   // Register the bus
   always_ff @(posedge pclk) begin
@@ -62,8 +63,10 @@ module zrop_apb (
     end
   end
 
+  // Hold the fields of an access that waits to be raised
+  // A master that starts a second set-up phase meanwhile must not change them.
   always_ff @(posedge pclk) begin
-    if (apb_sel) begin
+    if (apb_sel && !holding) begin
       write_seen <= apb_write;
       addr_seen <= apb_addr;
       wdata_seen <= apb_wdata;
@@ -124,6 +127,7 @@ module zrop_apb (
   assign free = ~request & ~acknowledge_sync & ~blocked_sync & core_rst_n;
   assign raise = ((state == IDLE) & start & mapped & free)
                | ((state == WAIT_LOW) & free);
+  assign holding = (state == WAIT_LOW) | ((state == IDLE) & start & ~raise & ~refused);
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin

@@ -5,7 +5,7 @@ import sys
 
 from miter_proof import Proof
 
-# The survivor holds 'answered || refused' at 1 on line 135, so apb_slverr reads 1 between
+# The survivor holds 'answered || refused' at 1 on line 139, so apb_slverr reads 1 between
 # transfers instead of holding the last transfer's value. APB reads the signal only in the cycle
 # with apb_ready, so the proof compares it there and every other output in every cycle. The
 # controls change the same register where a master does see it.
@@ -32,7 +32,7 @@ PROOF = Proof(
     name="survivor_apb_slverr",
     source="rtl/top/zrop_apb.sv",
     module="zrop_apb",
-    line=135,
+    line=139,
     text=ENABLE,
     changes=CHANGES,
     mutant="enable-at-1",
