@@ -94,6 +94,7 @@ module apb_slverr_miter #(
         assume (!rst_n);
       assume (changed.sel_seen == gold.sel_seen);
       assume (changed.enable_seen == gold.enable_seen);
+      assume (changed.setup_seen == gold.setup_seen);
       assume (changed.write_seen == gold.write_seen);
       assume (changed.addr_seen == gold.addr_seen);
       assume (changed.wdata_seen == gold.wdata_seen);
@@ -130,6 +131,7 @@ module apb_slverr_miter #(
   always_comb begin
     if (STRENGTHEN) begin
       state_bus: assert (changed.sel_seen == gold.sel_seen && changed.enable_seen == gold.enable_seen
+                         && changed.setup_seen == gold.setup_seen
                          && changed.write_seen == gold.write_seen && changed.addr_seen == gold.addr_seen
                          && changed.wdata_seen == gold.wdata_seen);
       state_sync: assert (changed.u_acknowledge_sync.stage1 == gold.u_acknowledge_sync.stage1
