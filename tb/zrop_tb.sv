@@ -622,6 +622,11 @@ module zrop_tb;
     else apb_low_edges = 0;
     if (apb_low_edges > APB_RESET_EDGES && apb_sel && apb_enable && apb_ready === 1'b1)
       bench_error("an APB transfer ended while presetn was low");
+
+    // Answer only in an access phase
+    if (u_apb.reset_seen && presetn === 1'b1 && apb_ready !== 1'b0 && (apb_sel !== 1'b1 || apb_enable !== 1'b1))
+      bench_error($sformatf("apb_ready is %b at a pclk edge outside an access phase (apb_sel %b, apb_enable %b)", apb_ready,
+                            apb_sel, apb_enable));
   end
 
   // APB helpers
