@@ -2617,6 +2617,175 @@ module zrop_tb;
     end
   endtask
 
+  // A second set-up phase before the access phase
+
+  typedef enum int {
+    FIRST_REFUSED,
+    FIRST_CARRIED_OUT,
+    FIRST_EITHER
+  } first_outcome_t;
+
+  // Registers as the repeated set-up steps expect them
+  logic        repeat_control;
+  logic [31:0] repeat_base;
+  logic [31:0] repeat_pitch;
+
+  // Access a register and check that the answer is its own
+  // The core loads an answer at least four clk edges after the access phase is first sampled, and the
+  // acknowledge then passes two pclk flops, so an apb_ready launched earlier answers another request.
+  task automatic own_answer(input string label, input bit write, input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    longint earliest_ps;
+    string what;
+    if (write) what = $sformatf("write of %h to %s", value, register_name(address));
+    else what = $sformatf("read of %s", register_name(address));
+    register_access(write, address, value, rdata, slverr, cycles);
+    earliest_ps = 3 * longint'(clock_ps()) + 2 * longint'(pclk_period_ps);
+    if (slverr !== 1'b0) bench_error($sformatf("%s: the %s ended with apb_slverr", label, what));
+    if (u_apb.ready_edge_ps - u_apb.access_edge_ps <= earliest_ps)
+      bench_error($sformatf("%s: the %s ended on an apb_ready launched %0.3f ns after its access phase was first sampled, its own answer takes more than %0.3f ns",
+                            label, what, real'(u_apb.ready_edge_ps - u_apb.access_edge_ps) / 1000.0,
+                            real'(earliest_ps) / 1000.0));
+    if (!write && rdata !== value)
+      bench_error($sformatf("%s: the %s returned %h, expected %h", label, what, rdata, value));
+  endtask
+
+  function automatic logic [31:0] repeat_expected(input logic [7:0] address);
+    case (address)
+      REG_CONTROL: return {31'd0, repeat_control};
+      REG_STATUS: return 32'h1;
+      REG_BASE: return repeat_base;
+      REG_PITCH: return repeat_pitch;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // One repeated set-up phase, then at once a write of BASE (after a second write) or a read of STATUS
+  // (after a second read), then reads of the registers. The second transfer must never be carried out.
+  task automatic repeated_setup_step(input string label, input first_outcome_t outcome, input bit first_write,
+                                     input logic [7:0] first_address, input logic [31:0] first_wdata,
+                                     input bit second_write, input logic [7:0] second_address,
+                                     input logic [31:0] second_wdata);
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    logic [31:0] value;
+    string name;
+    name = {"apb_core_reset: ", label};
+    u_apb.repeated_setup(first_write, first_address, first_wdata, second_write, second_address, second_wdata, rdata,
+                         slverr, cycles);
+    progress($sformatf("%s: the first transfer ended after %0d cycles with apb_slverr %b", name, cycles, slverr));
+
+    // Judge the first transfer by its own fields
+    if (slverr !== 1'b1 && slverr !== 1'b0) bench_error($sformatf("%s: apb_slverr unknown", name));
+    if (outcome == FIRST_REFUSED && slverr !== 1'b1)
+      bench_error($sformatf("%s: the first transfer ended without apb_slverr", name));
+    if (outcome == FIRST_CARRIED_OUT && slverr !== 1'b0)
+      bench_error($sformatf("%s: the first transfer ended with apb_slverr", name));
+    if (slverr === 1'b0 && first_write) begin
+      case (first_address)
+        REG_CONTROL: repeat_control = first_wdata[0];
+        REG_BASE: repeat_base = first_wdata & 32'hFFFF_F800;
+        REG_PITCH: repeat_pitch = first_wdata & 32'hFFFF_F800;
+        default: ;
+      endcase
+    end
+    if (slverr === 1'b0 && !first_write && rdata !== repeat_expected(first_address))
+      bench_error($sformatf("%s: the read of %s returned %h, expected %h", name, register_name(first_address), rdata,
+                            repeat_expected(first_address)));
+
+    // Follow at once with an access of another register
+    if (second_write) begin
+      value = random.next();
+      own_answer(name, 1'b1, REG_BASE, value);
+      repeat_base = value & 32'hFFFF_F800;
+    end else begin
+      own_answer(name, 1'b0, REG_STATUS, 32'h1);
+    end
+
+    // Read back, CONTROL included, which only the second transfer would have changed
+    own_answer(name, 1'b0, REG_BASE, repeat_base);
+    own_answer(name, 1'b0, REG_CONTROL, {31'd0, repeat_control});
+    own_answer(name, 1'b0, REG_STATUS, 32'h1);
+    own_answer(name, 1'b0, REG_PITCH, repeat_pitch);
+    own_answer(name, 1'b0, REG_COMMAND, 32'd0);
+  endtask
+
+  // Let the last acknowledge fall, so that the block raises the next transfer at the edge that first samples it
+  task automatic settle_exchange();
+    repeat (4) @(negedge clk);
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // Hold rst_n low from a third of a pclk period after this edge to half a period after the edge rise_edge
+  // edges later, clear of every pclk edge
+  task automatic repeated_setup_reset(input int rise_edge);
+    wait_ps(pclk_period_ps / 3);
+    rst_n = 1'b0;
+    repeat (rise_edge) @(posedge pclk);
+    wait_ps(pclk_period_ps / 2);
+    rst_n = 1'b1;
+  endtask
+
+  // Repeated set-up phases over refused and accepted transfers, at the present pclk period
+  task automatic repeated_setup_steps();
+    logic [31:0] value;
+    progress($sformatf("apb_core_reset: a second set-up phase before the access phase, pclk %0d ps", pclk_period_ps));
+    register_write(REG_CONTROL, 32'h1);
+    value = random.next();
+    register_write(REG_BASE, value);
+    repeat_base = value & 32'hFFFF_F800;
+    value = random.next();
+    register_write(REG_PITCH, value);
+    repeat_pitch = value & 32'hFFFF_F800;
+    repeat_control = 1'b1;
+
+    // First refused at once for its offset
+    value = random.next();
+    repeated_setup_step("read of 0x38 under a write of CONTROL", FIRST_REFUSED, 1'b0, 8'h38, 32'd0, 1'b1, REG_CONTROL,
+                        {value[31:1], ~repeat_control});
+
+    // First mapped, carried out with its own fields
+    settle_exchange();
+    value = random.next();
+    repeated_setup_step("write of PITCH under a write of CONTROL", FIRST_CARRIED_OUT, 1'b1, REG_PITCH, random.next(),
+                        1'b1, REG_CONTROL, {value[31:1], ~repeat_control});
+
+    // Second a read of CONTROL, which then differs from STATUS
+    register_write(REG_CONTROL, 32'h0);
+    repeat_control = 1'b0;
+    repeated_setup_step("write of 0x26 under a read of CONTROL", FIRST_REFUSED, 1'b1, 8'h26, random.next(), 1'b0,
+                        REG_CONTROL, 32'd0);
+    settle_exchange();
+    repeated_setup_step("read of BASE under a read of CONTROL", FIRST_CARRIED_OUT, 1'b0, REG_BASE, 32'd0, 1'b0,
+                        REG_CONTROL, 32'd0);
+
+    // First refused at once in a core reset, at the pclk edge that samples the second set-up phase, counted
+    // from the rise of rst_n (1 is the first edge after it, 0 the last before it). Up to edge 1 the access
+    // phase that follows is in the window too. At edge 2 only the second set-up phase is, so the first
+    // transfer may go either way, and its outcome must match its effect.
+    for (int refusal_edge = -1; refusal_edge <= 2; refusal_edge++) begin
+      if (refusal_edge == 0) continue;
+      @(posedge pclk);
+      fork
+        repeated_setup_reset(4);
+      join_none
+      repeat_control = 1'b1;
+      repeat_base = 32'd0;
+      repeat_pitch = 32'd0;
+      repeat (refusal_edge + 1) @(posedge pclk);
+      repeated_setup_step($sformatf("write of PITCH under a write of CONTROL, second set-up phase at pclk edge %0d from the rise of rst_n",
+                                    refusal_edge),
+                          (refusal_edge < 2) ? FIRST_REFUSED : FIRST_EITHER, 1'b1, REG_PITCH, random.next(), 1'b1,
+                          REG_CONTROL, 32'h0);
+    end
+
+    configure(32'h0, 32'h0);
+    set_bound_enable(1'b1);
+  endtask
+
   // One pass of the sweeps at the present pclk period, from a core reset
   task automatic apb_core_reset_pass();
     apb_window_phase_jitter = random.range(-clock_ps() / 16, clock_ps() / 16);
@@ -2633,6 +2802,7 @@ module zrop_tb;
     repeat (4) @(posedge pclk);
     configure(32'h0, 32'h0);
     register_expect(REG_EVICTIONS, 32'h0);
+    repeated_setup_steps();
     traffic.load_every_beat = 1'b1;
     traffic.write_percent = 0;
 
