@@ -25,6 +25,9 @@ module zrop_apb_master (
   longint access_edge_ps;
   longint ready_edge_ps;
 
+  // Time at which the last transfer ended, a little after its last edge
+  longint end_ps;
+
   initial begin
     busy = 1'b0;
     abandon = 1'b0;
@@ -32,6 +35,7 @@ module zrop_apb_master (
     reset_seen = 1'b0;
     access_edge_ps = 0;
     ready_edge_ps = 0;
+    end_ps = -1;
     apb_addr = '0;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
@@ -100,6 +104,7 @@ module zrop_apb_master (
     #100ps;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
+    end_ps = now_ps();
     busy = 1'b0;
   endtask
 
@@ -114,9 +119,11 @@ module zrop_apb_master (
     rdata = '0;
     slverr = 1'b0;
 
-    // First set-up phase
-    @(posedge pclk);
-    #100ps;
+    // First set-up phase, at once right behind a transfer that has just ended, with no idle cycle
+    if (now_ps() != end_ps) begin
+      @(posedge pclk);
+      #100ps;
+    end
     apb_sel = 1'b1;
     apb_enable = 1'b0;
     apb_addr = first_address;

@@ -2713,12 +2713,6 @@ module zrop_tb;
     own_answer(name, 1'b0, REG_COMMAND, 32'd0);
   endtask
 
-  // Let the last acknowledge fall, so that the block raises the next transfer at the edge that first samples it
-  task automatic settle_exchange();
-    repeat (4) @(negedge clk);
-    repeat (4) @(posedge pclk);
-  endtask
-
   // Hold rst_n low from a third of a pclk period after this edge to half a period after the edge rise_edge
   // edges later, clear of every pclk edge
   task automatic repeated_setup_reset(input int rise_edge);
@@ -2748,7 +2742,8 @@ module zrop_tb;
                         {value[31:1], ~repeat_control});
 
     // First mapped, carried out with its own fields
-    settle_exchange();
+    // It follows the last read at once, so with pclk near the clk period it waits for that read's
+    // acknowledge to fall while the second set-up phase is sampled.
     value = random.next();
     repeated_setup_step("write of PITCH under a write of CONTROL", FIRST_CARRIED_OUT, 1'b1, REG_PITCH, random.next(),
                         1'b1, REG_CONTROL, {value[31:1], ~repeat_control});
@@ -2758,7 +2753,6 @@ module zrop_tb;
     repeat_control = 1'b0;
     repeated_setup_step("write of 0x26 under a read of CONTROL", FIRST_REFUSED, 1'b1, 8'h26, random.next(), 1'b0,
                         REG_CONTROL, 32'd0);
-    settle_exchange();
     repeated_setup_step("read of BASE under a read of CONTROL", FIRST_CARRIED_OUT, 1'b0, REG_BASE, 32'd0, 1'b0,
                         REG_CONTROL, 32'd0);
 
