@@ -2756,12 +2756,13 @@ module zrop_tb;
     repeated_setup_step("read of BASE under a read of CONTROL", FIRST_CARRIED_OUT, 1'b0, REG_BASE, 32'd0, 1'b0,
                         REG_CONTROL, 32'd0);
 
-    // First refused at once in a core reset, at the pclk edge that samples the second set-up phase, counted
-    // from the rise of rst_n (1 is the first edge after it, 0 the last before it). Up to edge 1 the access
-    // phase that follows is in the window too. At edge 2 only the second set-up phase is, so the first
-    // transfer may go either way, and its outcome must match its effect.
-    for (int refusal_edge = -1; refusal_edge <= 2; refusal_edge++) begin
-      if (refusal_edge == 0) continue;
+    // Around a core reset, by the pclk edge that samples the second set-up phase, counted from the rise of
+    // rst_n (1 is the first edge after it, 0 the last before it). Up to edge 1 the access phase that follows
+    // is in the refusal window too. At edge 2 only the second set-up phase is, so the first transfer may go
+    // either way, and its outcome must match its effect. From edge 3 the first transfer must be carried out,
+    // and it can still wait for the core's blocked flag to fall while the second set-up phase is sampled.
+    for (int setup_edge = -1; setup_edge <= 6; setup_edge++) begin
+      if (setup_edge == 0) continue;
       @(posedge pclk);
       fork
         repeated_setup_reset(4);
@@ -2769,11 +2770,11 @@ module zrop_tb;
       repeat_control = 1'b1;
       repeat_base = 32'd0;
       repeat_pitch = 32'd0;
-      repeat (refusal_edge + 1) @(posedge pclk);
+      repeat (setup_edge + 1) @(posedge pclk);
       repeated_setup_step($sformatf("write of PITCH under a write of CONTROL, second set-up phase at pclk edge %0d from the rise of rst_n",
-                                    refusal_edge),
-                          (refusal_edge < 2) ? FIRST_REFUSED : FIRST_EITHER, 1'b1, REG_PITCH, random.next(), 1'b1,
-                          REG_CONTROL, 32'h0);
+                                    setup_edge),
+                          (setup_edge < 2) ? FIRST_REFUSED : (setup_edge == 2) ? FIRST_EITHER : FIRST_CARRIED_OUT,
+                          1'b1, REG_PITCH, random.next(), 1'b1, REG_CONTROL, 32'h0);
     end
 
     configure(32'h0, 32'h0);
