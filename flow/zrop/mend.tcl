@@ -52,64 +52,121 @@ puts "mend: $swapped hold buffers swapped to SLVT"
 # and hold repair runs once more for the paths that setup repair sped up.
 set removed [late_hold_buffers]
 puts "mend: [llength $removed] hold buffers on paths that still miss setup"
+remove_fillers
+global_route -start_incremental
 if {[llength $removed] > 0} {
-  remove_fillers
-  global_route -start_incremental
   remove_buffers {*}$removed
+}
 
-  set setup_guard 25
-  set mend_hold_margin 8
-  set guarded {}
-  foreach path [find_timing_paths -path_delay max -slack_max $setup_guard \
-                  -group_path_count 5000 -endpoint_path_count 1] {
-    set pins {}
-    foreach point [get_property $path points] {
-      lappend pins [get_property $point pin]
-    }
-    foreach pin [lrange $pins 0 end-1] {
-      if {[get_property $pin direction] eq "output"} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-          dict set guarded [get_full_name $net] $net
-        }
+set setup_guard 25
+set mend_hold_margin 8
+set guarded {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_guard \
+                -group_path_count 5000 -endpoint_path_count 1] {
+  set pins {}
+  foreach point [get_property $path points] {
+    lappend pins [get_property $point pin]
+  }
+  foreach pin [lrange $pins 0 end-1] {
+    if {[get_property $pin direction] eq "output"} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set guarded [get_full_name $net] $net
       }
     }
-    set last [get_nets -quiet -of_objects [lindex $pins end]]
-    if {$last ne ""} {
-      dict unset guarded [get_full_name $last]
-    }
   }
-  set guarded_nets [dict values $guarded]
-  puts "mend: [llength $guarded_nets] nets on paths within $setup_guard ps of setup kept from hold repair"
-  if {[llength $guarded_nets] > 0} {
-    set_dont_touch $guarded_nets
+  set last [get_nets -quiet -of_objects [lindex $pins end]]
+  if {$last ne ""} {
+    dict unset guarded [get_full_name $last]
   }
-  if {$hold_cells ne {}} {
-    unset_dont_use $hold_cells
-  }
-  repair_timing -hold -hold_margin $mend_hold_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $mend_hold_margin
-  if {$hold_cells ne {}} {
-    set_dont_use $hold_cells
-  }
-  if {[llength $guarded_nets] > 0} {
-    unset_dont_touch $guarded_nets
-  }
-  detailed_placement
-  global_route -end_incremental
-
-  set fillers {}
-  foreach vt $vt_flavours {
-    foreach cell $filler_cells {
-      lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fillers
-  global_connect
-  detailed_route -output_drc $report_dir/mend_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 }
+set guarded_nets [dict values $guarded]
+puts "mend: [llength $guarded_nets] nets on paths within $setup_guard ps of setup kept from hold repair"
+if {[llength $guarded_nets] > 0} {
+  set_dont_touch $guarded_nets
+}
+
+# Aim hold from zcull_ready at the flat design's port reference
+# The flat timing check counts the port budgets from the mean clock arrival of
+# the top and the tiles together, which at FF lies before the top's own. On
+# the registers behind zcull_ready it read hold 8 ps worse than sign-off (run
+# 037), so these repairs see the input that much earlier, and the port's own
+# budget comes back before the layout is saved.
+set_input_delay {*}$core -min [expr {-$zcull_hold_offset}] $zcull_in
+if {$hold_cells ne {}} {
+  unset_dont_use $hold_cells
+}
+repair_timing -hold -hold_margin $mend_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# Swap the RVT cells on the feeds into the tiles to LVT
+# Sign-off reads the long paths from the input stage into the tiles' plane
+# pins up to 9 ps later than the flow, which takes them as met, so the cells
+# of every such path near the aim get the faster threshold of the same size.
+set faster {}
+foreach path [find_timing_paths -path_delay max -to [get_pins u_tile*/*] \
+                -slack_max $tile_feed_aim -group_path_count 2000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(\w+_ASAP7_75t_)R$} [get_property $cell ref_name] -> base]} {
+        dict set faster [get_full_name $cell] ${base}L
+      }
+    }
+  }
+}
+dict for {name master} $faster {
+  replace_cell [get_cells $name] $master
+}
+puts "mend: [dict size $faster] cells on the feeds into the tiles swapped to LVT"
+repair_timing -hold -hold_margin $mend_hold_margin
+if {$hold_cells ne {}} {
+  set_dont_use $hold_cells
+}
+if {[llength $guarded_nets] > 0} {
+  unset_dont_touch $guarded_nets
+}
+
+# Delay zcull_ready at the registers that repair left short
+# The repair can't reach some report registers, because the select net that
+# feeds their last gate is kept from it and their data pins have no setup
+# slack to spare. A delay cell in front of that gate's pin on the path delays
+# the paths from zcull_ready alone, where the pin's own setup slack allows.
+set inserted 0
+foreach round {1 2 3} {
+  set pins {}
+  foreach path [find_timing_paths -from $zcull_in -path_delay min \
+                  -slack_max $mend_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property [lindex [get_property $path points] end-2] pin]
+    if {[get_property $pin direction] eq "input"
+        && [get_property $pin slack_max] > $zcull_delay_setup} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  if {[dict size $pins] == 0} {
+    break
+  }
+  foreach pin [dict values $pins] {
+    insert_buffer -buffer_cell $zcull_delay_cell -load_pins [list $pin] -buffer_name zcull_hold
+    incr inserted
+  }
+}
+puts "mend: $inserted delay cells in front of gates behind zcull_ready"
+set_input_delay {*}$core -min 0 $zcull_in
+detailed_placement
+global_route -end_incremental
+
+set fillers {}
+foreach vt $vt_flavours {
+  foreach cell $filler_cells {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $report_dir/mend_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
 # Save before extraction, which drops the router's patches
 save_stage $stage {def verilog}

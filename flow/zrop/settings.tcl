@@ -189,5 +189,21 @@ set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set eco_setup_margin 35
 set eco_vt_swap 1
 
+# Mend
+# Hold from zcull_ready is repaired as if the input came this much earlier,
+# for the flat timing check (flow/zrop/mend.tcl). With the mend's 8 ps it
+# aims 18 ps past the flow's zero, about 14 ps in sign-off's figures and
+# 6 ps in the flat check's.
+set zcull_hold_offset 10
+# Where repair left hold from zcull_ready short, the mend puts this buffer in
+# front of the last gate, about 9 ps at FF and 19 ps at SS on those pins, if
+# the pin keeps this much setup slack (the flow reads 16 ps less there than
+# sign-off).
+set zcull_delay_cell BUFx2_ASAP7_75t_L
+set zcull_delay_setup 30
+# Paths into the tiles within this much of setup get LVT cells, for the 9 ps
+# that sign-off reads them later than the flow and a margin of 11 ps.
+set tile_feed_aim 20
+
 # Checks
 set utilization_tolerance 1.5
