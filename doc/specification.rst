@@ -639,9 +639,11 @@ Run                                  Content
                                      in one write, then accesses around core
                                      resets: writes to ``CONTROL`` and
                                      ``COMMAND`` first sampled at the second
-                                     ``pclk`` edge after the fall, and resets of
+                                     ``pclk`` edge after the fall, resets of
                                      one to three edges under back-to-back
-                                     accesses, at ``pclk`` 5 ns and 1.013 ns
+                                     accesses, and a second set-up phase after
+                                     a first transfer that is refused, held or
+                                     taken, at ``pclk`` 5 ns and 1.013 ns
 ``+test=core_reset``                 ``rst_n`` alone at random phases in mid-traffic,
                                      low at one to four edges only, between a request
                                      and its first beat, in mid-write, twice before a

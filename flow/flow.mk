@@ -104,7 +104,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The hand-off takes each level's last stage: the routed tile, and the top
-# after its timing ECO on the routed database and the mend of its hold buffers
+# after its timing ECO on the routed database and the mend stage
 zrop_tile_FINAL_STAGE ?= route
 zrop_FINAL_STAGE ?= mend
 

@@ -1,4 +1,4 @@
-# Top hold buffer mend
+# Top timing mend
 
 set stage mend
 set previous_stage eco
