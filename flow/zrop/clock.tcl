@@ -24,7 +24,10 @@ puts "clock: [llength $early_pins] SRAM clock pins taken off the tree"
 
 source $flow_dir/common/clock.tcl
 
-# Taps: the tree's buffers that clk reaches through buffers alone
+# Taps: the tree's largest buffers that clk reaches through buffers alone
+# A tap takes up to 150 um of wire to each buffer that it drives. On a small
+# buffer that load came late at every register below it, and a BUFx4 tap of
+# run 039 put 256 port registers 103 ps after their mean.
 proc ungated_from_port {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -47,7 +50,8 @@ estimate_parasitics -placement
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
+  if {![string match clkbuf* [$inst getName]]
+      || ![string match $early_tap_cell [[$inst getMaster] getName]]} {
     continue
   }
   set input_net NULL

@@ -174,6 +174,7 @@ set early_buffer_delay 15
 set early_rounds 6
 set early_damping 0.6
 set early_tap_radius 150
+set early_tap_cell BUFx12f_ASAP7_75t_L
 set early_wire_delay 0.25
 
 # Route
