@@ -629,6 +629,120 @@ module zrop_tb;
                             apb_sel, apb_enable));
   end
 
+  // Latest end of an APB access
+  // An access is passed at the first pclk edge that samples its access phase, or once the previous
+  // answer has cleared, decided at the fourth clk edge after and ended at the fourth pclk edge after
+  // that. Each crossing may take one edge more when its clock has an edge at the same time. The
+  // first access after an APB reset and every access near a core reset can wait longer, so they are
+  // left out.
+  localparam int CLK_HISTORY = 512;
+  localparam int PCLK_HISTORY = 256;
+  localparam longint EDGE_LATER = -1;
+  localparam longint EDGE_OLDER = -2;
+
+  longint clk_edges[$];
+  longint pclk_edges[$];
+  longint core_rise_ps = EDGE_OLDER;
+  bit access_open = 1'b0;
+  bit access_after_apb_reset = 1'b0;
+  bit apb_reset_since = 1'b0;
+  longint access_first_ps = 0;
+  longint last_ready_ps = -1;
+  longint prior_pclk_ps = -1;
+  int latest_checked = 0;
+  int latest_after_apb_reset = 0;
+  int latest_near_core_reset = 0;
+  int latest_on_edge = 0;
+
+  always @(posedge clk) begin
+    clk_edges.push_back(now_ps());
+    if (clk_edges.size() > CLK_HISTORY) void'(clk_edges.pop_front());
+  end
+
+  always @(posedge rst_n) core_rise_ps = now_ps();
+
+  // Time of the nth edge after at_ps, or one more if an edge falls at at_ps
+  function automatic longint edge_count(input bit on_pclk, input longint at_ps, input int count);
+    int size;
+    int first;
+    int wanted;
+    if (at_ps < 0) return at_ps;
+    size = on_pclk ? pclk_edges.size() : clk_edges.size();
+    if (size == 0) return EDGE_LATER;
+    if ((on_pclk ? pclk_edges[0] : clk_edges[0]) > at_ps) return EDGE_OLDER;
+    first = size;
+    while (first > 0 && (on_pclk ? pclk_edges[first - 1] : clk_edges[first - 1]) > at_ps) first--;
+    wanted = count;
+    if (first > 0 && (on_pclk ? pclk_edges[first - 1] : clk_edges[first - 1]) == at_ps) wanted++;
+    if (first + wanted - 1 >= size) return EDGE_LATER;
+    return on_pclk ? pclk_edges[first + wanted - 1] : clk_edges[first + wanted - 1];
+  endfunction
+
+  function automatic void judge_latest_end(input longint end_ps);
+    longint window_ps;
+    longint cleared_ps;
+    longint passed_ps;
+    longint decided_ps;
+    longint latest_ps;
+    if (access_after_apb_reset) begin
+      latest_after_apb_reset++;
+      return;
+    end
+
+    // Leave out an access that a core reset may hold
+    window_ps = last_ready_ps >= 0 ? last_ready_ps : access_first_ps;
+    cleared_ps = edge_count(1'b1, edge_count(1'b0, core_rise_ps, 8), 4);
+    if (rst_n !== 1'b1 || core_rise_ps >= window_ps || cleared_ps == EDGE_LATER || cleared_ps >= access_first_ps) begin
+      latest_near_core_reset++;
+      return;
+    end
+
+    // Wait for the previous answer to clear
+    passed_ps = access_first_ps;
+    if (last_ready_ps >= 0) begin
+      cleared_ps = edge_count(1'b1, edge_count(1'b0, last_ready_ps, 3), 3);
+      if (cleared_ps == EDGE_LATER) return;
+      if (cleared_ps > passed_ps) passed_ps = cleared_ps;
+    end
+
+    decided_ps = edge_count(1'b0, passed_ps, 4);
+    latest_ps = edge_count(1'b1, decided_ps, 4);
+    latest_checked++;
+    if (latest_ps < 0) return;
+    if (end_ps > latest_ps)
+      bench_error($sformatf("an APB access first sampled at %0.3f ns ended at %0.3f ns, later than the pclk edge at %0.3f ns (passed at %0.3f ns, decided at %0.3f ns)",
+                            real'(access_first_ps) / 1000.0, real'(end_ps) / 1000.0, real'(latest_ps) / 1000.0,
+                            real'(passed_ps) / 1000.0, real'(decided_ps) / 1000.0));
+    else if (end_ps == latest_ps)
+      latest_on_edge++;
+  endfunction
+
+  // Follow each access at the pins
+  always @(posedge pclk) begin
+    longint now;
+    now = now_ps();
+    pclk_edges.push_back(now);
+    if (pclk_edges.size() > PCLK_HISTORY) void'(pclk_edges.pop_front());
+    if (presetn !== 1'b1) begin
+      access_open = 1'b0;
+      apb_reset_since = 1'b1;
+    end else if (access_open) begin
+      if (apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready === 1'b1) begin
+        judge_latest_end(now);
+        access_open = 1'b0;
+        last_ready_ps = prior_pclk_ps;
+        apb_reset_since = 1'b0;
+      end else if (apb_sel !== 1'b1) begin
+        access_open = 1'b0;
+      end
+    end else if (apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready !== 1'b1) begin
+      access_open = 1'b1;
+      access_first_ps = now;
+      access_after_apb_reset = apb_reset_since;
+    end
+    prior_pclk_ps = now;
+  end
+
   // APB helpers
 
   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
@@ -999,6 +1113,8 @@ module zrop_tb;
              sb.latency_checked - sb.latency_within_bound, sb.latency_bound_wait, sb.latency_result_wait));
     progress($sformatf("quad link stalled %0d cycles, %0d result beats carried %0d results",
              quad_stalls, result_beats, result_lanes));
+    progress($sformatf("%0d APB accesses ended by the latest pclk edge of their count (%0d on that edge), %0d after an APB reset and %0d near a core reset left out",
+             latest_checked, latest_on_edge, latest_after_apb_reset, latest_near_core_reset));
     if (sb.latency_within_bound > 0) $display("FIGURE hit_latency_cycles %0d", sb.max_latency_within_bound);
     if (error_count > 0) begin
       $display("BENCH FAIL");
