@@ -654,9 +654,9 @@ samples ``apb_sel`` and ``apb_enable`` both high for it at or after the third
 after ``rst_n`` rises. Such an access ends with the error in the next ``pclk``
 cycle. Every other access is passed to the core at the edge that first
 samples it, but no earlier than the third ``pclk`` edge after the third ``clk``
-edge after the edge R of the access before it (section Samples passed), unless
-it waits as described below, and the core decides it at the fourth ``clk`` edge
-after the edge that passed it. The core
+edge after the edge R of the last access passed to the core (section Samples
+passed), unless it waits as described below, and the core decides it at the
+fourth ``clk`` edge after the edge that passed it. The core
 refuses an access that it decides at edges 4 to L + 7, while its registers are
 in reset or still hold requests, and carries out one that it decides earlier or
 later. The access ends
