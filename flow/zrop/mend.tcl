@@ -28,7 +28,7 @@ proc late_hold_buffers {} {
   return $late
 }
 
-# Swap them to SLVT first
+# Swap them to SLVT
 # The SLVT cell of the same size keeps the footprint and the wires, and gives
 # back part of the delay.
 set swapped 0
@@ -41,22 +41,17 @@ foreach name [late_hold_buffers] {
 }
 puts "mend: $swapped hold buffers swapped to SLVT"
 
-# Move the rest off the trunks
-# Buffers that still sit on paths that miss setup come out. Hold repair then
-# works with every net of a path short of setup left alone, so that it can
-# delay only the last net before a register that needs hold, where the
-# register's own setup slack pays for it. It aims 8 ps past zero, because on
-# those registers sign-off read hold at FF 4 ps worse than the flow, and setup at
-# SS 16 ps better (run 036). Setup repair then runs with hold met and the same
-# nets left alone, so that its own hold guard can't put a buffer back on a trunk,
-# and hold repair runs once more for the paths that setup repair sped up.
-set removed [late_hold_buffers]
-puts "mend: [llength $removed] hold buffers on paths that still miss setup"
+# Repairs with the paths short of setup left alone
+# Hold repair works with every net of a path within the guard of setup left
+# alone, so that it can delay only the last net before a register that needs
+# hold, where the register's own setup slack pays for it. It aims 8 ps past
+# zero, because on those registers sign-off read hold at FF 4 ps worse than the
+# flow, and setup at SS 16 ps better (run 036). Setup repair then runs with hold
+# met and the same nets left alone, so that its own hold guard can't put a
+# buffer on a trunk, and hold repair runs once more for the paths that setup
+# repair sped up.
 remove_fillers
 global_route -start_incremental
-if {[llength $removed] > 0} {
-  remove_buffers {*}$removed
-}
 
 set setup_guard 25
 set mend_hold_margin 8
@@ -99,27 +94,6 @@ if {$hold_cells ne {}} {
 repair_timing -hold -hold_margin $mend_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 
-# Swap the RVT cells on the feeds into the tiles to LVT
-# Sign-off reads the long paths from the input stage into the tiles' plane
-# pins up to 9 ps later than the flow, which takes them as met, so the cells
-# of every such path near the aim get the faster threshold of the same size.
-set faster {}
-foreach path [find_timing_paths -path_delay max -to [get_pins u_tile*/*] \
-                -slack_max $tile_feed_aim -group_path_count 2000 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output"} {
-      set cell [get_cells -of_objects $pin]
-      if {[regexp {^(\w+_ASAP7_75t_)R$} [get_property $cell ref_name] -> base]} {
-        dict set faster [get_full_name $cell] ${base}L
-      }
-    }
-  }
-}
-dict for {name master} $faster {
-  replace_cell [get_cells $name] $master
-}
-puts "mend: [dict size $faster] cells on the feeds into the tiles swapped to LVT"
 repair_timing -hold -hold_margin $mend_hold_margin
 if {$hold_cells ne {}} {
   set_dont_use $hold_cells

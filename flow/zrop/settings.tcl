@@ -202,9 +202,6 @@ set zcull_hold_offset 10
 # sign-off).
 set zcull_delay_cell BUFx2_ASAP7_75t_L
 set zcull_delay_setup 30
-# Paths into the tiles within this much of setup get LVT cells, for the 9 ps
-# that sign-off reads them later than the flow and a margin of 11 ps.
-set tile_feed_aim 20
 
 # Checks
 set utilization_tolerance 1.5
