@@ -98,10 +98,14 @@ Run    Date        Commit           Stage reached       WNS      TNS        Hold
 039a   2026-12-24  a53a871          tile sign-off       +27 ps   0          +8    0         0          3,517.3
 039b   2026-12-24  a53a871          top sign-off        +8 ps    0          +11   0         0          9,165.8
 039c   2026-12-24  b31871d          top mend, routed    +2 ps    0          +8    --        --         9,103.6
+040a   2026-12-28  703385f          tile sign-off       +27 ps   0          +8    0         0          3,517.3
+040b   2026-12-28  703385f          top sign-off        +4 ps    0          +12   0         0          9,103.6
+041a   2026-12-28  034b81f          tile sign-off       +27 ps   0          +8    0         0          3,517.3
+041b   2026-12-28  034b81f          top sign-off        +4 ps    0          +12   0         0          9,103.6
 =====  ==========  ===============  ==================  =======  =========  ====  ========  =========  ==========
 
 "+ tree" marks a run on RTL or flow files that were not yet committed. Rows
-008a, 008b, 010, 014, 015, 017, 020a, 020c, 021a, 021b, 022a, 022b, 024a, 024b, 025b, 026a, 026b, 027a, 027b, 028, 029, 030a, 030b, 034a, 034b, 037a, 037b, 039a and 039b give sign-off's own figures (008b, 025b, 028 and 029 from ``--only``), and 007d
+008a, 008b, 010, 014, 015, 017, 020a, 020c, 021a, 021b, 022a, 022b, 024a, 024b, 025b, 026a, 026b, 027a, 027b, 028, 029, 030a, 030b, 034a, 034b, 037a, 037b, 039a, 039b, 040a, 040b, 041a and 041b give sign-off's own figures (008b, 025b, 028 and 029 from ``--only``), and 007d
 stopped in global routing with its placement's figures.
 
 The lane count study (``make lanes``) writes its own table to ``lanes.rst``.

@@ -3,19 +3,19 @@ zrop,bench_hit_latency_cycles,14
 zrop,bench_load_end_ns,5720.27
 zrop,bench_load_start_ns,2990.15
 zrop,bench_samples_per_cycle,16
-zrop,cell_area_um2,9143.72
+zrop,cell_area_um2,9103.59
 zrop,core_area_um2,140558
 zrop,die_area_um2,142227
 zrop,excepted_endpoints,280
 zrop,exceptions,10
-zrop,hold_slack_ns,0.003487
+zrop,hold_slack_ns,0.011573
 zrop,max_delays_ns,10.889
 zrop,period_ns,0.889
-zrop,power_mw,139.338
-zrop,setup_slack_ns,0.007054
-zrop,synth_cells,36292
-zrop,timed_endpoints,64510
-zrop,wire_length_um,1.29283e+06
+zrop,power_mw,137.255
+zrop,setup_slack_ns,0.004219
+zrop,synth_cells,36384
+zrop,timed_endpoints,64514
+zrop,wire_length_um,1.30778e+06
 zrop_eco,bench_hit_latency_cycles,14
 zrop_eco,bench_load_end_ns,5720.27
 zrop_eco,bench_load_start_ns,2990.15

@@ -13,66 +13,69 @@ nothing to do.
 
 ![Routed top level of the folded sources: eight tiles in two rows, the cache SRAMs in the spine](doc/images/zrop_routed.png)
 
-The picture is the routed top of run 037, built and signed off from commit
-c35b173 and drawn by `make readme-picture`. Release 1.2's ECO'd top is in
+The picture is the routed top of runs 040 and 041, drawn by `make
+readme-picture`. Release 1.2's ECO'd top is in
 [doc/images/zrop_eco_routed.png](doc/images/zrop_eco_routed.png), with the
 ECO's cells in red in [doc/images/eco_top.png](doc/images/eco_top.png).
 
 **Status: between releases 1.2 and 2.0; the sources are signed off at commit
-c35b173, and the project's flat timing check fails on that build.** From a
-fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
-rebuilt both levels from the sources through the project's flow and ended
-SIGNOFF PASS for `zrop_tile` (27 checks) and `zrop` (29 checks) (run 037, 72
-minutes). The target itself ended with an error, because the flat timing
-check reads hold at FF 4.8 ps short on 63 paths from `zcull_ready` (Open
-items), and one proof, `survivor_passed_enable`, looked for its text on a
-line that the change had moved. Commit 543c6fd corrects that line, and the
-proof passes there; it changes no design, flow or constraint file, so run
-037's figures stand for it. Every other own check, the assertion bench and
-the other fourteen proofs passed. Nothing stands in `signoff/pending`. The figures below are run 037's
-unless a column says otherwise. The run recorded its figures in
-`runs/signoff.csv`; the release bars (`--release`) were not applied.
+034b81f (run 041).** From a fresh clone with an empty build folder, `make
+signoff SIGNOFF_FLAGS=--record` rebuilt both levels from the sources through
+the project's flow and ended SIGNOFF PASS for `zrop_tile` (27 checks) and
+`zrop` (29 checks), and every own check, the assertion bench and all fifteen
+proofs passed (run 041, 66 minutes). Run 040, on commit 703385f, made the
+same layout with the same verdicts and figures. Nothing stands in
+`signoff/pending`. The figures below are run 041's unless a column says
+otherwise. The run recorded its figures in `runs/signoff.csv`; the release
+bars (`--release`) were not applied, so it is no release. Commits after
+034b81f change the README and run records only.
 
 The sources hold release 1.2's design, `SAMPLES_PASSED` at APB offset 0x24
-included, with the APB exchange mended (commit 44e59f6): only the core decides
-an access that reaches it, so an access that ends with `apb_slverr` = 1 has no
-effect and every other access returns its own register's data, for any ratio
-of the clocks. The interface specification's APB and Resets sections give
-the rules. `tests/proofs/apb_exchange.py` proves the exchange for every ratio
-and phase of the clocks (run 036), and the testbench's `apb` run checks it at
-`pclk` 5 ns and 1.013 ns.
+included, with the APB exchange mended: only the core decides an access that
+reaches it, so an access that ends with `apb_slverr` = 1 has no effect and
+every other access returns its own register's data, for any ratio of the
+clocks. A second set-up phase that a master starts before its first transfer
+reaches the access phase is never carried out, and an access that waits to be
+raised keeps the fields of its own set-up phase. The interface specification's
+APB and Resets sections give the rules. `tests/proofs/apb_exchange.py` proves
+the exchange for every ratio and phase of the clocks, and the testbench's
+`apb` run checks it at `pclk` 5 ns and 1.013 ns, repeated set-up phases
+included, while every run bounds each access's end from both sides.
 
 Release 1.2 itself is commit 43bc3ce, signed off at the tile and at the ECO'd
 top with the release bars (run 030); release 1.1 is commit cf9dd96 (run 027)
 and release 1.0 commit 2a50037 (run 022). To rebuild any of them, clone its
 commit beside the lock with an empty build folder and run `make signoff
 SIGNOFF_FLAGS=--release`. The top built here is not release 1.2's ECO'd top:
-its placement, clock tree and scan order are the flow's. `eco/` keeps the
-scripts and patch of release 1.2's ECO, which ran on release 1.1's routed top.
-No make file of this checkout includes them and CI does not run them; they
-run at commit 43bc3ce, whose Makefile does.
+its placement, clock tree and scan order are the flow's.
 
-The top's flow ends with a mend stage after its timing ECO (commit 70e4cee).
-It moves hold buffers off the trunk behind `zcull_ready`, where the skid
-registers that it feeds are short of setup at SS and the report registers are
-short of hold at FF, and fixes their hold on the last net before each register
-(run 036). The flow frees `scan_en` from the case analysis of sign-off's modes
-and closes its tree at 889 ps: 300 ps at the port, each tile pin within the
+The top's flow ends with a mend stage after its timing ECO
+(`flow/zrop/mend.tcl`). It swaps hold buffers on paths that miss setup to
+SLVT, repairs hold from `zcull_ready` with every net of a path within 25 ps of
+setup left alone and as if the port came 10 ps earlier, because the flat
+timing check reads those registers against an earlier reference than
+sign-off, and puts a buffer in front of the last gate where that repair falls
+short. The clock stage hangs the SRAMs' early clock buffers on the tree's
+BUFx12f buffers only, so that their wires delay no group of port registers.
+The flow frees `scan_en` from the case analysis of sign-off's modes and
+closes its tree at 889 ps: 300 ps at the port, each tile pin within the
 tile's 550 ps, and the `pclk` registers timed from `pclk`
 (`constraints/zrop_flow.sdc`). Sign-off holds `scan_en` constant in both
-modes, so the flat timing check reports it: setup +59.0 ps at SS, hold +13.9
-ps at FF, and 168.4 to 193.5 ps of wire from the port to each tile against
-250 ps.
+modes, so the flat timing check reports it (figures below).
+
+Two trees of scripts stay outside every make file and CI. `eco/` keeps the
+scripts and patch of release 1.2's ECO, which ran on release 1.1's routed top;
+they run at commit 43bc3ce, whose Makefile does. `flow/zrop/retired/` keeps
+two steps of the mend stage that the current layout does without, since they
+changed no cell there: moving hold buffers that still miss setup off the
+trunks, and swapping the feeds into the tiles from RVT to LVT. They run at
+commit 703385f, whose mend stage runs them in place (run 040).
 
 The next release, 2.0, is the block at 1.25 GHz (800 ps). Its testbench is
 held fixed while the design is pushed. All twelve sign-off runs pass at seeds
-1 to 20 at 889 and 800 ps on these sources (504 of 504, run 036), and 1,941
+1 to 20 at 889 and 800 ps on this RTL (504 of 504, run 038), and 1,941
 of 1,944 at seeds 21 to 100 on the sources before the APB mend (run 031; the
 three misses are under Open items).
-
-`.ci/run` passed on a clean clone of commit 543c6fd with an empty HOME in 546
-s (9.1 minutes). Commits after 543c6fd change the README and run records
-only.
 
 ## Targets and results
 
@@ -80,46 +83,48 @@ The tile is that of releases 1.0 to 1.2 (final netlist MD5 `e18b89bf182f`),
 and the top keeps release 1.1's outline. The column of release 1.2 gives its
 ECO'd top.
 
-| Target | Specification | Release 1.2 (runs 029 and 030) | Sources at c35b173 (run 037) |
+| Target | Specification | Release 1.2 (runs 029 and 030) | Sources at 034b81f (run 041) |
 |---|---|---|---|
 | Throughput on hits | 16 samples per cycle | 16.0 | 16.0 |
 | Hit latency | at most 16 cycles | 13 to 15 cycles, the longest of each run | 13 to 15 cycles |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty, mode `func` | met | tile +26.9 ps, top +6.9 ps | tile +26.9 ps, top +7.1 ps |
-| Setup at SS, mode `shift` (10 ns) | met | tile +9,137.9 ps, top +7,799.9 ps | tile +9,137.9 ps, top +7,803.7 ps |
-| Hold at FF, 8 ps uncertainty, both modes | met | tile +8.4 ps, top +12.0 ps | tile +8.4 ps, top +3.5 ps |
-| Flat timing across both levels | met | setup +12.3 ps at SS, hold +6.9 ps at FF, both modes | **missed**: setup +28.3 ps at SS, hold -4.8 ps at FF on 63 paths from `zcull_ready`, both modes |
-| `scan_en` at the top, flat timing with it freed | tile pins within 550 ps | not timed | setup +59.0 ps at SS, hold +13.9 ps at FF, port to tiles 168.4 to 193.5 ps (limit 250) |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty, mode `func` | met | tile +26.9 ps, top +6.9 ps | tile +26.9 ps, top +4.2 ps |
+| Setup at SS, mode `shift` (10 ns) | met | tile +9,137.9 ps, top +7,799.9 ps | tile +9,137.9 ps, top +7,811.2 ps |
+| Hold at FF, 8 ps uncertainty, both modes | met | tile +8.4 ps, top +12.0 ps | tile +8.4 ps, top +11.6 ps |
+| Port skew of `clk` at the top, mode `func` | at most 44.45 ps | passed | 33.2 ps at SS, 31.5 ps at TT, 30.0 ps at FF, no port register over |
+| Flat timing across both levels | met | setup +12.3 ps at SS, hold +6.9 ps at FF, both modes | setup +11.6 ps at SS, hold +6.9 ps at FF, both modes |
+| `scan_en` at the top, flat timing with it freed | tile pins within 550 ps | not timed | setup +43.4 ps at SS, hold +15.7 ps at FF, port to tiles 205.2 to 217.2 ps (limit 250) |
 | Tile outline at 58% | 6,300 to 6,650 um2 | 95.04 x 68.04 um (6,466.5 um2), 58.0% routed | the same |
 | Top outline about 1.6:1 at 52% | 140,000 to 149,500 um2 | 476.28 x 298.62 um (142,227 um2, 1.59:1), 52.1% routed | the same outline, 52.1% routed |
 | Cells added by the ECO | at most 2,000 | 1,013 (242 removed, none resized or moved, 2,189 nets rerouted) | -- |
 | Channels between tiles | at most 10 um | 8.64 um | 8.64 um |
 | Layers | tile M1 to M6, top signals to M7, power M8 and M9 | as specified | as specified |
-| SLVT share | at most 28% | 13.0% over both levels | 15.1% over both levels |
+| SLVT share | at most 28% | 13.0% over both levels | 13.0% over both levels |
 | Flops behind clock gates | at least 90% | 97.9% | 98.3% |
-| Idle power | at most 15% of full load | 8.2% | 9.3% |
-| Quarter-rate power | at most 40% of full load | 37.7% | 38.5% |
+| Idle power | at most 15% of full load | 8.2% | 7.0% |
+| Quarter-rate power | at most 40% of full load | 37.7% | 36.9% |
 | Static IR drop | tile 0.5%, top 2.5%, 3% in all | tile 0.28% / 0.27%, top 1.11% / 1.12% (VDD / VSS) | tile the same, top 1.11% / 1.12% |
 | Coverage | 90% of lines and branches | tile 98.6% and 98.6%, top 99.8% and 99.6% | the same |
 | Mutants | 26 of 30, and 14 of 20 in control | tile 29 and 16, top 29 and 20 | tile 29 and 16, top 29 and 20 |
 | Longest scan chain | | 4,177 flops (chain 0) | 4,177 flops (chain 0) |
 
 Power and IR figures come from both levels' final netlists with extracted
-wires. Setup and hold are sign-off's, flat timing, SLVT, gating and the power
-ratios are the project's own checks. Figures that rest on the SRAMs'
-typical-only views (SRAM power and the paths that touch the SRAMs) are
-estimates.
+wires. Setup, hold and port skew are sign-off's, flat timing, SLVT, gating
+and the power ratios are the project's own checks. Figures that rest on the
+SRAMs' typical-only views (SRAM power and the paths that touch the SRAMs) are
+estimates. Sign-off's power of the whole top at TT is 137.25 mW, its cell
+area 9,103.6 um2.
 
 Power by level at the typical corner, standard cells, over each run's window
-(runs 030 and 037, generated by `scripts/power_ratios.tcl`):
+(runs 030 and 041, generated by `scripts/power_ratios.tcl`):
 
 | Level | Idle (mW) | Quarter rate (mW) | Full load (mW) | SRAMs, estimate (mW) | Idle / full | Quarter / full |
 |---|---|---|---|---|---|---|
 | One tile (mean) | 0.145 | 2.548 | 7.474 | none | 1.9% | 34.1% |
-| Eight tiles | 1.163 | 20.387 | 59.793 | none | 1.9% | 34.1% |
+| Eight tiles | 1.163 | 20.387 | 59.795 | none | 1.9% | 34.1% |
 | Top's own logic, release 1.2 | 4.935 | 7.692 | 14.639 | 31.5 to 31.7 | 33.7% | 52.5% |
 | Whole block, release 1.2 (run 030) | 6.098 | 28.078 | 74.430 | 31.5 to 31.7 | 8.2% (limit 15%) | 37.7% (limit 40%) |
-| Top's own logic, run 037 | 5.851 | 8.581 | 15.526 | 31.5 to 31.7 | 37.7% | 55.3% |
-| Whole block, run 037 | 7.014 | 28.968 | 75.319 | 31.5 to 31.7 | 9.3% (limit 15%) | 38.5% (limit 40%) |
+| Top's own logic, run 041 | 3.932 | 6.592 | 13.312 | 31.5 to 31.7 | 29.5% | 49.5% |
+| Whole block, run 041 | 5.095 | 26.978 | 73.107 | 31.5 to 31.7 | 7.0% (limit 15%) | 36.9% (limit 40%) |
 
 Cells of each level (final netlists; cells count without taps, fill and
 decap):
@@ -129,41 +134,59 @@ decap):
 | Tile (each of eight) | 980 | 2,004 | 2,934 | 20,423 | 25,361 |
 | Top's own, release 1.2 | 14,797 | 10,166 | 13,805 | 26,172 | 50,143 |
 | All, release 1.2 | 22,637 | 26,198 | 37,277 | 189,556 | 253,031 |
-| Top's own, run 037 | 14,797 | 11,234 | 13,805 | 25,400 | 50,439 |
-| All, run 037 | 22,637 | 27,266 | 37,277 | 188,784 | 253,327 |
+| Top's own, run 041 | 14,797 | 12,673 | 13,806 | 25,690 | 52,169 |
+| All, run 041 | 22,637 | 28,705 | 37,278 | 189,074 | 255,057 |
 
-The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,292 =
-220,148). Buffers of the top by cause are in run 025 (release 1.0 held
-42,038) and run 033. Of run 037's 11,234, 1,097 are in the clock tree and
-3,188 come from hold repair.
+The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,384 =
+220,240). Buffers of the top by cause are in run 025 (release 1.0 held
+42,038), run 033 and run 040's record. Of run 041's 12,673, 921 are in the
+clock tree, 6,244 come from hold repair (`scripts/buffer_classes.py`) and
+110 are the mend stage's delay cells.
 
 ## Open items
 
-- The project's flat timing check fails on run 037's build: hold at FF is
-  -4.8 ps on 63 paths from `zcull_ready` into the bound merger (total -151.3
-  ps), in both modes. Flat timing takes the port budgets' reference from the
-  mean clock arrival of both levels' netlists, 23.2 ps at FF before the top's
-  own, which sign-off uses and passes at +3.5 ps. On these registers the
-  window between setup at SS and hold at FF is about 10 ps in sign-off (+7.1
-  and +3.5 ps), because their clocks come early at SS and late at FF against
-  the reference. The clock tree of these registers was not changed (runs 036
-  and 037).
-- Aims missed while every limit of the specification holds (run 037): idle
-  power is 9.3% of full load against the aim of 5%, quarter rate 38.5%
-  against 35%, and hold repair left 3,188 buffers against 3,000. Idle power
-  rose from run 034's 7.3% with the clock tree of this placement (5.159 mW of
-  clock power at idle against 3.605 mW); the cause was not traced. The top's
-  unit clock gates (merged in 208b08a and taken out in 6142e96, review
-  findings U1 to U4) missed setup on the `zcull_ready` load enables in every
-  layout tried (run 025). U1, the `mem_` port stages' gates enabled from ready
-  and valid inputs, stands as in release 1.0.
-- Run 037 recorded its figures but did not apply the release bars
+- Margins at the top are thin. Sign-off reads setup at SS +4.2 ps, from
+  `zcull_ready` into the bound merger's skid registers, and the flat timing
+  check reads hold at FF +6.9 ps. Flat timing takes the port budgets'
+  reference from the mean clock arrival of both levels' netlists, earlier at
+  FF than the top's own reference that sign-off uses, so the mend stage
+  repairs hold from `zcull_ready` as if the port came 10 ps earlier and puts
+  110 delay cells in front of gates behind it. The cause, registers behind
+  `zcull_ready` clocked early at SS and late at FF against the reference,
+  stands (runs 036 to 041).
+- The clock stage's last round leaves an early SRAM clock pin 87.0 ps from
+  its target (run 041), since only the tree's BUFx12f buffers serve as taps
+  for the SRAMs' early clock buffers; sign-off passes every SRAM path, and
+  those paths are estimates.
+- Aims missed while every limit of the specification holds (run 041): idle
+  power is 7.0% of full load against the aim of 5%, quarter rate 36.9%
+  against 35%, and hold repair left 6,244 buffers against 3,000 (1,964 from
+  the clock stage, 3,138 from routing, 985 from the ECO and 168 from the mend
+  stage). The README gave 3,188 for run 037 by a count whose method was not
+  recorded, so the two are not compared. The top's unit clock gates (merged
+  in 208b08a and taken out in 6142e96, review findings U1 to U4) missed setup
+  on the `zcull_ready` load enables in every layout tried (run 025). U1, the
+  `mem_` port stages' gates enabled from ready and valid inputs, stands as in
+  release 1.0.
+- Run 041 recorded its figures but did not apply the release bars
   (`--release`), so it is no release. The views delivered with a release are
   release 1.2's, from 43bc3ce.
-- The exchange proof assumes, as the interface specification now requires,
-  that both resets asserted together stay low together for four cycles of
-  the slower clock. With an overlap shorter than three sampled edges the
-  proof fails: one side clears a raised request that the other then takes.
+- The exchange proof assumes a legal master and, as the interface
+  specification requires, that both resets asserted together stay low
+  together for four cycles of the slower clock. With an overlap shorter than
+  three sampled edges the proof fails: one side clears a raised request that
+  the other then takes. Repeated set-up phases are checked by the testbench
+  only.
+- The specification leaves open which sample of a repeated set-up phase
+  counts for the refusal window of a core reset; the testbench lets a second
+  set-up phase at the second `pclk` edge after the rise end either way (run
+  038).
+- The testbench's bound on the latest end of an APB access leaves out the
+  first access after an APB reset and every access near a core reset, and
+  counts the wait from the access before, refused or not. After an access
+  that the block refused itself it therefore allows a later end than the
+  interface specification's Resets section, which counts from the last access
+  passed to the core.
 - The ECO of release 1.2 was not a minimal patch. It copied the whole fan-in
   cones of the 99 changed registers, 522 gates, and put 355 buffers on the
   start registers that those cones read, where the function changed only one
@@ -180,7 +203,7 @@ The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,292 =
   mW against 31.67 mW at full load); the specification's ratios count
   standard cells only. All SRAM figures rest on typical-only views and are
   estimates.
-- Mutant survivors in sign-off's draw (run 037): tile 27 and 94 (proved
+- Mutant survivors in sign-off's draw (run 041): tile 27 and 94 (proved
   unobservable by `tests/proofs/`), 96, 101 and 106 (caught by `make
   bench-assertions`), as in release 1.1; top 1 (proved by
   `tests/proofs/survivor_bit42.py`).
@@ -227,12 +250,10 @@ The plan's 209,000 counts the synthesized netlists (8 x 22,982 + 36,292 =
 
 `make views` writes the hand-off views into `build/views/LEVEL/` (never
 committed). For release 1.2 they were built at commit 43bc3ce from the release
-build of run 030, and `make views-check` matched sign-off's worst setup at SS
-and hold at FF in both modes at both levels, to 0.1 ps (top +6.9 and +12.0 ps
-in `func`). From run 037's build they were built too: `make views-check`
-matched setup at both levels and the tile's hold exactly, and read the top's
-hold at FF 0.8 ps worse than sign-off (+2.7 against +3.5 ps in both modes),
-within the check's tolerance of 1 ps.
+build of run 030. From run 041's build they were built at commit 034b81f, and
+`make views-check` matched sign-off's worst setup at SS and hold at FF in both
+modes at both levels exactly (top +4.2 and +11.6 ps in `func`, tile +26.9 and
++8.4 ps).
 
 | View | Files | Notes |
 |---|---|---|
