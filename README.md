@@ -77,6 +77,9 @@ held fixed while the design is pushed. All twelve sign-off runs pass at seeds
 of 1,944 at seeds 21 to 100 on the sources before the APB mend (run 031; the
 three misses are under Open items).
 
+`.ci/run` passed on a clean clone of commit 25839bc with an empty HOME in 645
+s (10.8 minutes). Commits after 25839bc change the README only.
+
 ## Targets and results
 
 The tile is that of releases 1.0 to 1.2 (final netlist MD5 `e18b89bf182f`),
@@ -160,9 +163,9 @@ clock tree, 6,244 come from hold repair (`scripts/buffer_classes.py`) and
   those paths are estimates.
 - Aims missed while every limit of the specification holds (run 041): idle
   power is 7.0% of full load against the aim of 5%, quarter rate 36.9%
-  against 35%, and hold repair left 6,244 buffers against 3,000 (1,964 from
-  the clock stage, 3,138 from routing, 985 from the ECO and 168 from the mend
-  stage). The README gave 3,188 for run 037 by a count whose method was not
+  against 35%, and hold repair left 6,244 buffers against 3,000 (it put in
+  1,964 in the clock stage, 3,138 in routing, 985 in the ECO and 168 in the
+  mend stage). The README gave 3,188 for run 037 by a count whose method was not
   recorded, so the two are not compared. The top's unit clock gates (merged
   in 208b08a and taken out in 6142e96, review findings U1 to U4) missed setup
   on the `zcull_ready` load enables in every layout tried (run 025). U1, the
